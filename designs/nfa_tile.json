@@ -1,0 +1,51 @@
+{
+  "top": "nfa_tile",
+  "files": [
+    "rtl/nfa_pkg.sv",
+    "rtl/nfa_clock_gate.sv",
+    "rtl/nfa_match_ram.sv",
+    "rtl/nfa_report_ram.sv",
+    "rtl/nfa_tile_config.sv",
+    "rtl/nfa_global_select.sv",
+    "rtl/nfa_state_array.sv",
+    "rtl/nfa_counter.sv",
+    "rtl/nfa_boolean.sv",
+    "rtl/nfa_hit_fifo.sv",
+    "rtl/nfa_report_encoder.sv",
+    "rtl/nfa_report_queue.sv",
+    "rtl/nfa_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "nfa_cluster_tb",
+    "files": [
+      "rtl/nfa_sync.sv",
+      "rtl/nfa_reset_sync.sv",
+      "rtl/nfa_stream_serializer.sv",
+      "rtl/nfa_tile_feed.sv",
+      "rtl/nfa_stream_control.sv",
+      "rtl/nfa_tile_control.sv",
+      "rtl/nfa_rx_buffer.sv",
+      "rtl/nfa_report_merger.sv",
+      "rtl/nfa_apb_slave.sv",
+      "rtl/nfa_config_engine.sv",
+      "rtl/nfa_cluster.sv",
+      "tb/nfa_cluster_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_tile0",
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/nfa_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/nfa_tile/config.mk", "sdc": ["constraints/nfa_tile.func.sdc"]},
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
