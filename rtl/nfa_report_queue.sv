@@ -1,0 +1,88 @@
+module nfa_report_queue (
+  input  logic                            clk,
+  input  logic                            reset_n,
+  input  logic                            record_valid,
+  input  logic [nfa_pkg::RECORD_BITS-1:0] record,
+  output logic                            record_taken,
+  input  logic                            credit,
+  output logic                            rpt_valid,
+  output logic [nfa_pkg::RECORD_BITS-1:0] rpt_data
+);
+
+  localparam int ADDR_BITS = nfa_pkg::QUEUE_ADDR_BITS;
+
+  logic [ADDR_BITS-1:0] write_pointer;
+  logic [ADDR_BITS-1:0] read_pointer;
+  logic [ADDR_BITS:0]   count;
+  logic                 read_pending;
+  logic [2:0]           credits;
+
+  logic empty;
+  logic full;
+  logic credit_ok;
+  logic bypass;
+  logic write;
+  logic read;
+  logic send;
+
+  assign empty = count == '0;
+  assign full = count[ADDR_BITS];
+
+  // A credit that arrives this cycle can be spent at once. Both ways of
+  // sending spend the credit when the record is chosen.
+  assign credit_ok = credits != '0 || credit;
+
+  // bypass, else queue with writes first
+  assign bypass = record_valid & empty & ~read_pending & credit_ok;
+  assign write = record_valid & ~bypass & ~full;
+  assign read = ~empty & ~write & credit_ok;
+  assign send = bypass | read;
+  assign record_taken = bypass | write;
+
+  logic [nfa_pkg::RECORD_BITS-1:0] queue_data;
+
+  nfa_report_ram u_report_ram (
+    .clk        (clk),
+    .enable     (write | read),
+    .write      (write),
+    .address    (write ? write_pointer : read_pointer),
+    .write_data (record),
+    .read_data  (queue_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      read_pending <= 1'b0;
+      credits <= 3'(nfa_pkg::CREDITS);
+    end else begin
+      if (write) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (read) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + write - read;
+      read_pending <= read;
+      credits <= credits + credit - send;
+    end
+  end
+
+  // output buffer, empty records are sent as zero
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rpt_valid <= 1'b0;
+      rpt_data <= '0;
+    end else begin
+      rpt_valid <= bypass | read_pending;
+      rpt_data <= ({nfa_pkg::RECORD_BITS{bypass}} & record) | ({nfa_pkg::RECORD_BITS{read_pending}} & queue_data);
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(write && full));
+  credit_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(credit && credits == 3'(nfa_pkg::CREDITS)));
+  credit_underflow: assert property (@(posedge clk) disable iff (!reset_n) !(send && !credit_ok));
+
+endmodule
