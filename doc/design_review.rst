@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. Each finding below is a fault shown by a concrete failing case, and the plan was fixed for each before the RTL was written. No requirement was eased. Testbench runs are named by their ``+test=`` argument. Flow runs are recorded in ``runs/``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Counter with target 2 on a state matching ``c``, a reporting state after it, input ``ccc``. With element inputs taken from the global lines the count reaches 2 a byte late and nothing is reported. Booleans slip the same way.
+     - Element inputs come from ``active_next`` of dedicated states (counter k on ``STATES-8+2k`` and ``STATES-7+2k``, booleans on the last row), outputs registered beside the active vector.
+     - Not yet covered.
+   * - R2
+     - serious
+     - Host clears ``enable`` to reload a tile. If the disable waits for a first byte, an idle stream never applies it. If writes are taken at once, the tile matches the rest of the flow with half-old rules.
+     - Clearing ``enable`` applies at once, the partial flow is abandoned and its records drain. Setting it applies at the next first byte. ``PSLVERR`` uses the applied and requested enables.
+     - Not yet covered.
+   * - R3
+     - serious
+     - Write to match SRAM word 0x41 of a disabled tile lands at whatever byte the stream holds, and a 32-bit write cannot update half of a 64-bit word without a write mask.
+     - The spine byte register takes the configuration address while the tile is disabled. Half 0 is staged, half 1 writes the word. Match SRAM reads of an enabled tile are refused.
+     - Not yet covered.
+   * - R4
+     - serious
+     - ``rpt_valid`` and a ready registered on both sides: with ready high for cycles 0 to 4 the tile retires records A to E and the spine takes A, A, A, B, C. Records are lost and duplicated.
+     - Credit flow with a four-record receive buffer a tile and one ``rpt_credit`` pulse for each record passed on.
+     - Not yet covered.
+   * - R5
+     - serious
+     - One reporting state with a self-loop on 200 digits. The single-port queue with write priority never reads, then alternates, and the stream runs at half rate while ``m_axis`` idles.
+     - A record bypasses the queue into the output buffer when the queue is empty and the buffer has room.
+     - Not yet covered.
+   * - R6
+     - serious
+     - A record waits in the spine while ``m_axis_tready`` is low for 1.4 ms. The stream runs 2^20 bytes on and the widened offset is 1 MiB too large. Disabled tiles escape a rule based on the tile's queue.
+     - After 16 consecutive held-off cycles both streams stop until a beat is taken. The bound on a record's age is derived in the plan (Report age).
+     - Derivation in the plan. Bench run not yet covered.
+   * - R7
+     - serious
+     - A tile switched from stream 0 to stream 1 with a hit on its last stream-0 byte writes a record with stream 1 and the wrong counter.
+     - The stream bit travels with each byte into the hit FIFO. ``STREAM`` can change only while the tile is disabled.
+     - Not yet covered.
+   * - R8
+     - serious
+     - Core domain held in reset while the host writes a tile. ``PREADY`` stays low for the whole reset, forever if ``core_clk`` stops, and the write then takes effect without an error.
+     - Core reset state synchronized into ``apb_clk``. Accesses complete at once with ``PSLVERR`` while it is set. The core side takes a request only after seeing it low. ``core_rst_n`` held at least three ``apb_clk`` periods.
+     - Not yet covered.
+   * - R9
+     - serious
+     - Tile flip-flops using the full 80 ps window with SRAM clock pins 60 ps earlier give 140 ps of spread in the tile and in the domain, for no setup gain.
+     - SRAM clock pins on the register tree within 20 ps of the flip-flop mean, flip-flops within 60 ps. SRAM input hold met with buffers.
+     - Not yet covered.
+   * - R10
+     - moderate
+     - A tile tree of about 5,500 flip-flops behind about 130 clock gates takes about 286 ps in RVT and 226 ps in LVT, against 200 ps.
+     - Tile budget 250 ps with LVT clock cells. Spine flip-flops balanced to about 500 ps.
+     - Not yet covered.
+   * - R11
+     - moderate
+     - A 20 um spine is 16% full while about 380 wires cross it.
+     - Height set by the routing cut, first cut 14 um.
+     - Not yet covered.
+   * - R12
+     - moderate
+     - Tile pins on M4 on a horizontal edge, and north and south cluster ports on M6. Both layers are horizontal in the kit.
+     - Tile pins on M5, north and south ports on M7, APB ports on M6.
+     - Not yet covered.
+   * - R13
+     - moderate
+     - A tile fed over its whole M5 straps reads about 0.2% drop, and the drop along the straps between the top's vias is counted at neither level. The top's 2% holds only with a bump of each rail within about 65 um.
+     - Tile supply pins are the via landing areas. Bumps of each rail within about 50 um.
+     - Bump plan in the plan (Power). Sign-off ``ir`` not yet run.
+   * - R14
+     - moderate
+     - A 140:1 global select as a tree of 2:1 multiplexers is about eight levels, 1,250 to 1,290 ps of loop at the slow corner.
+     - AND-OR of one-hot selects.
+     - Not yet covered.
+   * - R15
+     - minor
+     - Reset synchronizers built from synchronous-reset flip-flops assert two edges late, so ``tready`` stays high after ``core_rst_n`` asserts. Gate enables of the active vector and counters must include reset. The kit's SRAM model ORs writes. The byte counter wraps after about 98 hours.
+     - Synchronizers from the kit's asynchronous-reset flip-flop. Gate enables include reset. SRAM models of the project's own. The wrap is stated in Interface.
+     - Not yet covered.
+
+Later cases
+-----------
+
+These cases were found after the review by working the plan and the requirements through further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 25 25 17 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - design
+     - covered by
+   * - 1
+     - serious
+     - A tile becomes enabled while a match SRAM access is in progress, and its first byte reads the SRAM with the configuration address.
+     - Configuration access is refused while the enable is requested or applied (Interface, Where requests meet).
+     - Not yet checked.
+     - Not yet covered.
+   * - 2
+     - serious
+     - The first byte after a tile is re-enabled is sent although the tile still stalls from its previous flow, and can overflow the hit FIFO.
+     - The stream is held at a first byte while a tile with a pending enable stalls.
+     - Not yet checked.
+     - Not yet covered.
+   * - 3
+     - serious
+     - Reset assertion reaches synchronous-reset flip-flops straight from the asynchronous synchronizer, unsynchronized, and can corrupt configuration that has no reset.
+     - Two ordinary flip-flops after the synchronizer drive every synchronous reset. Byte registers have no reset.
+     - Not yet checked.
+     - Not yet covered.
+   * - 4
+     - moderate
+     - Port budgets counted from the clock port leave ``m_axis`` 62 ps and need about 500 ps of input hold padding.
+     - Port delays counted from the mean clock arrival at the port registers. Neighbours are clocked at that latency.
+     - Not yet checked.
+     - Not yet covered.
