@@ -1,0 +1,247 @@
+module nfa_config_engine (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+
+  // crossing from the APB domain
+  input  logic            request,
+  input  logic            request_write,
+  input  logic [14:0]     request_addr,
+  input  logic [31:0]     request_wdata,
+  output logic            ack,
+  output logic [31:0]     ack_rdata,
+  output logic            ack_error,
+
+  // tile control registers
+  input  logic [7:0]      tile_enable,
+  input  logic [7:0]      tile_stream,
+  input  logic [7:0]      tile_applied,
+  output logic            control_write,
+  output logic [2:0]      control_tile,
+  output logic            control_enable,
+  output logic            control_stream,
+
+  // tile configuration ports, through the tile feeds
+  output logic [7:0]      config_load,
+  output logic [7:0]      config_symbol,
+  output logic [7:0]      config_start,
+  output logic            config_write,
+  output logic [7:0]      config_addr,
+  output logic [31:0]     config_wdata,
+  input  logic [7:0]      config_ack,
+  input  logic [7:0][31:0] config_rdata
+);
+
+  // configuration words that hold storage at this tile size
+  function automatic logic [127:0] mapped_words();
+    logic [127:0] mapped;
+    for (int w = 0; w < 128; w++) begin
+      mapped[w] = nfa_pkg::config_used_bits(w, nfa_pkg::STATES) != '0;
+    end
+    return mapped;
+  endfunction
+
+  localparam logic [127:0] WORD_MAPPED = mapped_words();
+
+  logic request_seen;
+
+  nfa_sync u_request_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  typedef enum logic [2:0] {
+    DRAIN,
+    IDLE,
+    DECODE,
+    START,
+    WAIT
+  } state_t;
+
+  state_t state;
+
+  // request fields, taken once the request is seen
+  logic        write;
+  logic [14:0] addr;
+  logic        capture_clk;
+
+  nfa_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (state == IDLE && request_seen),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    write <= request_write;
+    addr <= request_addr;
+    config_wdata <= request_wdata;
+  end
+
+  assign config_write = write;
+  assign config_symbol = addr[8:1];
+
+  // decode
+  logic [2:0]  tile;
+  logic [10:0] word;
+  logic        word_access;
+  logic        match_access;
+  logic        control_access;
+  logic        status_access;
+  logic        tile_locked;
+  logic        control_locked;
+  logic        refused;
+
+  assign tile = addr[13:11];
+  assign word = addr[10:0];
+  assign word_access = !addr[14] && word[10:7] == 4'd0 && WORD_MAPPED[word[6:0]];
+  assign match_access = !addr[14] && word[10];
+  assign control_access = addr[14] && addr[13:3] == 11'd0;
+  assign status_access = addr[14] && addr[13:0] == 14'd8;
+  assign tile_locked = tile_enable[tile] || tile_applied[tile];
+  assign control_locked = tile_enable[addr[2:0]] || tile_applied[addr[2:0]];
+
+  always_comb begin
+    refused = 1'b1;
+    if (word_access) begin
+      refused = write && tile_locked;
+    end else if (match_access) begin
+      refused = tile_locked;
+    end else if (control_access) begin
+      refused = write && config_wdata[1] != tile_stream[addr[2:0]] && control_locked;
+    end else if (status_access) begin
+      refused = write;
+    end
+  end
+
+  // answers
+  logic        finish;
+  logic        answer_clk;
+  logic        dropped;
+  logic [31:0] answer;
+  logic [31:0] tile_rdata;
+
+  always_comb begin
+    tile_rdata = 32'd0;
+    for (int t = 0; t < 8; t++) begin
+      tile_rdata = tile_rdata | config_rdata[t];
+    end
+  end
+
+  always_comb begin
+    answer = 32'd0;
+    if (state == WAIT && !write) begin
+      answer = tile_rdata;
+    end else if (state == DECODE && !refused && !write && control_access) begin
+      answer = {30'd0, tile_stream[addr[2:0]], tile_enable[addr[2:0]]};
+    end else if (state == DECODE && !refused && !write && status_access) begin
+      answer = {24'd0, tile_applied};
+    end
+  end
+
+  assign finish = (state == DECODE && (refused || control_access || status_access)) || (state == WAIT && config_ack != 8'd0);
+
+  nfa_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (finish),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ack_rdata <= answer;
+    ack_error <= state == DECODE && refused;
+  end
+
+  // sequence
+  logic [7:0] tile_select;
+
+  assign tile_select = 8'd1 << tile;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= DRAIN;
+      ack <= 1'b0;
+      dropped <= 1'b0;
+      control_write <= 1'b0;
+      config_load <= 8'd0;
+      config_start <= 8'd0;
+    end else begin
+      control_write <= 1'b0;
+      config_load <= 8'd0;
+      config_start <= 8'd0;
+      if (state != DRAIN && state != IDLE && !request_seen) begin
+        dropped <= 1'b1;
+      end
+      case (state)
+        DRAIN: begin
+          if (!request_seen) begin
+            ack <= 1'b0;
+            state <= IDLE;
+          end
+        end
+        IDLE: begin
+          dropped <= 1'b0;
+          if (request_seen) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          if (refused) begin
+            state <= DRAIN;
+          end else if (control_access) begin
+            control_write <= write;
+            state <= DRAIN;
+          end else if (status_access) begin
+            state <= DRAIN;
+          end else if (match_access) begin
+            config_load <= tile_select;
+            state <= START;
+          end else begin
+            config_start <= tile_select;
+            state <= WAIT;
+          end
+        end
+        START: begin
+          config_start <= tile_select;
+          state <= WAIT;
+        end
+        WAIT: begin
+          if (config_ack != 8'd0) begin
+            state <= DRAIN;
+          end
+        end
+        default: begin
+          state <= DRAIN;
+        end
+      endcase
+
+      // An access whose request fell while it ran was left by an APB reset.
+      // It finishes unreported.
+      if (finish) begin
+        ack <= request_seen && !dropped;
+        if (!request_seen || dropped) begin
+          state <= IDLE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      config_addr <= match_access ? {6'b100000, word[9], word[0]} : {1'b0, word[6:0]};
+      control_tile <= addr[2:0];
+      control_enable <= config_wdata[0];
+      control_stream <= config_wdata[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (config_ack == 8'd0 || state == WAIT);
+    end
+  end
+
+endmodule
