@@ -1,0 +1,1000 @@
+#!/usr/bin/env python3
+"""Writes the testbench programs in tests/cases/, one per run."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import nfa_model as nm  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# A program line is one word for $readmemh: bits 7:0 the operation, 15:8
+# flags, 47:16 argument A and 127:48 argument B. Beats and expected records
+# are packed tighter, as beat_word and expect_word show.
+OP_HEADER = 0xA5
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_BEAT = 0x03
+OP_EXPECT = 0x04
+OP_WAIT = 0x05
+OP_DRAIN = 0x06
+OP_RECORDS = 0x07
+OP_READY = 0x08
+OP_ACTION = 0x09
+OP_VALID = 0x0A
+OP_LOOP = 0x0B
+OP_ENDLOOP = 0x0C
+OP_END = 0xFF
+
+# access outcomes
+APB_OK = 0
+APB_ERROR = 1
+APB_EITHER = 2
+APB_ALTERNATIVE = 4
+
+# expect flags
+EXPECT_CUT = 0x08
+EXPECT_STATE_RUN = 0x10
+
+# m_axis_tready modes
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_LOW = 2
+
+# actions
+ACTION_WAIT_BYTES = 1
+ACTION_WINDOW_START = 2
+ACTION_WINDOW_STOP = 3
+ACTION_CUT = 4
+ACTION_HOLD = 5
+ACTION_CORE_RESET = 16
+ACTION_CORE_RELEASE = 17
+ACTION_CORE_RESET_APB = 18
+ACTION_APB_RESET = 19
+
+WINDOW_WORKLOAD = 0
+WINDOW_SINGLE_REPORTER = 1
+WINDOW_SHARED_REPORTERS = 2
+
+CUT_NO_FLOOR = 0xFFFF
+
+ALPHABET = b"abcdefghijklmnop"
+SMALL_ALPHABET = b"abcdexyr"
+
+
+def keep_mask(count):
+    return (1 << count) - 1
+
+
+def beat_word(stream, last, keep, data, times=1):
+    return OP_BEAT | (stream << 8) | (last << 9) | (keep << 16) | (data << 24) | ((times - 1) << 88)
+
+
+def expect_word(beat, count, flags):
+    """Flags 2:0 tile, 5 stream; 22:16 state, 39:24 count, 87:40 offset."""
+    fields = nm.split_beat(beat)
+    if count >= 1 << 16:
+        raise AssertionError("run too long")
+    flags |= fields["tile"] | (fields["stream"] << 5)
+    return OP_EXPECT | (flags << 8) | (fields["state"] << 16) | (count << 24) | (fields["offset"] << 40)
+
+
+class Program:
+    """A run's operations, with the cluster model following them in order."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = nm.Cluster()
+        self.lines = []
+        self.in_loop = False
+
+    def emit(self, op, flags=0, a=0, b=0):
+        self.lines.append(op | (flags << 8) | ((a & 0xFFFFFFFF) << 16) | (b << 48))
+
+    # APB
+    def write(self, address, data, expect=None):
+        outcome = self.model.apb_write(address, data)
+        flags = {True: APB_OK, False: APB_ERROR, None: APB_EITHER}[outcome]
+        if expect is not None and outcome != expect:
+            raise AssertionError("%s: write 0x%05x gives %s" % (self.name, address, outcome))
+        self.emit(OP_WRITE, flags, data, address)
+        return outcome
+
+    def read(self, address, expect=None):
+        ok, data = self.model.apb_read(address)
+        flags = {True: APB_OK, False: APB_ERROR, None: APB_EITHER}[ok]
+        if expect is not None and ok != expect:
+            raise AssertionError("%s: read 0x%05x gives %s" % (self.name, address, ok))
+        self.emit(OP_READ, flags, data, address)
+        return data
+
+    def read_either(self, address, first, second):
+        """Read that may return either of two values, both without error."""
+        self.emit(OP_READ, APB_ALTERNATIVE, first, address | (second << 32))
+
+    def ctrl(self, tile, enable, stream):
+        return self.write(nm.CTRL_BASE + 4 * tile, enable | (stream << 1))
+
+    def configure(self, tile, config, symbols):
+        for word in range(0x80):
+            if nm.word_bits(word) is not None:
+                self.write(nm.tile_address(tile, word), config.words[word], expect=True)
+        for symbol in sorted(set(symbols)):
+            for bank in range(2):
+                column = config.match[bank][symbol] or 0
+                for half in range(2):
+                    address = nm.tile_address(tile, nm.match_word(bank, symbol, half))
+                    self.write(address, (column >> (32 * half)) & 0xFFFFFFFF, expect=True)
+
+    def enable(self, tile, stream):
+        if self.model.stream_of[tile] != stream:
+            self.ctrl(tile, 0, stream)
+        self.ctrl(tile, 1, stream)
+
+    # streams
+    def beats(self, stream, payload, last=True, counts=None, cut_tiles=()):
+        """Send payload as beats. counts gives the bytes of each beat (0 to 8).
+
+        Records of cut_tiles may stop early, because the bench disables or
+        resets those tiles during the flow.
+        """
+        self.records()
+        payload = bytes(payload)
+        if counts is None:
+            counts = []
+            remaining = len(payload)
+            while remaining > 0:
+                counts.append(min(8, remaining))
+                remaining -= counts[-1]
+        if sum(counts) != len(payload):
+            raise AssertionError("beat counts do not cover the payload")
+        position = 0
+        for index, count in enumerate(counts):
+            chunk = payload[position:position + count]
+            position += count
+            data = int.from_bytes(chunk, "little")
+            # bytes that tkeep leaves out carry noise
+            for lane in range(count, 8):
+                data |= self.rng.randrange(256) << (8 * lane)
+            tlast = 1 if (last and index == len(counts) - 1) else 0
+            self.model.beat(stream, data, keep_mask(count), tlast)
+            self.lines.append(beat_word(stream, tlast, keep_mask(count), data))
+        self.records(cut_tiles)
+
+    def empty_last(self, stream):
+        """A beat with no byte that ends the flow."""
+        data = self.rng.getrandbits(64)
+        self.model.beat(stream, data, 0, 1)
+        self.lines.append(beat_word(stream, 1, 0, data))
+
+    def repeat_beat(self, stream, payload, times):
+        """One full beat sent several times, with no record expected."""
+        data = int.from_bytes(bytes(payload), "little")
+        for _ in range(times):
+            self.model.beat(stream, data, 0xFF, 0)
+        if any(self.model.records):
+            raise AssertionError("repeated beats must not report")
+        self.lines.append(beat_word(stream, 0, 0xFF, data, times))
+
+    def records(self, cut_tiles=()):
+        for tile, records in enumerate(self.model.take_records()):
+            self.expect_list(tile, records, tile in cut_tiles)
+
+    def expect_list(self, tile, records, cut=False):
+        index = 0
+        while index < len(records):
+            head = records[index]
+            run, mode = 1, 0
+            if index + 1 < len(records):
+                step = records[index + 1] - head
+                if step == 1:
+                    mode = 0
+                elif step == 1 << 52:
+                    mode = EXPECT_STATE_RUN
+                else:
+                    step = None
+                if step:
+                    while index + run < len(records) and records[index + run] - records[index + run - 1] == step:
+                        run += 1
+            self.lines.append(expect_word(head, run, mode | (EXPECT_CUT if cut else 0)))
+            index += run
+
+    # waits and bench controls
+    def wait(self, cycles):
+        self.emit(OP_WAIT, 0, cycles)
+
+    def drain(self, cycles=64, timeout=100000):
+        self.emit(OP_DRAIN, 0, cycles, timeout)
+
+    def wait_records(self, timeout=100000):
+        self.emit(OP_RECORDS, 0, timeout)
+
+    def settle(self):
+        """Every queued beat taken, every record out, pipelines empty."""
+        self.drain(0)
+        self.wait_records()
+        self.wait(64)
+
+    def ready(self, mode, percent=100, burst=1):
+        self.emit(OP_READY, mode, percent | (burst << 8))
+
+    def valid(self, stream, percent):
+        self.emit(OP_VALID, stream, percent)
+
+    def action(self, ident, a=0, b=0):
+        self.emit(OP_ACTION, ident, a, b)
+
+    def wait_bytes(self, stream, count, timeout=100000):
+        self.action(ACTION_WAIT_BYTES, count, stream | (timeout << 8))
+
+    def loop(self, times, body):
+        """Repeat body; its flows must be whole, so every pass gives the same records."""
+        start = list(self.model.offset)
+        self.emit(OP_LOOP, 0, times, 0)
+        marker = len(self.lines) - 1
+        body()
+        stride = [(self.model.offset[s] - start[s]) & nm.OFFSET_MASK for s in range(2)]
+        self.lines[marker] |= (stride[0] | (stride[1] << 32)) << 48
+        self.emit(OP_ENDLOOP)
+        for s in range(2):
+            self.model.offset[s] = (self.model.offset[s] + (times - 1) * stride[s]) & nm.OFFSET_MASK
+
+    def save(self):
+        body = self.lines + [OP_END]
+        header = OP_HEADER | (len(body) + 1) << 16
+        path = os.path.join(CASES, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by model/gen_cases.py, do not edit\n")
+            for value in [header] + body:
+                handle.write("%x\n" % value)
+        return path
+
+
+# rule building
+
+class Rules:
+    """A tile configuration assembled from patterns and elements."""
+
+    def __init__(self, rng, alphabet):
+        self.rng = rng
+        self.alphabet = bytes(alphabet)
+        self.config = nm.TileConfig()
+        for line in range(nm.GLOBALS):
+            self.config.set_select(line, rng.randrange(nm.SOURCE_NONE, 256))
+        for state in range(nm.STATES):
+            self.config.set_match(state, set())
+        self.patterns = []
+
+    def pattern(self, first_state, classes, start=nm.START_ALL, report=True, loops=()):
+        """States first_state onward, one per class, chained inside one row."""
+        if first_state % 16 + len(classes) > 16:
+            raise AssertionError("pattern crosses a row")
+        states = list(range(first_state, first_state + len(classes)))
+        for index, state in enumerate(states):
+            self.config.set_match(state, set(classes[index]))
+            mask = 0
+            if index > 0:
+                mask |= 1 << (states[index - 1] % 16)
+            if index in loops:
+                mask |= 1 << (state % 16)
+            self.config.set_row_mask(state, mask)
+        self.config.set_start(states[0], start)
+        if report:
+            self.config.set_report(states[-1])
+        self.patterns.append((states, classes))
+        return states
+
+    def link(self, line, source, target):
+        self.config.set_select(line, source)
+        self.config.set_global_mask(target, self.config.global_mask(target) | (1 << line))
+
+    def random_classes(self, length, widest=2):
+        return [bytes(self.rng.sample(self.alphabet, self.rng.randint(1, widest))) for _ in range(length)]
+
+    def instance(self, pattern_index):
+        states, classes = self.patterns[pattern_index]
+        return bytes(self.rng.choice(c) for c in classes)
+
+
+def background(rng, alphabet, length):
+    return bytes(rng.choice(alphabet) for _ in range(length))
+
+
+def random_counts(rng, length, allow_empty=True):
+    """Beat sizes with tkeep patterns that are contiguous from byte 0."""
+    counts = []
+    remaining = length
+    while remaining > 0:
+        roll = rng.random()
+        if roll < 0.6:
+            count = 8
+        elif roll < 0.7 and allow_empty:
+            count = 0
+        else:
+            count = rng.randint(1, 7)
+        count = min(count, remaining)
+        counts.append(count)
+        remaining -= count
+    return counts
+
+
+def start_program(name, seed):
+    return Program(name, seed)
+
+
+# workload
+
+def workload_rules(rng, tile):
+    rules = Rules(rng, ALPHABET)
+    for row in range(7):
+        for half in range(2):
+            length = rng.randint(5, 7)
+            rules.pattern(16 * row + 8 * half, rules.random_classes(length), loops=(rng.randrange(1, length),))
+    # boolean of two busy states, then a rare pair
+    rules.pattern(112, [b"abcdefgh"], report=False)
+    rules.pattern(113, [b"efghijkl"], report=False)
+    rules.config.set_boolean(0, 0b11, use_or=0)
+    rules.pattern(118, [b"p", b"o"])
+    rules.link(6, nm.SOURCE_BOOLEAN + 0, 118)
+    # latched counter of 'a' with clear on 'b', then a rare pair
+    rules.pattern(120, [b"a"], report=False)
+    rules.pattern(121, [b"b"], report=False)
+    rules.config.set_counter(0, 3, enable=1, latch=1)
+    rules.pattern(122, [b"c", b"d", b"n"])
+    rules.link(7, nm.SOURCE_COUNTER + 0, 122)
+    for j in range(1, nm.BOOLEANS):
+        rules.config.set_boolean(j, rng.getrandbits(16), rng.getrandbits(1), rng.getrandbits(1))
+    return rules
+
+
+def workload_traffic(rng, rules_list, length):
+    """Background with an instance of some tile's pattern every few hundred bytes."""
+    data = bytearray()
+    while len(data) < length:
+        data += background(rng, ALPHABET, rng.randint(150, 450))
+        rules = rng.choice(rules_list)
+        data += rules.instance(rng.randrange(14))
+    return bytes(data[:length])
+
+
+def build_workload():
+    p = start_program("workload", 1)
+    rules = [workload_rules(p.rng, t) for t in range(nm.TILES)]
+    for tile in range(nm.TILES):
+        p.configure(tile, rules[tile].config, ALPHABET)
+    for tile in range(nm.TILES):
+        p.enable(tile, tile // 4)
+
+    # both streams with full beats, flows of 1 KiB
+    length = 6144
+    flow = 1024
+    traffic = [workload_traffic(p.rng, rules[4 * s:4 * s + 4], length) for s in range(2)]
+    for start in range(0, length, flow):
+        for s in range(2):
+            p.beats(s, traffic[s][start:start + flow], last=True)
+
+    p.wait_bytes(0, 768)
+    p.wait_bytes(1, 768)
+    p.action(ACTION_WINDOW_START)
+    p.wait_bytes(0, length - 256)
+    p.wait_bytes(1, length - 256)
+    p.action(ACTION_WINDOW_STOP, WINDOW_WORKLOAD)
+    p.settle()
+    return p
+
+
+# elements
+
+def elements_rules(rng, tile):
+    rules = Rules(rng, SMALL_ALPHABET)
+    everything = SMALL_ALPHABET
+    if tile == 0:
+        # counter target 2 on 'c', report the state after it
+        rules.pattern(120, [b"c"], report=False)
+        rules.config.set_counter(0, 2, enable=1, latch=0)
+        rules.pattern(5, [everything], start=nm.START_NONE)
+        rules.link(0, nm.SOURCE_COUNTER + 0, 5)
+        # latch with clear on 'r'
+        rules.pattern(122, [b"c"], report=False)
+        rules.pattern(123, [b"r"], report=False)
+        rules.config.set_counter(1, 2, enable=1, latch=1)
+        rules.pattern(6, [everything], start=nm.START_NONE)
+        rules.link(1, nm.SOURCE_COUNTER + 1, 6)
+        # target 0 never fires, a disabled counter gives 0
+        rules.pattern(124, [b"c"], report=False)
+        rules.config.set_counter(2, 0, enable=1, latch=1)
+        rules.pattern(7, [everything], start=nm.START_NONE)
+        rules.link(2, nm.SOURCE_COUNTER + 2, 7)
+        rules.pattern(126, [b"c"], report=False)
+        rules.config.set_counter(3, 1, enable=0, latch=0)
+        rules.pattern(8, [everything], start=nm.START_NONE)
+        rules.link(3, nm.SOURCE_COUNTER + 3, 8)
+        # a state on a global line, for comparison
+        rules.pattern(40, [b"x", b"y"], report=False)
+        rules.pattern(70, [everything], start=nm.START_NONE)
+        rules.link(4, 41, 70)
+    elif tile == 1:
+        rules.pattern(112, [b"a"], report=False)
+        rules.pattern(113, [b"ab"], report=False)
+        rules.pattern(114, [b"bc"], report=False)
+        rules.pattern(115, [b"c"], report=False)
+        rules.config.set_boolean(0, 0b0011, use_or=0, invert=0)
+        rules.config.set_boolean(1, 0b1100, use_or=1, invert=0)
+        rules.config.set_boolean(2, 0b0110, use_or=0, invert=1)
+        rules.config.set_boolean(3, 0b1001, use_or=1, invert=1)
+        rules.config.set_boolean(4, 0, use_or=0, invert=0)
+        rules.config.set_boolean(5, 0, use_or=1, invert=1)
+        rules.config.set_boolean(6, 0, use_or=1, invert=0)
+        rules.config.set_boolean(7, 0xFFFF, use_or=0, invert=0)
+        targets = [everything, b"abcd", b"ab", b"xy", b"x", b"y", everything, everything]
+        for j in range(nm.BOOLEANS):
+            rules.pattern(j, [targets[j]], start=nm.START_NONE)
+            rules.link(j, nm.SOURCE_BOOLEAN + j, j)
+    elif tile == 2:
+        # count and clear on one byte: clear wins
+        rules.pattern(120, [b"ac"], report=False)
+        rules.pattern(121, [b"bc"], report=False)
+        rules.config.set_counter(0, 3, enable=1, latch=1)
+        rules.pattern(10, [everything], start=nm.START_NONE)
+        rules.link(0, nm.SOURCE_COUNTER + 0, 10)
+        rules.pattern(122, [b"a"], report=False)
+        rules.config.set_counter(1, 1, enable=1, latch=0)
+        rules.pattern(11, [everything], start=nm.START_NONE)
+        rules.link(1, nm.SOURCE_COUNTER + 1, 11)
+        # counts 'da' pairs through a row link
+        rules.pattern(123, [b"d", b"a"], report=False)
+        rules.config.set_counter(2, 5, enable=1, latch=0)
+        rules.pattern(12, [everything], start=nm.START_NONE)
+        rules.link(2, nm.SOURCE_COUNTER + 2, 12)
+        # latch with a clear state that never matches
+        rules.pattern(126, [b"e"], report=False)
+        rules.config.set_counter(3, 2, enable=1, latch=1)
+        rules.pattern(13, [everything], start=nm.START_NONE)
+        rules.link(3, nm.SOURCE_COUNTER + 3, 13)
+        # counter into a last-row state into a boolean
+        rules.pattern(116, [b"x"], start=nm.START_NONE, report=False)
+        rules.link(5, nm.SOURCE_COUNTER + 1, 116)
+        rules.config.set_boolean(0, 1 << 4, use_or=1)
+        rules.pattern(14, [everything], start=nm.START_NONE)
+        rules.link(4, nm.SOURCE_BOOLEAN + 0, 14)
+    else:
+        # long target and first-byte behaviour
+        rules.pattern(120, [b"abc"], report=False)
+        rules.config.set_counter(0, 37, enable=1, latch=0)
+        rules.pattern(20, [everything], start=nm.START_NONE)
+        rules.link(0, nm.SOURCE_COUNTER + 0, 20)
+        rules.pattern(116, [everything], start=nm.START_FIRST, report=False)
+        rules.pattern(117, [b"abxy"], start=nm.START_FIRST, report=False)
+        rules.config.set_boolean(0, 0b11, use_or=0)
+        rules.pattern(21, [everything], start=nm.START_NONE)
+        rules.link(1, nm.SOURCE_BOOLEAN + 0, 21)
+        rules.config.set_boolean(1, 0b10, use_or=1, invert=1)
+        rules.pattern(22, [b"abcde"], start=nm.START_NONE)
+        rules.link(2, nm.SOURCE_BOOLEAN + 1, 22)
+        rules.pattern(33, [b"e", b"e", b"r"], start=nm.START_FIRST)
+        rules.pattern(122, [b"r"], report=False)
+        rules.pattern(123, [b"x"], report=False)
+        rules.config.set_counter(1, 2, enable=1, latch=1)
+        rules.pattern(23, [b"y"], start=nm.START_NONE)
+        rules.link(3, nm.SOURCE_COUNTER + 1, 23)
+    return rules
+
+
+def build_elements():
+    p = start_program("elements", 2)
+    rules = [elements_rules(p.rng, t) for t in range(4)]
+    for tile in range(4):
+        p.configure(tile, rules[tile].config, SMALL_ALPHABET)
+        p.enable(tile, tile % 2)
+
+    fixed = [b"ccc", b"cccccc", b"ccrcc", b"crcccrccc", b"xyxxy", b"cxcxc",
+             b"abcabccba", b"aabbcc", b"xyyx", b"dadadadadada", b"ecce", b"ccacbcc"]
+    for index, text in enumerate(fixed):
+        p.beats(index % 2, text)
+        p.beats((index + 1) % 2, text, counts=random_counts(p.rng, len(text), allow_empty=False))
+    for _ in range(16):
+        for s in range(2):
+            text = background(p.rng, SMALL_ALPHABET, p.rng.randint(8, 90))
+            p.beats(s, text, counts=random_counts(p.rng, len(text)))
+    p.settle()
+    return p
+
+
+# reload
+
+def plain_rules(rng, alphabet, first_states, widest=3):
+    rules = Rules(rng, alphabet)
+    for first in first_states:
+        rules.pattern(first, rules.random_classes(rng.randint(2, 4), widest=widest), loops=(1,))
+    return rules
+
+
+def flood_rules(rng, alphabet, count):
+    """count states that report on every byte."""
+    rules = Rules(rng, alphabet)
+    for state in range(count):
+        rules.pattern(state, [alphabet])
+    return rules
+
+
+def build_reload():
+    p = Program("reload", 3)
+    alpha = SMALL_ALPHABET
+    old = plain_rules(p.rng, alpha, [0, 20, 36, 52, 70])
+    new = plain_rules(p.rng, alpha, [3, 24, 40, 57, 90, 101])
+    steady = plain_rules(p.rng, alpha, [8, 66, 99])
+
+    # tile 0 reloaded in mid-flow while tile 2 stays on stream 0
+    marks = alpha + b"qz"
+    p.configure(0, old.config, marks)
+    p.configure(2, steady.config, marks)
+    p.enable(0, 0)
+    p.enable(2, 0)
+    p.beats(0, background(p.rng, alpha, 2400), cut_tiles=[0])
+    p.wait_bytes(0, 800)
+    p.action(ACTION_CUT, 32, 0)
+    p.model.write_cluster_register(nm.CTRL_BASE + 0, 0)
+    p.configure(0, new.config, marks)
+    p.enable(0, 0)
+    p.read(nm.STATUS_ADDR)
+    p.settle()
+    p.beats(0, background(p.rng, alpha, 700))
+    p.settle()
+    p.read(nm.STATUS_ADDR)
+
+    # tile 1 reloaded while stream 1 is idle in mid-flow
+    p.configure(1, old.config, marks)
+    p.enable(1, 1)
+    p.beats(1, background(p.rng, alpha, 300), last=False)
+    p.settle()
+    p.ctrl(1, 0, 1)
+    p.read(nm.STATUS_ADDR)
+    p.configure(1, new.config, marks)
+    p.ctrl(1, 1, 1)
+    p.read(nm.STATUS_ADDR)
+    p.read(nm.CTRL_BASE + 4)
+    # requested but not applied, so match SRAM and configuration writes are refused
+    p.write(nm.tile_address(1, nm.match_word(0, ord("a"), 0)), 0x1234, expect=False)
+    p.read(nm.tile_address(1, nm.match_word(1, ord("b"), 1)), expect=False)
+    p.write(nm.tile_address(1, 0x10), 0x5678, expect=False)
+    p.read(nm.tile_address(1, 0x10), expect=True)
+    p.beats(1, background(p.rng, alpha, 200), last=True)
+    p.settle()
+    p.read(nm.STATUS_ADDR)
+    p.beats(1, background(p.rng, alpha, 400), last=True)
+    p.settle()
+    p.read(nm.STATUS_ADDR)
+
+    # tile 3 moved to stream 1 with records of its last stream 0 bytes still queued
+    switch = Rules(p.rng, marks)
+    switch.pattern(9, [b"q"])
+    switch.pattern(10, [b"z"])
+    switch.pattern(11, [marks], start=nm.START_NONE)
+    switch.config.set_row_mask(11, 1 << 10)
+    p.configure(3, switch.config, marks)
+    p.enable(3, 0)
+    p.settle()
+    p.ready(READY_LOW)
+    p.beats(0, background(p.rng, alpha, 61) + b"qzqz")
+    p.drain(96)
+    p.ctrl(3, 0, 0)
+    p.ctrl(3, 0, 1)
+    p.ctrl(3, 1, 1)
+    p.ready(READY_HIGH)
+    p.settle()
+    p.beats(1, b"abqzq" + background(p.rng, alpha, 20) + b"zq")
+    p.settle()
+
+    # tile 4 re-enabled while its stall is still high
+    p.configure(4, flood_rules(p.rng, marks, 96).config, marks)
+    p.enable(4, 1)
+    p.settle()
+    p.beats(1, background(p.rng, alpha, 48), cut_tiles=[4])
+    p.wait_bytes(1, p.model.offset[1] - 40)
+    p.action(ACTION_CUT, CUT_NO_FLOOR, 4 | (1 << 8))
+    p.model.write_cluster_register(nm.CTRL_BASE + 16, 2)
+    p.ctrl(4, 1, 1)
+    p.beats(1, background(p.rng, alpha, 24))
+    p.settle()
+    p.read(nm.STATUS_ADDR)
+    return p
+
+
+# match SRAM
+
+def build_match_ram():
+    p = Program("match_ram", 4)
+    alpha = ALPHABET
+    rules = [plain_rules(p.rng, alpha, [0, 17, 34, 51, 68, 85, 102], widest=2) for _ in range(4)]
+    for index, tile in enumerate(range(4, 8)):
+        p.configure(tile, rules[index].config, alpha)
+        p.enable(tile, 1)
+
+    # tile 2 follows the busy stream while its SRAMs are written
+    p.ctrl(2, 0, 1)
+
+    def flow():
+        text = bytearray(background(p.rng, alpha, 500))
+        for _ in range(3):
+            owner = p.rng.choice(rules)
+            position = p.rng.randrange(len(text) - 8)
+            piece = owner.instance(p.rng.randrange(7))
+            text[position:position + len(piece)] = piece
+        p.beats(1, bytes(text))
+
+    p.loop(200, flow)
+
+    columns = {}
+    for word in range(nm.MATCH_FIRST, nm.MATCH_LAST + 1, 2):
+        low, high = p.rng.getrandbits(32), p.rng.getrandbits(32)
+        p.write(nm.tile_address(2, word), low, expect=True)
+        p.write(nm.tile_address(2, word + 1), high, expect=True)
+        columns[word] = (low, high)
+    for word in range(nm.MATCH_FIRST, nm.MATCH_LAST + 1):
+        p.read(nm.tile_address(2, word), expect=True)
+
+    # a staged half changes nothing until half 1 is written, to any word
+    staged = nm.tile_address(2, nm.match_word(0, 0x41, 0))
+    p.write(staged, 0x0F0F1234, expect=True)
+    p.read(staged, expect=True)
+    p.read(staged + 4, expect=True)
+    other = nm.tile_address(2, nm.match_word(1, 0x07, 1))
+    p.write(other, 0x89ABCDEF, expect=True)
+    p.read(other - 4, expect=True)
+    p.read(other, expect=True)
+    p.read(staged, expect=True)
+
+    # the written columns now match a flow of every symbol on stream 0
+    p.settle()
+    user = Rules(p.rng, bytes(range(256)))
+    user.config.match = p.model.configs[2].match
+    for first in (0, 20, 60, 64, 90, 120):
+        user.config.set_start(first, nm.START_ALL)
+        for state in range(first + 1, first + 5):
+            user.config.set_row_mask(state, 1 << ((state - 1) % 16))
+        user.config.set_report(first + 4)
+    user.config.set_report(127)
+    user.config.set_report(63)
+    user.config.set_start(63, nm.START_FIRST)
+    user.config.set_start(127, nm.START_ALL)
+    p.configure(2, user.config, b"")
+    p.enable(2, 0)
+    symbols = list(range(256))
+    p.rng.shuffle(symbols)
+    p.beats(0, bytes(symbols) + bytes(reversed(symbols)))
+    p.settle()
+    return p
+
+
+# backpressure
+
+def build_backpressure():
+    p = Program("backpressure", 5)
+    alpha = SMALL_ALPHABET
+    marks = alpha + b"qz"
+    for tile in range(nm.TILES):
+        rules = plain_rules(p.rng, alpha, [0, 5, 10, 16, 21, 26, 40, 75, 106], widest=2)
+        if tile == 0:
+            rules.pattern(100, [b"q"])
+        p.configure(tile, rules.config, marks)
+        p.enable(tile, tile % 2)
+
+    # bursty ready, with holds past the 16-cycle limit
+    p.ready(READY_RANDOM, 50, 24)
+    p.valid(0, 85)
+    p.valid(1, 70)
+    for _ in range(12):
+        for s in range(2):
+            text = background(p.rng, alpha, p.rng.randint(60, 240))
+            p.beats(s, text, counts=random_counts(p.rng, len(text)))
+    p.settle()
+
+    # one record held for a long time while both streams offer bytes
+    p.ready(READY_LOW)
+    p.valid(0, 100)
+    p.valid(1, 100)
+    p.beats(0, b"qzzzzzzz", last=False)
+    p.repeat_beat(0, b"zzzzzzzz", 300)
+    p.beats(0, b"zzzq")
+    p.repeat_beat(1, b"zzzzzzzz", 300)
+    p.beats(1, b"zzzz")
+    p.action(ACTION_HOLD, 3000)
+    p.ready(READY_HIGH)
+    p.settle()
+    return p
+
+
+# report rate
+
+def build_report_rate():
+    p = Program("report_rate", 6)
+    alpha = SMALL_ALPHABET
+    fill = b"z"
+    for tile in range(4):
+        p.configure(tile, flood_rules(p.rng, alpha, 1).config, alpha + fill)
+    sparse = plain_rules(p.rng, alpha, [3, 36, 60], widest=1)
+    p.configure(4, sparse.config, alpha + fill)
+
+    # one tile reporting on every byte
+    p.enable(0, 0)
+    p.beats(0, background(p.rng, alpha, 3200))
+    p.wait_bytes(0, 600)
+    p.action(ACTION_WINDOW_START)
+    p.wait_bytes(0, 2800)
+    p.action(ACTION_WINDOW_STOP, WINDOW_SINGLE_REPORTER)
+    p.settle()
+
+    # four tiles on stream 0 stall it, stream 1 runs on
+    for tile in (1, 2, 3):
+        p.enable(tile, 0)
+    p.enable(4, 1)
+    start = [p.model.offset[0], p.model.offset[1]]
+    p.beats(0, background(p.rng, alpha, 2400))
+    for _ in range(4):
+        p.beats(1, background(p.rng, alpha, 64), last=False)
+        p.repeat_beat(1, fill * 8, 300)
+    p.beats(1, b"dxa")
+    p.wait_bytes(0, start[0] + 400)
+    p.action(ACTION_WINDOW_START)
+    p.wait_bytes(0, start[0] + 1600)
+    p.action(ACTION_WINDOW_STOP, WINDOW_SHARED_REPORTERS)
+    p.settle()
+    return p
+
+
+# core reset
+
+def build_core_reset():
+    p = Program("core_reset", 7)
+    alpha = SMALL_ALPHABET
+    p.configure(0, plain_rules(p.rng, alpha, [0, 20, 40, 60, 80]).config, alpha)
+    p.configure(5, plain_rules(p.rng, alpha, [4, 24, 44, 64, 84]).config, alpha)
+    spare = plain_rules(p.rng, alpha, [1])
+    p.configure(6, spare.config, alpha)
+    target = nm.tile_address(6, 0x21)
+    refused = nm.tile_address(6, 0x22)
+
+    def traffic_until_reset():
+        p.enable(0, 0)
+        p.enable(5, 1)
+        p.beats(0, background(p.rng, alpha, 1200), cut_tiles=[0, 5])
+        p.beats(1, background(p.rng, alpha, 1200), cut_tiles=[0, 5])
+
+    def after_release():
+        p.model.reset_core()
+        # beats offered before the release, taken from its first cycle
+        p.beats(0, background(p.rng, alpha, 40))
+        p.beats(1, background(p.rng, alpha, 44))
+        p.action(ACTION_CORE_RELEASE)
+        p.read(nm.CTRL_BASE)
+        p.read(nm.STATUS_ADDR)
+        p.read(refused)
+        p.settle()
+        p.enable(0, 0)
+        p.enable(5, 1)
+        p.beats(0, background(p.rng, alpha, 900))
+        p.beats(1, background(p.rng, alpha, 700))
+        p.settle()
+
+    # reset in mid-traffic
+    traffic_until_reset()
+    p.wait_bytes(0, 600)
+    p.action(ACTION_CORE_RESET, 64, refused)
+    after_release()
+
+    # reset in mid-transfer, early and late in the access
+    for delay, data in ((1, 0x13572468), (12, 0x0BADF00D)):
+        old = p.model.configs[6].words[0x21]
+        traffic_until_reset()
+        p.wait_bytes(0, p.model.offset[0] - 900)
+        p.action(ACTION_CORE_RESET_APB, data, target | (delay << 32))
+        after_release()
+        p.read_either(target, old, data)
+        p.model.configs[6].words[0x21] = data
+        p.write(target, data)
+    return p
+
+
+# APB reset
+
+def build_apb_reset():
+    p = Program("apb_reset", 8)
+    alpha = SMALL_ALPHABET
+    p.configure(1, plain_rules(p.rng, alpha, [0, 20, 40, 60, 80]).config, alpha)
+    p.configure(4, plain_rules(p.rng, alpha, [4, 24, 44, 64, 84]).config, alpha)
+    p.configure(6, plain_rules(p.rng, alpha, [2]).config, alpha)
+    p.enable(1, 0)
+    p.enable(4, 1)
+    p.beats(0, background(p.rng, alpha, 4000))
+    p.beats(1, background(p.rng, alpha, 4000))
+    p.wait_bytes(0, 400)
+
+    # a write cut off by the reset, then a read in the first cycle after it
+    stale = nm.tile_address(6, 0x30)
+    probe = nm.tile_address(6, 0x31)
+    old = p.model.configs[6].words[0x30]
+    p.action(ACTION_APB_RESET, 0x600DCAFE, stale | (1 << 17) | (probe << 24) | (p.model.configs[6].words[0x31] << 48))
+    p.read_either(stale, old, 0x600DCAFE)
+    p.model.configs[6].words[0x30] = 0x600DCAFE
+    p.write(stale, 0x600DCAFE)
+
+    # a read cut off by the reset must not answer the next read
+    stale = nm.tile_address(6, 0x32)
+    probe = nm.tile_address(6, 0x33)
+    p.wait_bytes(0, 1600)
+    p.action(ACTION_APB_RESET, 0, stale | (probe << 24) | (p.model.configs[6].words[0x33] << 48))
+    p.read(stale)
+    p.write(probe, 0x12345678)
+    p.read(probe)
+    p.read(nm.STATUS_ADDR)
+    p.settle()
+    return p
+
+
+# register map
+
+def build_config_errors():
+    p = Program("config_errors", 9)
+    alpha = SMALL_ALPHABET
+    tile = 5
+
+    # every word written and read back
+    for word in range(0x80):
+        p.write(nm.tile_address(tile, word), p.rng.getrandbits(32))
+    for word in range(0x80):
+        p.read(nm.tile_address(tile, word))
+    for word in (0x00, 0x3F, 0x40, 0x5F, 0x60, 0x6B, 0x6D, 0x73, 0x7F):
+        p.write(nm.tile_address(tile, word), 0xFFFFFFFF)
+        p.read(nm.tile_address(tile, word))
+        p.write(nm.tile_address(tile, word), 0)
+        p.read(nm.tile_address(tile, word))
+
+    # unmapped addresses
+    for address in (nm.tile_address(tile, 0x80), nm.tile_address(tile, 0x3FF), nm.tile_address(0, 0x200),
+                    nm.tile_address(7, 0x100), 0x10024, 0x1003C, 0x10040, 0x18000, 0x1FFFC):
+        p.write(address, 0xFFFFFFFF, expect=False)
+        p.read(address, expect=False)
+    p.write(nm.STATUS_ADDR, 0xFF, expect=False)
+
+    # every TILE_CTRL, with address bits 1:0 ignored
+    for t in range(nm.TILES):
+        p.write(nm.CTRL_BASE + 4 * t + (t % 4), 2 * (t % 2) | 0xFFFFFFFC)
+    for t in range(nm.TILES):
+        p.read(nm.CTRL_BASE + 4 * t + 3 - (t % 4))
+    for t in range(nm.TILES):
+        p.write(nm.CTRL_BASE + 4 * t, 0)
+    p.read(nm.STATUS_ADDR + 3)
+
+    # refusals with the enable requested and not yet applied
+    rules = plain_rules(p.rng, alpha, [0, 33, 66, 99])
+    p.configure(tile, rules.config, alpha)
+    match_address = nm.tile_address(tile, nm.match_word(1, ord("c"), 0))
+    p.read(match_address, expect=True)
+    p.ctrl(tile, 1, 0)
+    p.read(nm.STATUS_ADDR)
+    p.write(nm.tile_address(tile, 0x41), 1, expect=False)
+    p.read(nm.tile_address(tile, 0x41), expect=True)
+    p.write(match_address, 7, expect=False)
+    p.write(match_address + 4, 7, expect=False)
+    p.read(match_address, expect=False)
+    p.write(nm.CTRL_BASE + 4 * tile, 3, expect=False)
+    p.read(nm.CTRL_BASE + 4 * tile)
+    p.write(nm.CTRL_BASE + 4 * tile, 1, expect=True)
+    p.write(nm.CTRL_BASE + 4 * tile, 0, expect=True)
+    p.write(nm.CTRL_BASE + 4 * tile, 2, expect=True)
+    p.write(nm.CTRL_BASE + 4 * tile, 3, expect=True)
+
+    # the same with the enable applied
+    p.beats(1, background(p.rng, alpha, 64))
+    p.settle()
+    p.read(nm.STATUS_ADDR)
+    p.write(nm.tile_address(tile, 0x60), 0, expect=False)
+    p.write(nm.tile_address(tile, nm.match_word(0, ord("a"), 1)), 0, expect=False)
+    p.read(nm.tile_address(tile, nm.match_word(0, ord("a"), 1)), expect=False)
+    p.write(nm.CTRL_BASE + 4 * tile, 1, expect=False)
+    p.read(nm.CTRL_BASE + 4 * tile)
+    for word in (0x00, 0x45, 0x61, 0x69, 0x6C, 0x70, 0x79):
+        p.read(nm.tile_address(tile, word), expect=True)
+    p.beats(1, background(p.rng, alpha, 64))
+    p.settle()
+    p.write(nm.CTRL_BASE + 4 * tile, 2, expect=True)
+    p.read(nm.STATUS_ADDR)
+    p.read(match_address, expect=True)
+    p.write(nm.tile_address(tile, 0x60), 0, expect=True)
+    p.read(nm.tile_address(tile, 0x60))
+    return p
+
+
+# random flows
+
+def random_rules(rng, alphabet):
+    rules = Rules(rng, alphabet)
+    c = rules.config
+    for state in range(nm.STATES):
+        c.set_match(state, {symbol for symbol in alphabet if rng.random() < 0.4})
+        c.set_row_mask(state, sum(1 << j for j in range(16) if rng.random() < 0.07))
+        c.set_global_mask(state, sum(1 << g for g in range(8) if rng.random() < 0.05))
+        roll = rng.random()
+        c.set_start(state, nm.START_FIRST if roll < 0.08 else nm.START_ALL if roll < 0.14 else nm.START_NONE)
+        c.set_report(state, 1 if rng.random() < 0.04 else 0)
+    for line in range(nm.GLOBALS):
+        roll = rng.random()
+        if roll < 0.4:
+            c.set_select(line, rng.randrange(nm.STATES))
+        elif roll < 0.6:
+            c.set_select(line, nm.SOURCE_COUNTER + rng.randrange(nm.COUNTERS))
+        elif roll < 0.85:
+            c.set_select(line, nm.SOURCE_BOOLEAN + rng.randrange(nm.BOOLEANS))
+        else:
+            c.set_select(line, rng.randrange(nm.SOURCE_NONE, 256))
+    for k in range(nm.COUNTERS):
+        c.set_counter(k, rng.randint(0, 6), enable=int(rng.random() < 0.85), latch=rng.getrandbits(1))
+    for j in range(nm.BOOLEANS):
+        mask = sum(1 << i for i in range(16) if rng.random() < 0.25)
+        c.set_boolean(j, mask, rng.getrandbits(1), rng.getrandbits(1))
+    return rules
+
+
+def build_flows():
+    p = Program("flows", 10)
+    alpha = SMALL_ALPHABET
+    enabled = []
+    for seed in range(3):
+        for tile in enabled:
+            p.ctrl(tile, 0, p.model.stream_of[tile])
+        enabled = sorted(p.rng.sample(range(nm.TILES), 4))
+        for tile in enabled:
+            p.configure(tile, random_rules(p.rng, alpha).config, alpha)
+            p.enable(tile, p.rng.getrandbits(1))
+        p.ready(READY_RANDOM, p.rng.choice((60, 85, 100)), 6)
+        p.valid(0, p.rng.choice((50, 80, 100)))
+        p.valid(1, p.rng.choice((50, 80, 100)))
+        for _ in range(14):
+            for s in range(2):
+                text = background(p.rng, alpha, p.rng.randint(1, 160))
+                counts = random_counts(p.rng, len(text))
+                last = p.rng.random() < 0.85
+                p.beats(s, text, last=last, counts=counts)
+                if not last and p.rng.random() < 0.5:
+                    p.empty_last(s)
+        p.settle()
+    return p
+
+
+BUILDERS = {
+    "workload": build_workload,
+    "elements": build_elements,
+    "reload": build_reload,
+    "match_ram": build_match_ram,
+    "backpressure": build_backpressure,
+    "report_rate": build_report_rate,
+    "core_reset": build_core_reset,
+    "apb_reset": build_apb_reset,
+    "config_errors": build_config_errors,
+    "flows": build_flows,
+}
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    total = 0
+    for name, builder in BUILDERS.items():
+        program = builder()
+        path = program.save()
+        size = os.path.getsize(path)
+        total += size
+        counts = {}
+        for line in program.lines:
+            counts[line & 0xFF] = counts.get(line & 0xFF, 0) + 1
+        print("%-14s %6d lines %7d bytes  writes %5d reads %5d beats %5d expects %5d" % (
+            name, len(program.lines), size, counts.get(OP_WRITE, 0), counts.get(OP_READ, 0),
+            counts.get(OP_BEAT, 0), counts.get(OP_EXPECT, 0)))
+    print("total %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()
