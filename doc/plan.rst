@@ -82,7 +82,7 @@ State array and symbol loop
 
 A tile holds ``STATES`` states in rows of 16, so 128 states make eight rows. The byte that the spine holds for the tile drives the address pins of both match SRAMs through buffers only. One cycle later each SRAM returns the 64 match bits of its half of the states for that byte, and the state array forms ``active_next`` as given in Interface, Element behaviour.
 
-``row_or[s]`` is a 16-input AND-OR of the state's own row under its ``ROW_MASK``. ``global_or[s]`` is an 8-input AND-OR of the global lines under its ``GLOBAL_MASK``. Each global line selects one of 140 sources (128 states, four counters, eight booleans) by an 8-bit code. The code is decoded to one-hot selects straight from the configuration flip-flops, outside the loop, so the loop sees only a wide AND-OR of about three gate levels instead of the eight levels of a tree of 2:1 multiplexers (finding R14).
+``row_or[s]`` is a 16-input AND-OR of the state's own row under its ``ROW_MASK``. ``global_or[s]`` is an 8-input AND-OR of the global lines under its ``GLOBAL_MASK``. Each global line selects one of 140 sources (128 states, four counters, eight booleans) by an 8-bit code. The low and high nibbles of the code are decoded to one-hot selects straight from the configuration flip-flops, outside the loop. The loop then sees a 16-input AND-OR within each group of 16 sources and a 9-input AND-OR across the groups, instead of the eight levels of a tree of 2:1 multiplexers (finding R14).
 
 The symbol loop runs from the active flip-flops through the global select, the row and global OR and the match AND back to the active flip-flops in one cycle. It is the critical path of the tile and is estimated at about 950 ps of the 1,250 ps period at the slow corner, with OCV and setup uncertainty. The match bits enter the same cone from the SRAM outputs, so this figure rests on the SRAM's typical-only view and is an estimate.
 
@@ -107,7 +107,7 @@ Counters and booleans act on the same byte as the states that feed them, as the 
      - ``active_next`` of the last row under a 16-bit mask
      - registered AND or OR, optionally inverted
 
-A counter keeps a registered flag that its count is one below the target, so the fire decision is one AND of that flag with the count input, the inverted clear input and the enable. The count itself is a 12-bit increment behind the same inputs. A boolean is a 16-input AND-OR. Element outputs reach states only through the global lines, so no combinational loop can form. The offline rule compiler places states that feed an element in these positions and replicates them where a state feeds more than one.
+A counter compares its count before the byte with the target less one. The count and the first-byte flag are registered, so the comparison is ready early in the cycle and only the final AND with the count input, the inverted clear input and the enable waits for ``active_next``. The next count is a 12-bit increment selected by the same late inputs. A boolean is a 16-input AND-OR. Element outputs reach states only through the global lines, so no combinational loop can form. The offline rule compiler places states that feed an element in these positions and replicates them where a state feeds more than one.
 
 The case that fixed this arrangement (finding R1) is a counter with target 2 fed by a state that matches ``c``, a reporting state after it that also matches ``c``, and the input ``ccc``.
 
@@ -125,11 +125,11 @@ The case that fixed this arrangement (finding R1) is a counter with target 2 fed
      - not enabled
    * - 1
      - 1
-     - fires, output registered
+     - fires and counts to 2, output registered
      - not enabled
    * - 2
-     - 0 (pulse)
-     - output high on the global line
+     - 2
+     - holds, output high on the global line
      - enabled and matched, reports at offset 2
 
 Had the counter taken its input from a global line, the count would reach 2 only on byte 2, its output would enable the reporting state on byte 3, and with ``ccc`` nothing would be reported.
@@ -187,18 +187,18 @@ Configuration is held in flip-flops in 32-bit words. Each word sits behind its o
 Match SRAM access
 ~~~~~~~~~~~~~~~~~
 
-Bank 0 (``fakeram_256x64``) holds states 0 to 63 and stands against the west edge. Bank 1 holds states 64 to 127 and stands against the east edge. Both are read on every valid byte with the byte as the address.
+Bank 0 (``fakeram_256x64``) holds states 0 to 63 and bank 1 states 64 to 127. Both have their chip enable tied high and read the column at ``sym_byte`` in every cycle, which the power figures assume.
 
-A configuration access reaches the SRAMs only while the tile is disabled with no enable pending and has no valid byte. The spine then loads the tile's byte register with the word address, so the same pins carry the address, and holds it until the access is answered. A write of half 0 is staged in the tile. A write of half 1 writes the whole 64-bit word from it and the staged half, because the SRAM has no write mask. A read returns the addressed half on ``cfg_rdata`` with ``cfg_ack``.
+A configuration access reaches the SRAMs only while the tile is disabled with no enable pending and has no valid byte. The spine then loads the tile's byte register with the word address, so the same pins carry the address, and holds it until the access is answered. A write of half 0 is staged in the tile. A write of half 1 writes the whole 64-bit word from it and the staged half, because the SRAM has no write mask. A read returns the addressed half on ``cfg_rdata``. The tile answers every request with ``cfg_ack`` three cycles after ``cfg_req``.
 
 Reports and the credit path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A state with its report bit set reports when it becomes active. On each valid byte the tile forms the hit vector ``active_next & REPORT`` and pushes it, with the byte's 20-bit offset and stream bit, into the hit FIFO when it is not zero. The offset and stream bit travel with the byte from the tile port, so a record keeps the stream that it was found on even when the tile is later switched (finding R7).
+A state with its report bit set reports when it becomes active. One cycle after a valid byte the tile forms the hit vector ``active & REPORT`` from the active register and pushes it, with the byte's 20-bit offset and stream bit, into the hit FIFO when it is not zero. The offset and stream bit travel with the byte from the tile port, so a record keeps the stream that it was found on even when the tile is later switched (finding R7).
 
-The encoder takes one hit vector at a time and produces one record a cycle, lowest state first. A record is ``{state[6:0], stream, offset[19:0]}``. Records go to the report queue, a ``fakeram7_64x28`` used as a FIFO, or straight to the output buffer when the queue is empty and the buffer has room. The queue has one port and writes go first, so a tile delivers one record a cycle while the queue is empty and one every two cycles while it has a backlog (finding R5).
+The encoder loads one hit vector at a time from the FIFO into a register of its own and produces one record a cycle, lowest state first, into a record register. It loads the next vector in the cycle that it emits the last record of the current one. A record is ``{state[6:0], stream, offset[19:0]}``. Records are written to the report queue, a ``fakeram7_64x28`` used as a FIFO, or pass straight to the output flip-flops when the queue is empty, no read is in flight and a credit is held. The queue has one port and a write takes it before a read, so a tile delivers one record a cycle while the queue is empty and one every two cycles while it has a backlog (finding R5).
 
-The output buffer drives ``rpt_valid`` and ``rpt_data`` only while the tile holds a credit. The tile holds four credits after reset and spends one on every record sent. The spine writes every record into a four-record receive buffer at the boundary and returns one ``rpt_credit`` pulse as each record leaves it, so no record is lost or duplicated whatever ``m_axis_tready`` does (finding R4). Four credits cover the round trip.
+The tile holds four credits after reset and spends one on each record that it chooses to send, by the bypass or by a queue read. The spine writes every record into a four-record receive buffer at the boundary and returns one ``rpt_credit`` pulse as each record leaves it, so no record is lost or duplicated whatever ``m_axis_tready`` does (finding R4).
 
 .. list-table::
    :header-rows: 1
@@ -206,45 +206,50 @@ The output buffer drives ``rpt_valid`` and ``rpt_data`` only while the tile hold
 
    * - cycle
      - step
-   * - n
-     - tile output flip-flops drive the record, credit spent
-   * - n+1
-     - record in the receive buffer, merger can take it
-   * - n+2
-     - spine credit flip-flop drives ``rpt_credit``
-   * - n+3
-     - tile credit count restored, credit usable
+   * - s
+     - tile chooses a record by the bypass and spends a credit
+   * - s+1
+     - ``rpt_valid`` at the port, record written into the receive buffer
+   * - s+2
+     - record ready, merger pops it
+   * - s+3
+     - ``rpt_credit`` at the port
+   * - s+4
+     - tile's credit input register set, credit spent again
 
-A credit spent in cycle n can be spent again in cycle n+3, so three credits keep one record a cycle flowing and the fourth covers a merger that takes the record one cycle late.
+A credit comes back four cycles after it is spent, so four credits keep one record a cycle flowing while the merger pops at once, and the four entries of the receive buffer hold the records of all four credits.
 
 Stall
 ~~~~~
 
-A tile raises ``sym_stall`` when its hit FIFO has no more free entries than the hit vectors that can still be pushed after the stall is raised. Every byte pushes at most one entry. The count runs from the cycle in which the tile decides to stall.
+A tile raises ``sym_stall`` when its hit FIFO has no more free entries than the hit vectors that can still be pushed after the stall register is set. Every byte pushes at most one entry, two cycles after it stands at the port. The stall register is set at the end of cycle t from the FIFO's fill level in cycle t, which does not yet count the push at that edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 15 25
 
-   * - source of further pushes
+   * - further pushes after cycle t
      - entries
-     - where
-   * - bytes already past the port, between port and push
-     - 2
-     - tile pipeline
-   * - byte at the port in the cycle the stall flip-flop is set
+     - byte at the port in
+   * - byte in the active register, pushed at the end of t
      - 1
-     - tile port
-   * - bytes that arrive after ``sym_stall`` reads high
+     - t-2
+   * - byte in the input register
+     - 1
+     - t-1
+   * - byte at the port
+     - 1
+     - t
+   * - bytes sent after ``sym_stall`` reads high (Interface, Tile ports)
      - 2
-     - Interface, Tile ports
-   * - total, and the stall threshold
+     - t+1, t+2
+   * - total
      - 5
      -
 
-The stall is raised when five or fewer entries are free. The hit FIFO has eight entries, so three entries absorb short bursts of hits at the full byte rate before the stream is held. The encoder frees an entry in one cycle for a vector with one hit, so a stream with a single hit on every byte never stalls.
+The FIFO has eight entries, so the stall is raised when it holds three or more. Those three entries absorb short bursts at the full byte rate before the stream is held. The encoder empties an entry a cycle while each vector has one hit and its records leave at one a cycle, so such a stream runs without a stall.
 
-Only hit vectors that are not zero are pushed, and the report queue is guarded by the encoder, which takes no vector while the queue and the output buffer are full. The queue therefore needs no stall of its own, and a full queue stalls the stream through the hit FIFO.
+The report queue needs no stall of its own. The encoder takes no new vector while its record register is full and the queue cannot take the record, so a full queue fills the hit FIFO and stalls the stream through it.
 
 Top
 ---
@@ -257,54 +262,68 @@ Each stream has a serializer with a two-beat buffer of ``tdata``, ``tkeep`` and 
 Broadcast and stream advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each tile has a spine register of ``{byte, offset[19:0], valid, first, stream}`` placed next to its pins. It is loaded from the stream that the tile follows. Each stream keeps a 48-bit byte counter, which is the offset of its next byte and wraps.
+Each tile has a feed in the spine, placed next to its pins. The feed's byte register (``{byte, offset[19:0]}``, no reset) and its ``valid``, ``first`` and ``stream`` flip-flops load from the stream that the tile follows whenever that stream advances and the tile takes the byte. A tile takes a byte while its enable is applied, and the first byte of a flow while its enable is pending. The feed also registers ``sym_stall`` at the boundary.
 
-A stream advances unless one of the three rules of Interface, Streams holds. The stall bits that the rules use are the registered copies at the tile boundaries, so the decision is ready at the start of the cycle. A stream that no tile follows runs at full rate.
+Each stream keeps a 48-bit byte counter, which holds the offset of the byte in its serializer and wraps. A stream advances unless one of the three rules of Interface, Streams holds. The rules use only registered signals (the feeds' stall registers and the merger's held-off flag), so the decision is a short OR at the start of the cycle. A stream that no tile follows runs at full rate.
 
 Tile control
 ~~~~~~~~~~~~
 
-Each tile has ``enable`` and ``stream`` in ``TILE_CTRL``, and an applied enable readable in ``TILE_STATUS``. Clearing ``enable`` applies at once. The spine then sends the tile no further valid bytes, the partial flow is abandoned, and records already in the report path drain normally. Setting ``enable`` marks the tile pending, and the enable applies at the next byte of its stream that starts a flow (finding R2). While a pending tile asserts its stall, the stream is held at that first byte (later case 2 in Design review).
+Each tile has ``enable`` and ``stream`` in ``TILE_CTRL``, and an applied enable readable in ``TILE_STATUS``. A tile is pending while its enable is set and not yet applied. Clearing ``enable`` drops the applied enable at the same edge. The feed then takes no further bytes, the partial flow is abandoned, and records already in the report path drain normally. A pending enable applies at the edge at which a first byte of the tile's stream advances, and that byte is the first the tile takes (finding R2). While a pending tile asserts its stall, its stream is held at that first byte (later case 2 in Design review).
 
 Merger and widening
 ~~~~~~~~~~~~~~~~~~~
 
-The merger takes records round-robin from the eight receive buffers into one beat register that drives ``m_axis``. When it forms a beat it widens the record's 20-bit offset to 48 bits against the byte counter of the record's stream at that moment (Interface, Report beat). A counter of the merger counts consecutive cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low. When it reaches 16, both streams stop until a beat is taken (finding R6).
+The merger grants one receive buffer a cycle, round-robin from the buffer after the last one granted. The granted record is read in the next cycle and widened in the cycle after, where its beat is formed. The record's 20-bit offset is widened to 48 bits against the byte counter of the record's stream in that cycle. The counter is always ahead of the record's byte, so the widening is exact for an age of 1 to 2^20 bytes, and the interface promises it below 2^19 (Interface, Report beat). Formed beats wait in a three-entry queue behind the output register that drives ``m_axis``. At most four beats are granted and not yet taken, which covers the three cycles from grant to ``m_axis`` so that one tile alone can still send a record every cycle.
+
+A five-bit counter counts consecutive cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low. It is cleared by a taken beat or by ``m_axis_tvalid`` low, and when it reaches 16 its held-off flag stops both streams until a beat is taken (finding R6).
 
 Report age
 ~~~~~~~~~~
 
-The widening is exact while a record is younger than 2^19 bytes of its stream when its beat is formed. The bound below counts the records that can be ahead of a record R in its own tile, and the stream bytes that each can cost. It does not rely on the tile's stall, because a tile disabled after R was found no longer stalls its stream.
+The bound below counts the records that can be ahead of a record R in its own tile when R's byte is taken, and the stream bytes that each can cost before R's beat is formed. It does not rely on the tile's stall, because a tile disabled after R was found no longer stalls its stream.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - records ahead of R
-     - count
      - records
-   * - hit FIFO entries ahead of R's own, up to 128 records each
-     - 7
-     - 896
-   * - records of R's own hit vector before R
-     - 1
+   * - vector in the encoder and seven hit FIFO entries ahead of R's, 8 x 128
+     - 1,024
+   * - records of R's own vector below R
      - 127
+   * - encoder record register
+     - 1
    * - report queue
      - 64
-     - 64
-   * - output buffer
-     - 1
-     - 1
-   * - spine receive buffer
+   * - sent and not yet popped by the merger (credits)
      - 4
-     - 4
-   * - total, with R itself
-     -
-     - 1,093
+   * - total
+     - 1,220
 
-While R's tile has a record in its receive buffer, the round-robin merger takes one of that tile's records in every eight beats. Each beat costs at most 17 bytes of the stream, because after 16 consecutive held-off cycles both streams stop until the beat is taken, and the stop takes effect one cycle after the count reaches 16. So each record ahead of R costs at most 8 x 17 = 136 bytes, and the 1,093 records cost at most 148,648 bytes.
+Cycles before R's beat is formed fall into two kinds. In the first, R's tile has a record in its receive buffer. The merger then grants in every cycle in which fewer than four beats are in flight. When four are in flight it waits for a taken beat with ``m_axis_tvalid`` high, and the held-off rule lets the stream advance at most 16 bytes before that beat is taken. A grant therefore costs at most 17 bytes. Between two grants of R's tile each of the other seven buffers is granted at most once, so each of the 1,220 records and R costs at most eight grants.
 
-While R's tile has nothing in its receive buffer, no beat waits for it and the stream can run at a byte a cycle, but the tile then drains unhindered. Each record leaves the queue within two cycles, and writes of later records can hold the queue's read off for at most 63 cycles before the queue fills. These intervals add at most 2 x 1,093 + 63 + 5 = 2,254 bytes, where 5 covers the pipeline between the port and the hit FIFO and the encoder's first record.
+In the second kind, R's tile has nothing in its receive buffer, the stream may run at a byte a cycle, and the tile is held back by nothing outside it. Each such cycle is spent on a step that a record ahead of R, or R, must pass, or on one of 63 writes of later records that can take the queue's port before R is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step of one record while its receive buffer is empty
+     - cycles at most
+   * - queue write and queue read, on one port
+     - 2
+   * - read data in flight, which blocks the bypass
+     - 1
+   * - output flip-flop and receive buffer write
+     - 3
+   * - credit return
+     - 2
+   * - encoder loading the next vector
+     - 1
+   * - total a record
+     - 9
 
 .. list-table::
    :header-rows: 1
@@ -312,26 +331,34 @@ While R's tile has nothing in its receive buffer, no beat waits for it and the s
 
    * - term
      - bytes
-   * - merger slots, 1,093 x 8 x 17
-     - 148,648
-   * - tile drain with an empty receive buffer
-     - 2,254
+   * - receive buffer not empty, 1,221 x 8 grants x 17
+     - 166,056
+   * - receive buffer empty, 1,221 x 9 + 63
+     - 11,052
+   * - R's own byte, three cycles to its hit FIFO push, two from R's grant to its beat
+     - 6
    * - bound on a record's age
-     - 150,902
+     - 177,114
    * - limit, 2^19
      - 524,288
 
-The bound is 29% of the limit.
+The bound is 34% of the limit. It counts every cycle of the second kind as a full byte and adds steps that overlap, so the real worst case is lower.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The APB3 slave runs on ``apb_clk``. Each access crosses to the core domain by a four-phase request and acknowledge handshake through two-flop synchronizers, with the address, write data and direction held stable while the request is high. The core side performs the access on a tile's ``cfg_*`` port or on a cluster register, decides ``PSLVERR`` from the applied and requested enables, and returns the read data and the error with the acknowledge. It takes a new request only after it has seen the request low.
+The APB3 slave runs on ``apb_clk``. It captures address, direction and write data in the setup phase, raises a request and holds the captured fields until the acknowledge is seen. The request and acknowledge cross through two-flop synchronizers in a four-phase handshake. The core side captures the fields when it sees the request, decodes the access and decides ``PSLVERR`` from the requested and applied enables. It then performs the access on a tile's ``cfg_*`` port through the tile's feed, or on ``TILE_CTRL`` or ``TILE_STATUS``, and raises the acknowledge with the read data and the error. Each tile drives ``cfg_rdata`` to 0 except with ``cfg_ack``, so the engine ORs the eight read buses. It takes a new request only after it has seen the request low.
+
+For a match SRAM access the engine loads the tile's byte register with the word address one cycle before ``cfg_req`` and leaves it there until the answer, because the tile takes no bytes while it is disabled with no enable pending. APB accesses are serial, so no configuration access is in progress when an enable is written, and an access to a tile with its enable set or applied is refused before it starts (later case 1 in Design review).
+
+An APB reset alone leaves the core side running. An access then in progress finishes on the core side, sees the request low, and is not reported. The APB side's acknowledge synchronizer resets to busy, so no new request is raised until the core side is seen idle.
 
 Resets
 ~~~~~~
 
-Each reset port goes through a reset synchronizer in its own domain, built from the kit's asynchronous-reset flip-flop (``DFFASRHQNx1_ASAP7_75t_R``), so that assertion is immediate and release is synchronous (finding R15). Every other flip-flop uses a synchronous reset, because the kit's scan flip-flops have no asynchronous one. Two ordinary flip-flops follow each synchronizer and drive every synchronous reset of their domain, so that the assertion reaches those flip-flops synchronized (later case 3 in Design review). The spine registers that hold only bytes have no reset. The tile's ``rst_n`` comes from a spine flip-flop of this chain.
+Each reset port goes through a reset synchronizer in its own domain, built from the kit's asynchronous set and reset flip-flop (``DFFASRHQNx1_ASAP7_75t_R``), so that assertion is immediate and release is synchronous (finding R15). The synchronizer's output gates ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` low at once. Two ordinary flip-flops follow it and drive every synchronous reset of the domain, because the synchronizer's output changes between clock edges and would reach reset logic unsynchronized (later case 3 in Design review). Every other flip-flop uses a synchronous reset, since the kit's scan flip-flops have no asynchronous one. Registers that hold only data, such as the feeds' byte registers and the configuration words, have no reset.
+
+A tile's ``rst_n`` is driven by a flip-flop in its feed and registered again at the tile's input, so a tile enters and leaves reset two cycles after the spine. The gate enables of the active vector, the counters and the element outputs include that reset.
 
 The core domain's reset state is synchronized into ``apb_clk``. While it is set, every APB access completes at once with ``PSLVERR``, and a request pending when it rises is ended the same way (finding R8). ``core_rst_n`` must be held low for at least three ``apb_clk`` periods so that the APB side sees every core reset. What each reset alone does, and the outcome of accesses that overlap one, is given in Interface, Where requests meet.
 
@@ -358,7 +385,7 @@ Memories
      - 14.63 x 6.00
      - report queue
 
-Each macro is behind a wrapper (``nfa_match_ram``, ``nfa_report_ram``) with a simulation model of the project's own, because the kit's model ORs write data into the stored word and the 64x28 ships none. The kit's views are typical-only. They give 218 ps from clock to read data and 50 ps of setup and of hold on every input at every corner, and every figure that rests on them is an estimate. Timing derates them by 10%, so 240 ps, 55 ps and 55 ps are used below.
+Each macro is behind a wrapper (``nfa_match_ram``, ``nfa_report_ram``) with a simulation model of the project's own, because the kit's model ORs write data into the stored word and the 64x28 ships none. The kit's timing views are typical-only. They give 218 ps from clock to read data and 50 ps of setup and of hold on every input, at every corner. Timing derates these instances by 10%, and the budgets below count 240 ps, 55 ps and 55 ps. Every figure that rests on these views is an estimate.
 
 Clocks
 ------
@@ -367,7 +394,7 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 60 20 20
 
    * - segment
      - budget
@@ -382,7 +409,7 @@ Clocks
      - about 500 ps
      -
    * - insertion, port to any flip-flop or SRAM clock pin
-     - 500 ps planned
+     - about 500 ps
      - 600 ps
    * - flip-flops of one tile, spread
      - 60 ps
@@ -400,46 +427,68 @@ Clocks
      - 100 ps
      - 100 ps
 
-Within a tile the flip-flops span 60 ps and every SRAM clock pin lies within 20 ps of their mean, so the tile's sinks span at most 80 ps (finding R9). The SRAM clock pins hang on the tile's register tree rather than on a branch of their own. SRAM input hold is met with buffers on the SRAM inputs, never with skew. The tile tree drives about 5,500 flip-flops behind about 130 clock gates and is estimated at 226 ps with LVT clock cells and 286 ps with RVT, so the 250 ps budget requires LVT (finding R10).
+The first synthesis of the tile has 5,498 flip-flops behind 133 clock gates. A tree of that size is estimated at 226 ps with LVT clock cells and 286 ps with RVT, so the 250 ps budget requires LVT (finding R10). The SRAM clock pins hang on the tile's register tree rather than on a branch of their own. Within a tile the flip-flops span 60 ps and every SRAM clock pin lies within 20 ps of their mean, so the tile's sinks span at most 80 ps (finding R9). SRAM input hold is met with buffers on the SRAM inputs, never with skew.
 
-The eight tile clock pins lie within 20 ps of each other, and the spine flip-flops are balanced into the span of the tiles' flip-flops, so the core domain spans at most 80 + 20 = 100 ps. Insertion is then about 500 ps, which leaves 100 ps of the limit for the slow corner and for the H-tree's detours around the tiles.
+The eight tile clock pins lie within 20 ps of each other, and the spine flip-flops are balanced into the span of the tiles' flip-flops, so the core domain spans at most 80 + 20 = 100 ps. Insertion is then about 500 ps, which leaves 100 ps of the limit for the slow corner and the H-tree's detours around the tiles.
 
-Port delays at both levels are counted from the mean clock arrival at the registers that the ports serve, not from the clock pin (later case 4 in Design review). The registers on port paths lie within 30 ps of their mean.
+Port delays at both levels are counted from the mean clock arrival at the registers that the ports serve, not from the clock pin (later case 4 in Design review).
 
 Tile ports
 ~~~~~~~~~~
 
-Every tile port except ``sym_byte`` runs between a flip-flop next to the boundary on each side. The period less the setup uncertainty is split evenly between the two sides.
+Every tile port except ``sym_byte`` runs between a flip-flop next to the boundary on each side. The spine side's clock-to-output or setup, one buffer and about 25 um of wire take under 100 ps at the slow corner, and a spine flip-flop may be clocked up to 100 ps from the tile's mean, so 200 ps is kept outside. Hold across the boundary is closed flat against the cluster's clock balance, so the minimum delay outside is 0 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 40 15 15 30
 
    * - ports
      - outside
      - inside
-     - hold
-   * - inputs except ``sym_byte``
-     - 600 ps
-     - 612 ps
-     - outside at least 0 ps, inside meets hold against it
-   * - outputs
-     - 600 ps
-     - 612 ps
-     - inside at least 0 ps
+     - minimum outside
+   * - ``rst_n``, ``sym_offset``, ``sym_valid``, ``sym_first``, ``sym_stream``, ``rpt_credit``, ``cfg_*`` inputs
+     - 200 ps
+     - 1,012 ps
+     - 0 ps
+   * - ``sym_stall``, ``rpt_data``, ``rpt_valid``, ``cfg_rdata``, ``cfg_ack``
+     - 200 ps
+     - 1,012 ps
+     - 0 ps
    * - ``sym_byte``
-     - 300 ps
-     - 837 ps
-     - inside at least 83 ps
+     - 950 ps
+     - 262 ps
+     - 0 ps
 
-A side that is given at least 0 ps must not deliver data before the mean clock edge of the other side. The spine meets this with its own clock-to-output delay and adds a hold buffer only where a flip-flop lies early in its window.
+Inside is the period less the outside delay and the 38 ps setup uncertainty. ``sym_byte`` runs from the spine's byte register straight to the address pins of both match SRAMs, so the inside of the tile carries the SRAM's 55 ps setup, the wire to both SRAMs and the buffers that the SRAM's hold needs.
 
-``sym_byte`` runs from the spine's byte register straight to the address pins of both match SRAMs, so the inside of the tile carries the SRAM's setup and hold. Setup inside is 1,250 - 38 - 300 - 55 - 20 = 837 ps, where 20 ps allows for an SRAM clock pin early by its full window. Hold inside needs 55 + 8 + 20 = 83 ps from the pin to the SRAM address at the fast corner, with the SRAM clock pin late by its full window. At the fast corner the kit's hold buffers give 33 ps (``HB3xp67_ASAP7_75t_R``) and 37 ps (``HB4xp67_ASAP7_75t_R``), so three to four buffers an input are needed, and never more than five with the 5% early derate and a short wire. At the slow corner the same chain costs about 230 ps of the 837 ps. These figures rest on the SRAM's typical-only view and are estimates.
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+Every SRAM input is met for hold with buffers, never with skew. At the fast corner the data must reach the SRAM at least 55 + 8 = 63 ps after the SRAM's clock, plus any lead of the launching flip-flop's clock over the SRAM's, less that flip-flop's clock-to-output of about 30 ps. Within the clock budget (flip-flops within 30 ps of the tile's mean, SRAM clock pins within 20 ps) that is 33 to 83 ps. ``sym_byte`` is timed in the tile against a 0 ps minimum from the mean, without the spine's clock-to-output, so it needs 63 to 83 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - buffer
+     - fast corner
+     - slow corner
+     - for 83 ps
+   * - ``BUFx2_ASAP7_75t_R``
+     - 12 ps
+     - 26 ps
+     - 7
+   * - ``HB4xp67_ASAP7_75t_R``
+     - 37 ps
+     - 76 ps
+     - 3
+
+The flow keeps the kit's fractional-drive cells (``*xp*``) out of use, and with them its hold cells, so hold is met with ``BUFx2`` and similar buffers. That takes about five an input where the launching flip-flop and the SRAM clock pin lie near the mean, and six or seven on ``sym_byte``. At the slow corner seven ``BUFx2`` cost about 190 ps, which with the 55 ps setup fits the 262 ps inside the tile because the same late SRAM clock that needs them adds to the setup window. A tile has 182 SRAM inputs that switch (the chip enables are tied), so its hold buffers take about 930 x 0.073 = 68 um2, under 2% of its cell area. These figures rest on the SRAM's typical-only view and are estimates.
 
 Cluster ports
 ~~~~~~~~~~~~~
 
-The locked delays are counted from the mean clock arrival at the cluster's port registers. Neighbours must clock their own port registers at that latency, which is about 500 ps after the clock port (Interface, Cluster ports). Minimum delays are 0 ps on the same reference.
+The locked delays are counted from the mean clock arrival at the cluster's port registers. Neighbours must clock their own port registers at that latency, which is about 500 ps after the clock port (Interface, Cluster ports). Minimum delays are 0 ps on the same reference, so input hold is met by the clock balance and the port's own buffer, and the port registers must lie close to their mean.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +509,7 @@ The locked delays are counted from the mean clock arrival at the cluster's port 
    * - ``m_axis_tdata``, ``m_axis_tvalid``
      - 625 ps
      - 587 ps
-     - beat register to the south edge
+     - output register to the south edge
    * - ``m_axis_tready``
      - 625 ps
      - 587 ps
@@ -475,18 +524,18 @@ Inside is the period less the delay and the 38 ps setup uncertainty. Counted fro
 Scan and test
 -------------
 
-Scan flip-flops replace every flip-flop after synthesis, and every clock gate (``ICGx1_ASAP7_75t_R`` or larger, behind ``nfa_clock_gate``) takes ``scan_en`` on its SE pin. A chain holds flip-flops of one clock only and at most 2,600 of them. Shift runs both clocks at 10 ns.
+Scan flip-flops (``SDFHx1`` of the same threshold) replace every flip-flop after synthesis, and every clock gate (``ICGx1_ASAP7_75t_R`` behind ``nfa_clock_gate``) takes ``scan_en`` on its SE pin. A chain holds flip-flops of one clock only and at most 2,600 of them. Shift runs both clocks at 10 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 25 20 55
 
    * - chains
      - level
      - contents
    * - 0 to 3 a tile
      - ``nfa_tile``
-     - about 1,400 flip-flops each
+     - 5,498 flip-flops, about 1,375 a chain
    * - 0 to 31
      - ``nfa_cluster``
      - tile ``t`` chain ``c`` at ``4t+c``
@@ -497,7 +546,7 @@ Scan flip-flops replace every flip-flop after synthesis, and every clock gate (`
      - ``nfa_cluster``
      - the top's ``apb_clk`` flip-flops
 
-Scan ports are declared in the RTL of both levels with their outputs tied low there.
+Scan ports are declared in the RTL of both levels with their outputs tied low there, and the chains are stitched after placement.
 
 Floorplan
 ---------
@@ -508,7 +557,7 @@ Floorplan
    +--------+--------+--------+--------+
    | tile0  | tile1  | tile2  | tile3  |   R0, pins on the south edge
    +--------+--------+--------+--------+
-   |APB| spine: broadcast, stall, control, config, merger |
+   |APB| spine: feeds, stream control, configuration, merger |
    +--------+--------+--------+--------+
    | tile4  | tile5  | tile6  | tile7  |   MX, pins on the north edge
    +--------+--------+--------+--------+
@@ -517,35 +566,79 @@ Floorplan
 Tile
 ~~~~
 
-The tile is square. Its side follows from the cell area, the SRAM footprint and the 56% utilization, which counts cells and macros over the core.
+The tile is square. Its side follows from the cell area, the SRAM footprint and the 56% utilization, which counts cells and macros over the core. The cell area is that of the first synthesis of the tile at ``STATES`` = 128 (``make tile-synth`` on the RTL of commit 3a3d5d9), with every flip-flop taken at the area of its scan twin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - item
-     - area (um2)
-   * - standard cells, planned first guess
+     - first guess (um2)
+     - first synthesis (um2)
+   * - standard cells
      - 3,500
+     - 3,352.6
+   * - scan flip-flops in place of 5,498 plain ones, 5,498 x 0.0729
+     -
+     - 400.8
    * - two ``fakeram_256x64``, 2 x 16.72 x 42.00
+     - 1,404.5
      - 1,404.5
    * - one ``fakeram7_64x28``, 14.63 x 6.00
      - 87.8
+     - 87.8
    * - total
      - 4,992.3
-   * - core at 56%, 4,992.3 / 0.56
+     - 5,245.6
+   * - core at 56%
      - 8,914.8
-   * - side, rounded up to 350 rows of 0.27 um
-     - 94.5 um
-   * - utilization at that side
-     - 55.9%
+     - 9,367.2
+   * - side
+     - 94.4 um
+     - 96.8 um
 
-The match SRAMs stand flush against the west and east edges with their pins facing the state array and their address pins toward the spine edge. States 0 to 63 lie in the west half, 64 to 127 in the east half, and the global selects between them. The report SRAM lies at the spine edge near the report pins. Pins sit on the spine edge on M5, the vertical layer, with ``clk`` at the centre of that edge (finding R12). Tiles route on M1 to M5.
+The flow rounds the side up to its placement grid. Cells added in placement (timing repair and hold buffers) raise the utilization above the synthesis figure.
+
+The match SRAMs stand in the two corners of the spine edge, bank 0 west and bank 1 east, turned so that their data pins face the state array and their address pins face the spine. States 0 to 63 lie in the west half, 64 to 127 in the east half, and the global selects between them. The report SRAM stands on the spine edge beside bank 1, near the report pins. Each SRAM keeps a halo of 3 um beside it and 2 um above it, free of cells, so that its pins stay reachable. Pins sit on the spine edge on M5, the vertical layer, with ``clk`` at the centre of that edge (finding R12). Tiles route on M2 to M5.
 
 Spine and channels
 ~~~~~~~~~~~~~~~~~~
 
-The spine's height is set by the routing that crosses it, not by its cells. About 380 signal wires cross just west of its centre: the broadcast, report, configuration and control buses of tiles 0, 1, 4 and 5 and the crossing from the APB slave. They run east and west on the horizontal layers M4 and M6.
+The spine's height is set by the routing that crosses it, not by its cells. The busiest cut lies just west of the centre, between the serializers, stream control, configuration engine and merger at the centre and the feeds and receive buffers of tiles 0, 1, 4 and 5. The count below is taken from the RTL, with the configuration engine at the centre and the APB slave at the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - bus
+     - wires
+     - crossing
+   * - stream bytes, offsets, first and advance flags of both streams, shared by the west feeds
+     - 60
+     - 60
+   * - configuration address, symbol, write flag and write data, shared
+     - 49
+     - 49
+   * - core reset
+     - 1
+     - 1
+   * - enable, pending and stream state, stall, load, start and acknowledge, a tile
+     - 8
+     - 32
+   * - configuration read data, a tile
+     - 32
+     - 128
+   * - receive buffer record, ready and pop, a tile
+     - 30
+     - 120
+   * - APB crossing (request, address, data, acknowledge, answer, core reset state)
+     - 84
+     - 84
+   * - total
+     -
+     - 474
+
+The wires run east and west on the horizontal layers M4 and M6.
 
 .. list-table::
    :header-rows: 1
@@ -554,28 +647,28 @@ The spine's height is set by the routing that crosses it, not by its cells. Abou
    * - height
      - M4 tracks, 48 nm pitch
      - M6 tracks, 64 nm pitch
-     - 380 wires use
+     - 474 wires use
    * - 12 um
      - 250
      - 187
-     - 87%
-   * - 13 um
-     - 270
-     - 203
+     - 108%
+   * - 14.04 um, 52 rows
+     - 292
+     - 219
+     - 93%
+   * - 16.2 um, 60 rows
+     - 337
+     - 253
      - 80%
-   * - 14 um
-     - 291
-     - 218
-     - 75%
 
-The first cut is 14 um, which leaves a quarter of the tracks for the grid's vias and local detours (finding R11). The top's own cells (about 1,300 um2) would fill a 6 um strip at 60%, so the spine's cells are sparse. Channels between tiles hold no cells and are at most 10 um wide.
+The first cut is 52 rows (14.04 um, finding R11). The spine's cells are sparse, about 2,800 flip-flops among a planned 10,000 cells in a strip of about 390 by 14 um, so M2 and M3 carry much of the local wiring and some of the cut. Whether the cut fits at this height is decided by the cluster's global route, which must show no overflow. Each tile's read data is 0 except with its answer, so ORing it in the feeds as it passes west would take 96 wires off the cut.
 
-The top routes signals on M1 to M7 in the spine and on M6 and M7 over the tiles. The north and south cluster ports are on M7 and the APB ports at the west end of the spine on M6.
+The column pitch is the tile's width plus a 2 um channel, rounded up to whole M5 tracks so that every tile's pins fall on the top's tracks. Channels hold no cells and carry only the top's M6 to M9 wiring, well inside the 10 um limit. The top routes signals on M2 to M7 in the spine and on M6 and M7 over the tiles. The north and south cluster ports are on M7, and the APB, reset, ``apb_clk`` and scan ports are at the west end of the spine on M6.
 
 Power
 -----
 
-The 3% static IR drop is shared between the levels, because a tile's drop adds to the drop of the top's grid in front of it. A tile may drop 1.0% from its supply pins to its cells and the top grid 2.0% from the bumps to the tile pins. The tile's supply pins are the areas where the top's vias land, not its whole M5 straps, so the tile's own analysis counts the drop along its straps (finding R13). The top's grid uses M8 and M9.
+The 3% static IR drop is shared between the levels, because a tile's drop adds to the drop of the top's grid in front of it. A tile may drop 1.0% from its supply pins to its cells, and the top grid 2.0% from the bumps to the tile pins. The tile's supply pins are the areas where the top's vias land, not its whole M5 straps, so the tile's own analysis counts the drop along its straps (finding R13).
 
 .. list-table::
    :header-rows: 1
@@ -602,9 +695,11 @@ The 3% static IR drop is shared between the levels, because a tile's drop adds t
 
 The SRAM figures are those set for IR analysis. The logic figures are estimates until the workload's power run replaces them. At 0.7 V the cluster draws about 100 mA.
 
-The top is fed at bump positions, not along all of its straps. Every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand on a lattice of 7 columns by 4 rows for each rail, with each VSS bump 25 um east of its VDD bump. For a lattice pitch of px by py the farthest point of the die from a bump of one rail is sqrt((px/2 + 12.5)^2 + (py/2)^2).
+The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for each rail over the whole cluster, with M5 straps lifting the spine's rails to it and stacked vias landing on the tiles' M5 supply pins. The top is fed at bump positions, not along all of its straps, and every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand in four rows at an eighth, three eighths, five eighths and seven eighths of the die height. Along each row VDD and VSS alternate, seven of each, with VDD bumps near a quarter and VSS bumps near three quarters of each seventh of the die width, each moved onto the nearest M9 strap of its rail. The farthest point of the die is then 48 to 52 um from a bump of each rail.
 
 Sizing
 ------
 
 ``STATES`` is set once, at the first synthesis, to 96, 112 or 128, whichever comes nearest to 26,000 tile cells as placed. Two 64-bit match SRAMs give 128 match columns, and 160 states would need a third match SRAM a tile, which the count of 24 SRAMs excludes. The choice moves capacity, not throughput.
+
+The first synthesis at 128 states gives 23,876 standard cells, 5,498 of them flip-flops. Placement adds timing repair, hold buffers and tap cells to that count, so 128 comes nearest to 26,000, and ``STATES`` stays at 128. At 112 the configuration, the state logic and the hit FIFO would shrink by an eighth, about 3,000 cells, leaving the tile well below the estimate.
