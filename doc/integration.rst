@@ -1,0 +1,137 @@
+Integration
+===========
+
+The cluster is one hard macro, ``nfa_cluster``, with eight ``nfa_tile`` partitions inside it. The chip places sixteen copies. Each copy is self-contained: it has its own clock and reset ports, its own APB slave, its own scan chains and its own supply grid, and no signal runs between copies. Its ports and registers are specified in Interface, and its sizes and budgets in the plan.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - use
+   * - GDS
+     - the placed and routed cluster, tiles included
+   * - LEF
+     - abstract with pins on M6 and M7 and supply pins on M9
+   * - Liberty
+     - timing model of the ports against ``core_clk`` and ``apb_clk``, slow and fast corner
+   * - netlist
+     - flat Verilog of the cluster with the tiles as instances
+   * - SPEF
+     - extracted parasitics of the cluster and of the tile
+   * - SDC
+     - the cluster's functional and shift constraints
+
+The SRAM views of the kit are typical-only, so every timing figure that rests on them is an estimate.
+
+Clocks and ports
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - port group
+     - edge and layer
+     - position
+   * - ``core_clk``
+     - north, M7
+     - centre of the north edge
+   * - ``s0_axis_*``
+     - north, M7
+     - over tile 1, west of ``core_clk``
+   * - ``s1_axis_*``
+     - north, M7
+     - over tile 2, east of ``core_clk``
+   * - ``m_axis_*``
+     - south, M7
+     - over tiles 5 and 6
+   * - ``apb_clk``, ``apb_*``, ``core_rst_n``, ``apb_rst_n``, ``scan_*``
+     - west, M6
+     - around the west end of the spine
+
+Every port delay is counted from the mean clock arrival at the cluster's own port registers, not from its clock port. That arrival is about 500 ps after the ``core_clk`` port, which is the cluster's planned clock insertion. The flow scheduler, the DMA engine and the APB master must clock the registers that face the cluster at the same latency from the chip's clock source, so that both ends of every port path see the same edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - neighbour
+     - delay outside
+     - what it must meet
+   * - flow scheduler, abutting the north edge
+     - 500 ps
+     - drive ``s*_axis_*`` inputs within 500 ps of its edge, and take ``s*_axis_tready`` with 500 ps of setup
+   * - DMA engine, across the die
+     - 625 ps
+     - take ``m_axis_tdata`` and ``m_axis_tvalid`` with 625 ps for wire and setup, and drive ``m_axis_tready`` within 625 ps
+   * - APB master
+     - 4,500 ps
+     - the same in each direction, on ``apb_clk``
+
+Minimum delays are 0 ps on the same reference, so a neighbour whose registers are clocked away from that latency must cover the difference with its own hold margin. The ``core_clk`` and ``apb_clk`` ports are asynchronous to each other and need no phase relation.
+
+The cluster's clock budget (planned, measured figures to follow from the flat clock run, which has not yet been run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - planned
+     - limit
+   * - ``core_clk`` port to each tile clock pin
+     - 250 ps
+     -
+   * - tile clock pin to the tile's flip-flops and SRAM clock pins
+     - 250 ps
+     -
+   * - port to the cluster's port registers and spine flip-flops
+     - about 500 ps
+     -
+   * - insertion, port to any flip-flop or SRAM clock pin
+     - about 500 ps
+     - 600 ps
+   * - skew within a tile
+     - 80 ps
+     - 80 ps
+   * - skew across the ``core_clk`` domain
+     - 100 ps
+     - 100 ps
+
+Resets
+------
+
+Both resets are active low and may assert at any time, with or without a running clock. Each is released synchronously inside the cluster on its own clock. ``core_rst_n`` must be held low for at least three ``apb_clk`` periods. The two resets need no order between them, and either can be applied alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - reset
+     - effect
+   * - ``core_rst_n`` alone
+     - clears streams, tile control, report path and byte counters. Tile configuration and match SRAM contents are kept, so tiles can be enabled again without a reload. APB accesses complete with ``apb_pslverr`` while it lasts.
+   * - ``apb_rst_n`` alone
+     - the cluster keeps matching and reporting. An access in progress is abandoned and not reported.
+   * - both
+     - configuration words and match SRAMs still keep their contents, which are undefined after power-up until written
+
+After power-up the chip must write every configuration word and match SRAM word of a tile before it enables it. The outcomes of accesses that meet a reset are given in Interface, Where requests meet.
+
+Supplies
+--------
+
+The cluster has one supply, ``VDD`` with ``VSS``, at the core voltage. Its supply pins are the M9 straps of its grid, 1.6 um wide at a pitch of 10.8 um for each rail, running north and south over the whole cluster. The chip feeds them through bumps placed as in the plan (Power), with a bump of each rail within about 50 um of every point of the grid. The cluster's 3% static IR drop budget runs from those bumps to its cells, so any drop in the chip's package and bumps comes on top of it. Each cluster draws about 70 mW, estimated, so sixteen draw about 1.1 W.
+
+Repeating the cluster
+---------------------
+
+Copies are placed in the orientation of the views (R0). Each copy needs its own flow scheduler on its north edge, a path of its ``m_axis`` to a DMA engine within the 625 ps budget, and its APB ports wired on its west side. The register map of one copy spans 128 KiB (``apb_paddr[16:0]``), so sixteen copies fill 2 MiB of the chip's APB space.
+
+Copies are stepped at a multiple of 10.8 um in both directions, so that the M9 straps of every copy line up with the chip's bump array and every copy is fed at the same positions. That step is also a whole number of placement sites (0.054 um), rows (0.27 um) and M4 and M5 tracks (0.048 um).
+
+Each copy brings out 36 scan chains, 32 from its tiles and 4 of its own, each of one clock and at most 2,600 flip-flops. Chains of different copies can be joined at the chip level as long as a joined chain stays on one clock.
