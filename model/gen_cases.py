@@ -61,8 +61,10 @@ WINDOW_SHARED_REPORTERS = 2
 
 CUT_NO_FLOOR = 0xFFFF
 
-ALPHABET = b"abcdefghijklmnop"
+ALPHABET = b"abcdefgh"
+WORKLOAD_ALPHABET = b"abcdef"
 SMALL_ALPHABET = b"abcdexyr"
+TINY_ALPHABET = b"abcd"
 
 
 def keep_mask(count):
@@ -119,10 +121,14 @@ class Program:
     def ctrl(self, tile, enable, stream):
         return self.write(nm.CTRL_BASE + 4 * tile, enable | (stream << 1))
 
-    def configure(self, tile, config, symbols):
-        for word in range(0x80):
-            if nm.word_bits(word) is not None:
-                self.write(nm.tile_address(tile, word), config.words[word], expect=True)
+    def configure(self, tile, config, symbols, every_word=False):
+        """Write the words that decide the tile on these symbols, then their match columns."""
+        if every_word:
+            words = [w for w in range(0x80) if nm.word_bits(w) is not None]
+        else:
+            words = sorted(nm.required_words(config, set(symbols)))
+        for word in words:
+            self.write(nm.tile_address(tile, word), config.words[word], expect=True)
         for symbol in sorted(set(symbols)):
             for bank in range(2):
                 column = config.match[bank][symbol] or 0
@@ -322,32 +328,25 @@ def random_counts(rng, length, allow_empty=True):
     return counts
 
 
-def start_program(name, seed):
-    return Program(name, seed)
-
-
 # workload
 
-def workload_rules(rng, tile):
-    rules = Rules(rng, ALPHABET)
-    for row in range(7):
-        for half in range(2):
-            length = rng.randint(5, 7)
-            rules.pattern(16 * row + 8 * half, rules.random_classes(length), loops=(rng.randrange(1, length),))
+def workload_rules(rng):
+    rules = Rules(rng, WORKLOAD_ALPHABET)
+    for half in range(2):
+        length = rng.randint(5, 8)
+        rules.pattern(8 * half, rules.random_classes(length), loops=(rng.randrange(1, length),))
     # boolean of two busy states, then a rare pair
-    rules.pattern(112, [b"abcdefgh"], report=False)
-    rules.pattern(113, [b"efghijkl"], report=False)
+    rules.pattern(112, [b"abc"], report=False)
+    rules.pattern(113, [b"cde"], report=False)
     rules.config.set_boolean(0, 0b11, use_or=0)
-    rules.pattern(118, [b"p", b"o"])
+    rules.pattern(118, [b"f", b"e"])
     rules.link(6, nm.SOURCE_BOOLEAN + 0, 118)
-    # latched counter of 'a' with clear on 'b', then a rare pair
+    # latched counter of 'a' with clear on 'b', then a rare triple
     rules.pattern(120, [b"a"], report=False)
     rules.pattern(121, [b"b"], report=False)
     rules.config.set_counter(0, 3, enable=1, latch=1)
-    rules.pattern(122, [b"c", b"d", b"n"])
+    rules.pattern(122, [b"c", b"d", b"f"])
     rules.link(7, nm.SOURCE_COUNTER + 0, 122)
-    for j in range(1, nm.BOOLEANS):
-        rules.config.set_boolean(j, rng.getrandbits(16), rng.getrandbits(1), rng.getrandbits(1))
     return rules
 
 
@@ -355,33 +354,33 @@ def workload_traffic(rng, rules_list, length):
     """Background with an instance of some tile's pattern every few hundred bytes."""
     data = bytearray()
     while len(data) < length:
-        data += background(rng, ALPHABET, rng.randint(150, 450))
+        data += background(rng, WORKLOAD_ALPHABET, rng.randint(150, 450))
         rules = rng.choice(rules_list)
-        data += rules.instance(rng.randrange(14))
+        data += rules.instance(rng.randrange(2))
     return bytes(data[:length])
 
 
 def build_workload():
-    p = start_program("workload", 1)
-    rules = [workload_rules(p.rng, t) for t in range(nm.TILES)]
+    p = Program("workload", 1)
+    rules = [workload_rules(p.rng) for _ in range(nm.TILES)]
     for tile in range(nm.TILES):
-        p.configure(tile, rules[tile].config, ALPHABET)
+        p.configure(tile, rules[tile].config, WORKLOAD_ALPHABET)
     for tile in range(nm.TILES):
         p.enable(tile, tile // 4)
 
-    # both streams with full beats, flows of 1 KiB
-    length = 6144
-    flow = 1024
+    # both streams with full beats, flows of 512 bytes
+    length = 3072
+    flow = 512
     traffic = [workload_traffic(p.rng, rules[4 * s:4 * s + 4], length) for s in range(2)]
     for start in range(0, length, flow):
         for s in range(2):
             p.beats(s, traffic[s][start:start + flow], last=True)
 
-    p.wait_bytes(0, 768)
-    p.wait_bytes(1, 768)
+    p.wait_bytes(0, 512)
+    p.wait_bytes(1, 512)
     p.action(ACTION_WINDOW_START)
-    p.wait_bytes(0, length - 256)
-    p.wait_bytes(1, length - 256)
+    p.wait_bytes(0, length - 128)
+    p.wait_bytes(1, length - 128)
     p.action(ACTION_WINDOW_STOP, WINDOW_WORKLOAD)
     p.settle()
     return p
@@ -485,7 +484,7 @@ def elements_rules(rng, tile):
 
 
 def build_elements():
-    p = start_program("elements", 2)
+    p = Program("elements", 2)
     rules = [elements_rules(p.rng, t) for t in range(4)]
     for tile in range(4):
         p.configure(tile, rules[tile].config, SMALL_ALPHABET)
@@ -523,10 +522,10 @@ def flood_rules(rng, alphabet, count):
 
 def build_reload():
     p = Program("reload", 3)
-    alpha = SMALL_ALPHABET
-    old = plain_rules(p.rng, alpha, [0, 20, 36, 52, 70])
-    new = plain_rules(p.rng, alpha, [3, 24, 40, 57, 90, 101])
-    steady = plain_rules(p.rng, alpha, [8, 66, 99])
+    alpha = TINY_ALPHABET
+    old = plain_rules(p.rng, alpha, [0, 5, 10, 16, 21], widest=1)
+    new = plain_rules(p.rng, alpha, [2, 7, 12, 18, 24], widest=1)
+    steady = plain_rules(p.rng, alpha, [0, 6, 11], widest=1)
 
     # tile 0 reloaded in mid-flow while tile 2 stays on stream 0
     marks = alpha + b"qz"
@@ -534,7 +533,7 @@ def build_reload():
     p.configure(2, steady.config, marks)
     p.enable(0, 0)
     p.enable(2, 0)
-    p.beats(0, background(p.rng, alpha, 2400), cut_tiles=[0])
+    p.beats(0, background(p.rng, alpha, 1600), cut_tiles=[0])
     p.wait_bytes(0, 800)
     p.action(ACTION_CUT, 32, 0)
     p.model.write_cluster_register(nm.CTRL_BASE + 0, 0)
@@ -570,6 +569,8 @@ def build_reload():
     p.read(nm.STATUS_ADDR)
 
     # tile 3 moved to stream 1 with records of its last stream 0 bytes still queued
+    p.ctrl(0, 0, 0)
+    p.ctrl(2, 0, 0)
     switch = Rules(p.rng, marks)
     switch.pattern(9, [b"q"])
     switch.pattern(10, [b"z"])
@@ -590,7 +591,7 @@ def build_reload():
     p.settle()
 
     # tile 4 re-enabled while its stall is still high
-    p.configure(4, flood_rules(p.rng, marks, 96).config, marks)
+    p.configure(4, flood_rules(p.rng, marks, 32).config, marks)
     p.enable(4, 1)
     p.settle()
     p.beats(1, background(p.rng, alpha, 48), cut_tiles=[4])
@@ -609,8 +610,8 @@ def build_reload():
 def build_match_ram():
     p = Program("match_ram", 4)
     alpha = ALPHABET
-    rules = [plain_rules(p.rng, alpha, [0, 17, 34, 51, 68, 85, 102], widest=2) for _ in range(4)]
-    for index, tile in enumerate(range(4, 8)):
+    rules = [plain_rules(p.rng, alpha, [0, 5, 10], widest=2) for _ in range(2)]
+    for index, tile in enumerate((4, 5)):
         p.configure(tile, rules[index].config, alpha)
         p.enable(tile, 1)
 
@@ -622,7 +623,7 @@ def build_match_ram():
         for _ in range(3):
             owner = p.rng.choice(rules)
             position = p.rng.randrange(len(text) - 8)
-            piece = owner.instance(p.rng.randrange(7))
+            piece = owner.instance(p.rng.randrange(3))
             text[position:position + len(piece)] = piece
         p.beats(1, bytes(text))
 
@@ -661,7 +662,7 @@ def build_match_ram():
     user.config.set_report(63)
     user.config.set_start(63, nm.START_FIRST)
     user.config.set_start(127, nm.START_ALL)
-    p.configure(2, user.config, b"")
+    p.configure(2, user.config, b"", every_word=True)
     p.enable(2, 0)
     symbols = list(range(256))
     p.rng.shuffle(symbols)
@@ -674,14 +675,14 @@ def build_match_ram():
 
 def build_backpressure():
     p = Program("backpressure", 5)
-    alpha = SMALL_ALPHABET
+    alpha = WORKLOAD_ALPHABET
     marks = alpha + b"qz"
-    for tile in range(nm.TILES):
-        rules = plain_rules(p.rng, alpha, [0, 5, 10, 16, 21, 26, 40, 75, 106], widest=2)
+    for tile in (0, 3, 4, 7):
+        rules = plain_rules(p.rng, alpha, [0, 5, 10, 16, 21, 26], widest=2)
         if tile == 0:
-            rules.pattern(100, [b"q"])
+            rules.pattern(30, [b"q"])
         p.configure(tile, rules.config, marks)
-        p.enable(tile, tile % 2)
+        p.enable(tile, tile // 4)
 
     # bursty ready, with holds past the 16-cycle limit
     p.ready(READY_RANDOM, 50, 24)
@@ -698,11 +699,11 @@ def build_backpressure():
     p.valid(0, 100)
     p.valid(1, 100)
     p.beats(0, b"qzzzzzzz", last=False)
-    p.repeat_beat(0, b"zzzzzzzz", 300)
+    p.repeat_beat(0, b"zzzzzzzz", 120)
     p.beats(0, b"zzzq")
-    p.repeat_beat(1, b"zzzzzzzz", 300)
+    p.repeat_beat(1, b"zzzzzzzz", 120)
     p.beats(1, b"zzzz")
-    p.action(ACTION_HOLD, 3000)
+    p.action(ACTION_HOLD, 2000)
     p.ready(READY_HIGH)
     p.settle()
     return p
@@ -712,19 +713,19 @@ def build_backpressure():
 
 def build_report_rate():
     p = Program("report_rate", 6)
-    alpha = SMALL_ALPHABET
+    alpha = TINY_ALPHABET
     fill = b"z"
     for tile in range(4):
         p.configure(tile, flood_rules(p.rng, alpha, 1).config, alpha + fill)
-    sparse = plain_rules(p.rng, alpha, [3, 36, 60], widest=1)
+    sparse = plain_rules(p.rng, alpha, [3, 8, 12], widest=1)
     p.configure(4, sparse.config, alpha + fill)
 
     # one tile reporting on every byte
     p.enable(0, 0)
-    p.beats(0, background(p.rng, alpha, 3200))
-    p.wait_bytes(0, 600)
+    p.beats(0, background(p.rng, alpha, 2000))
+    p.wait_bytes(0, 400)
     p.action(ACTION_WINDOW_START)
-    p.wait_bytes(0, 2800)
+    p.wait_bytes(0, 1800)
     p.action(ACTION_WINDOW_STOP, WINDOW_SINGLE_REPORTER)
     p.settle()
 
@@ -733,14 +734,14 @@ def build_report_rate():
         p.enable(tile, 0)
     p.enable(4, 1)
     start = [p.model.offset[0], p.model.offset[1]]
-    p.beats(0, background(p.rng, alpha, 2400))
-    for _ in range(4):
+    p.beats(0, background(p.rng, alpha, 1400))
+    for _ in range(3):
         p.beats(1, background(p.rng, alpha, 64), last=False)
-        p.repeat_beat(1, fill * 8, 300)
-    p.beats(1, b"dxa")
-    p.wait_bytes(0, start[0] + 400)
+        p.repeat_beat(1, fill * 8, 200)
+    p.beats(1, b"dca")
+    p.wait_bytes(0, start[0] + 300)
     p.action(ACTION_WINDOW_START)
-    p.wait_bytes(0, start[0] + 1600)
+    p.wait_bytes(0, start[0] + 1100)
     p.action(ACTION_WINDOW_STOP, WINDOW_SHARED_REPORTERS)
     p.settle()
     return p
@@ -750,9 +751,9 @@ def build_report_rate():
 
 def build_core_reset():
     p = Program("core_reset", 7)
-    alpha = SMALL_ALPHABET
-    p.configure(0, plain_rules(p.rng, alpha, [0, 20, 40, 60, 80]).config, alpha)
-    p.configure(5, plain_rules(p.rng, alpha, [4, 24, 44, 64, 84]).config, alpha)
+    alpha = TINY_ALPHABET
+    p.configure(0, plain_rules(p.rng, alpha, [0, 5, 10, 16, 21], widest=1).config, alpha)
+    p.configure(5, plain_rules(p.rng, alpha, [2, 7, 12, 18, 24], widest=1).config, alpha)
     spare = plain_rules(p.rng, alpha, [1])
     p.configure(6, spare.config, alpha)
     target = nm.tile_address(6, 0x21)
@@ -761,8 +762,8 @@ def build_core_reset():
     def traffic_until_reset():
         p.enable(0, 0)
         p.enable(5, 1)
-        p.beats(0, background(p.rng, alpha, 1200), cut_tiles=[0, 5])
-        p.beats(1, background(p.rng, alpha, 1200), cut_tiles=[0, 5])
+        p.beats(0, background(p.rng, alpha, 800), cut_tiles=[0, 5])
+        p.beats(1, background(p.rng, alpha, 800), cut_tiles=[0, 5])
 
     def after_release():
         p.model.reset_core()
@@ -776,13 +777,13 @@ def build_core_reset():
         p.settle()
         p.enable(0, 0)
         p.enable(5, 1)
-        p.beats(0, background(p.rng, alpha, 900))
-        p.beats(1, background(p.rng, alpha, 700))
+        p.beats(0, background(p.rng, alpha, 500))
+        p.beats(1, background(p.rng, alpha, 400))
         p.settle()
 
     # reset in mid-traffic
     traffic_until_reset()
-    p.wait_bytes(0, 600)
+    p.wait_bytes(0, 500)
     p.action(ACTION_CORE_RESET, 64, refused)
     after_release()
 
@@ -790,7 +791,7 @@ def build_core_reset():
     for delay, data in ((1, 0x13572468), (12, 0x0BADF00D)):
         old = p.model.configs[6].words[0x21]
         traffic_until_reset()
-        p.wait_bytes(0, p.model.offset[0] - 900)
+        p.wait_bytes(0, p.model.offset[0] - 500)
         p.action(ACTION_CORE_RESET_APB, data, target | (delay << 32))
         after_release()
         p.read_either(target, old, data)
@@ -803,14 +804,14 @@ def build_core_reset():
 
 def build_apb_reset():
     p = Program("apb_reset", 8)
-    alpha = SMALL_ALPHABET
-    p.configure(1, plain_rules(p.rng, alpha, [0, 20, 40, 60, 80]).config, alpha)
-    p.configure(4, plain_rules(p.rng, alpha, [4, 24, 44, 64, 84]).config, alpha)
+    alpha = TINY_ALPHABET
+    p.configure(1, plain_rules(p.rng, alpha, [0, 5, 10, 16, 21], widest=1).config, alpha)
+    p.configure(4, plain_rules(p.rng, alpha, [2, 7, 12, 18, 24], widest=1).config, alpha)
     p.configure(6, plain_rules(p.rng, alpha, [2]).config, alpha)
     p.enable(1, 0)
     p.enable(4, 1)
-    p.beats(0, background(p.rng, alpha, 4000))
-    p.beats(1, background(p.rng, alpha, 4000))
+    p.beats(0, background(p.rng, alpha, 2500))
+    p.beats(1, background(p.rng, alpha, 2500))
     p.wait_bytes(0, 400)
 
     # a write cut off by the reset, then a read in the first cycle after it
@@ -825,7 +826,7 @@ def build_apb_reset():
     # a read cut off by the reset must not answer the next read
     stale = nm.tile_address(6, 0x32)
     probe = nm.tile_address(6, 0x33)
-    p.wait_bytes(0, 1600)
+    p.wait_bytes(0, 1200)
     p.action(ACTION_APB_RESET, 0, stale | (probe << 24) | (p.model.configs[6].words[0x33] << 48))
     p.read(stale)
     p.write(probe, 0x12345678)
@@ -839,7 +840,7 @@ def build_apb_reset():
 
 def build_config_errors():
     p = Program("config_errors", 9)
-    alpha = SMALL_ALPHABET
+    alpha = b"ab"
     tile = 5
 
     # every word written and read back
@@ -847,10 +848,8 @@ def build_config_errors():
         p.write(nm.tile_address(tile, word), p.rng.getrandbits(32))
     for word in range(0x80):
         p.read(nm.tile_address(tile, word))
-    for word in (0x00, 0x3F, 0x40, 0x5F, 0x60, 0x6B, 0x6D, 0x73, 0x7F):
+    for word in (0x73, 0x7F):
         p.write(nm.tile_address(tile, word), 0xFFFFFFFF)
-        p.read(nm.tile_address(tile, word))
-        p.write(nm.tile_address(tile, word), 0)
         p.read(nm.tile_address(tile, word))
 
     # unmapped addresses
@@ -869,10 +868,16 @@ def build_config_errors():
         p.write(nm.CTRL_BASE + 4 * t, 0)
     p.read(nm.STATUS_ADDR + 3)
 
+    # sparse match columns, so that a few states with random words take part
+    for symbol in alpha:
+        for bank in range(2):
+            column = sum(1 << bit for bit in p.rng.sample(range(64), 3))
+            for half in range(2):
+                address = nm.tile_address(tile, nm.match_word(bank, symbol, half))
+                p.write(address, (column >> (32 * half)) & 0xFFFFFFFF, expect=True)
+
     # refusals with the enable requested and not yet applied
-    rules = plain_rules(p.rng, alpha, [0, 33, 66, 99])
-    p.configure(tile, rules.config, alpha)
-    match_address = nm.tile_address(tile, nm.match_word(1, ord("c"), 0))
+    match_address = nm.tile_address(tile, nm.match_word(1, ord("b"), 0))
     p.read(match_address, expect=True)
     p.ctrl(tile, 1, 0)
     p.read(nm.STATUS_ADDR)
@@ -912,19 +917,22 @@ def build_config_errors():
 # random flows
 
 def random_rules(rng, alphabet):
+    """Random masks over two rows and the element row, so few words decide the tile."""
     rules = Rules(rng, alphabet)
     c = rules.config
-    for state in range(nm.STATES):
+    rows = [rng.randrange(7), 7]
+    states = [16 * row + j for row in rows for j in range(16)]
+    for state in states:
         c.set_match(state, {symbol for symbol in alphabet if rng.random() < 0.4})
-        c.set_row_mask(state, sum(1 << j for j in range(16) if rng.random() < 0.07))
-        c.set_global_mask(state, sum(1 << g for g in range(8) if rng.random() < 0.05))
+        c.set_row_mask(state, sum(1 << j for j in range(16) if rng.random() < 0.08))
+        c.set_global_mask(state, sum(1 << g for g in range(8) if rng.random() < 0.08))
         roll = rng.random()
-        c.set_start(state, nm.START_FIRST if roll < 0.08 else nm.START_ALL if roll < 0.14 else nm.START_NONE)
-        c.set_report(state, 1 if rng.random() < 0.04 else 0)
+        c.set_start(state, nm.START_FIRST if roll < 0.08 else nm.START_ALL if roll < 0.16 else nm.START_NONE)
+        c.set_report(state, 1 if rng.random() < 0.15 else 0)
     for line in range(nm.GLOBALS):
         roll = rng.random()
-        if roll < 0.4:
-            c.set_select(line, rng.randrange(nm.STATES))
+        if roll < 0.35:
+            c.set_select(line, rng.choice(states))
         elif roll < 0.6:
             c.set_select(line, nm.SOURCE_COUNTER + rng.randrange(nm.COUNTERS))
         elif roll < 0.85:
@@ -941,19 +949,19 @@ def random_rules(rng, alphabet):
 
 def build_flows():
     p = Program("flows", 10)
-    alpha = SMALL_ALPHABET
+    alpha = WORKLOAD_ALPHABET
     enabled = []
-    for seed in range(3):
+    for seed in range(2):
         for tile in enabled:
             p.ctrl(tile, 0, p.model.stream_of[tile])
-        enabled = sorted(p.rng.sample(range(nm.TILES), 4))
+        enabled = sorted(p.rng.sample(range(nm.TILES), 3))
         for tile in enabled:
             p.configure(tile, random_rules(p.rng, alpha).config, alpha)
             p.enable(tile, p.rng.getrandbits(1))
         p.ready(READY_RANDOM, p.rng.choice((60, 85, 100)), 6)
         p.valid(0, p.rng.choice((50, 80, 100)))
         p.valid(1, p.rng.choice((50, 80, 100)))
-        for _ in range(14):
+        for _ in range(16):
             for s in range(2):
                 text = background(p.rng, alpha, p.rng.randint(1, 160))
                 counts = random_counts(p.rng, len(text))

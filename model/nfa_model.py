@@ -56,6 +56,35 @@ def word_bits(word):
     return None
 
 
+def required_words(config, symbols):
+    """Configuration words that decide a tile's behaviour on the given symbols.
+
+    A state whose match bits are clear for every symbol never becomes
+    active, so its own words, and any select or element that only it
+    listens to, cannot change a record.
+    """
+    live = set()
+    for symbol in symbols:
+        for bank in range(2):
+            column = config.match[bank][symbol] or 0
+            for bit in range(64):
+                if (column >> bit) & 1:
+                    live.add(64 * bank + bit)
+    words = set()
+    for state in live:
+        words.update((WORD_ROW_MASK + state // 2, WORD_GLOBAL_MASK + state // 4,
+                      WORD_START + state // 16, WORD_REPORT + state // 32))
+        for line in range(GLOBALS):
+            if (config.global_mask(state) >> line) & 1:
+                words.add(WORD_SELECT + line // 4)
+                source = config.select(line)
+                if SOURCE_COUNTER <= source < SOURCE_BOOLEAN:
+                    words.add(WORD_COUNTER + source - SOURCE_COUNTER)
+                elif SOURCE_BOOLEAN <= source < SOURCE_NONE:
+                    words.add(WORD_BOOLEAN + source - SOURCE_BOOLEAN)
+    return words
+
+
 def tile_address(tile, word):
     return TILE_WINDOW * tile + 4 * word
 
@@ -379,8 +408,18 @@ class Cluster:
                 self.tiles[t] = Tile(self.configs[t])
             if not self.applied[t]:
                 continue
+            if first:
+                self.check_determined(t)
             for state in self.tiles[t].step(symbol, first):
                 self.records[t].append(report_beat(t, stream, state, offset))
+
+    def check_determined(self, tile):
+        """Every word that can change the tile's records has been written."""
+        config = self.configs[tile]
+        symbols = [x for x in range(256) if config.match[0][x] is not None and config.match[1][x] is not None]
+        missing = [w for w in required_words(config, symbols) if not config.written[w]]
+        if missing:
+            raise ValueError("tile %d runs with words %s never written" % (tile, [hex(w) for w in sorted(missing)]))
 
     def take_records(self):
         records = self.records

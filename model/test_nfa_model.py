@@ -145,6 +145,7 @@ class ClusterCase(unittest.TestCase):
         cluster = nm.Cluster()
         config = cluster.configs[0]
         all_symbols_written(config)
+        config.written = [True] * 0x80
         config.set_start(7, nm.START_ALL)
         config.set_match(7, {ord("q")})
         config.set_report(7)
@@ -171,6 +172,23 @@ class ClusterCase(unittest.TestCase):
         self.assertTrue(cluster.apb_write(nm.CTRL_BASE + 4, 2))
         self.assertFalse(cluster.apb_write(nm.STATUS_ADDR, 0))
         self.assertFalse(cluster.apb_write(nm.tile_address(2, 0x80), 0))
+
+    def test_unwritten_word_that_matters(self):
+        cluster = nm.Cluster()
+        for word in (0x03, 0x41, 0x60):
+            cluster.apb_write(nm.tile_address(0, word), 0)
+        for half, data in ((0, 1 << 7), (1, 0)):
+            cluster.apb_write(nm.tile_address(0, nm.match_word(0, ord("q"), half)), data)
+        for half in (0, 1):
+            cluster.apb_write(nm.tile_address(0, nm.match_word(1, ord("q"), half)), 0)
+        cluster.apb_write(nm.CTRL_BASE, 1)
+        with self.assertRaises(ValueError):
+            cluster.beat(0, ord("q"), 0x01, 1)
+        cluster.apb_write(nm.CTRL_BASE, 0)
+        cluster.apb_write(nm.tile_address(0, 0x68), 1 << 7)
+        cluster.apb_write(nm.CTRL_BASE, 1)
+        cluster.beat(0, ord("q"), 0x01, 1)
+        self.assertEqual(states(cluster.take_records()[0]), [])
 
     def test_match_halves(self):
         cluster = nm.Cluster()
