@@ -6,7 +6,6 @@ module nfa_apb_slave (
 
   input  logic [16:2] apb_paddr,
   input  logic        apb_psel,
-  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
@@ -56,11 +55,13 @@ module nfa_apb_slave (
   } state_t;
 
   state_t state;
-  logic   setup;
+  logic   start;
   logic   ready;
   logic   error;
 
-  assign setup = apb_psel && !apb_penable;
+  // A transfer is taken in its setup phase, or in its access phase when the
+  // setup phase fell in the last cycles of the internal reset.
+  assign start = apb_psel && !ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -73,13 +74,13 @@ module nfa_apb_slave (
       error <= 1'b0;
       case (state)
         IDLE: begin
-          if (setup && core_down) begin
+          if (start && core_down) begin
             ready <= 1'b1;
             error <= 1'b1;
-          end else if (setup && !ack_seen) begin
+          end else if (start && !ack_seen) begin
             request <= 1'b1;
             state <= WAITING;
-          end else if (setup) begin
+          end else if (start) begin
             state <= ARMED;
           end
         end
@@ -113,12 +114,12 @@ module nfa_apb_slave (
     end
   end
 
-  // request fields, taken in the setup phase
+  // request fields
   logic request_clk;
 
   nfa_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (state == IDLE && setup),
+    .enable    (state == IDLE && start),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );

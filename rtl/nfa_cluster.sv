@@ -20,11 +20,12 @@ module nfa_cluster (
   output logic        m_axis_tvalid,
   input  logic        m_axis_tready,
 
+  // address bits 1:0 are ignored, and a transfer is taken on PSEL alone
   // verilator lint_off UNUSEDSIGNAL
   input  logic [16:0] apb_paddr,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic        apb_psel,
   input  logic        apb_penable,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        apb_pwrite,
   input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
@@ -32,6 +33,7 @@ module nfa_cluster (
   output logic        apb_pslverr,
 
   input  logic        scan_en,
+  // chain inputs of the top's own flops are joined at scan stitching
   // verilator lint_off UNUSEDSIGNAL
   input  logic [35:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -181,7 +183,6 @@ module nfa_cluster (
     .scan_en       (scan_en),
     .apb_paddr     (apb_paddr[16:2]),
     .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
     .apb_pwdata    (apb_pwdata),
     .apb_prdata    (apb_prdata),
@@ -263,8 +264,7 @@ module nfa_cluster (
   logic [7:0][31:0] cfg_rdata;
   logic [7:0]       cfg_ack;
 
-  // Tile chain ends and the top's own chain inputs are joined when scan is
-  // stitched after synthesis.
+  // tile chain ends, joined at scan stitching
   // verilator lint_off UNUSEDSIGNAL
   logic [7:0][3:0]  tile_scan_out;
   // verilator lint_on UNUSEDSIGNAL
