@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work. Each finding below is a fault shown by a concrete failing case, and the plan was fixed for each before the RTL was written. No requirement was eased. Testbench runs are named by their ``+test=`` argument. Flow runs are recorded in ``runs/``.
+The plan was reviewed against the requirements before any design work. Each finding below is a fault shown by a concrete failing case, and the plan was fixed for each before the RTL was written. No requirement was eased. Testbench runs are named by their ``+test=`` argument. Flow runs are recorded in ``runs/``. A run that is named but has not yet been run at the stage the finding needs is marked so.
 
 Findings
 --------
@@ -19,86 +19,86 @@ Findings
      - serious
      - Counter with target 2 on a state matching ``c``, a reporting state after it, input ``ccc``. With element inputs taken from the global lines the count reaches 2 a byte late and nothing is reported. Booleans slip the same way.
      - Element inputs come from ``active_next`` of dedicated states (counter k on ``STATES-8+2k`` and ``STATES-7+2k``, booleans on the last row), outputs registered beside the active vector.
-     - Not yet covered.
+     - ``test=elements`` (this case, latch, clear, target 0, booleans into states). Placed timing of the element path not yet run.
    * - R2
      - serious
      - Host clears ``enable`` to reload a tile. If the disable waits for a first byte, an idle stream never applies it. If writes are taken at once, the tile matches the rest of the flow with half-old rules.
-     - Clearing ``enable`` applies at once, the partial flow is abandoned and its records drain. Setting it applies at the next first byte. ``PSLVERR`` uses the applied and requested enables.
-     - Not yet covered.
+     - Clearing ``enable`` applies at once, the partial flow is abandoned and its records drain. Setting it applies at the next first byte. ``PSLVERR`` uses the requested and applied enables.
+     - ``test=reload`` (reload in mid-flow, reload on an idle stream).
    * - R3
      - serious
      - Write to match SRAM word 0x41 of a disabled tile lands at whatever byte the stream holds, and a 32-bit write cannot update half of a 64-bit word without a write mask.
-     - The spine byte register takes the configuration address while the tile is disabled. Half 0 is staged, half 1 writes the word. Match SRAM reads of an enabled tile are refused.
-     - Not yet covered.
+     - The spine byte register takes the configuration address while the tile is disabled. Half 0 is staged, half 1 writes the word. Match SRAM accesses to a tile with its enable set or applied are refused.
+     - ``test=match_ram`` (every word of a tile written and read back while another tile follows a busy stream).
    * - R4
      - serious
      - ``rpt_valid`` and a ready registered on both sides: with ready high for cycles 0 to 4 the tile retires records A to E and the spine takes A, A, A, B, C. Records are lost and duplicated.
      - Credit flow with a four-record receive buffer a tile and one ``rpt_credit`` pulse for each record passed on.
-     - Not yet covered.
+     - ``test=backpressure`` (bursty ``m_axis_tready`` with several tiles reporting, every record checked once).
    * - R5
      - serious
      - One reporting state with a self-loop on 200 digits. The single-port queue with write priority never reads, then alternates, and the stream runs at half rate while ``m_axis`` idles.
-     - A record bypasses the queue into the output buffer when the queue is empty and the buffer has room.
-     - Not yet covered.
+     - A record bypasses the queue into the output flip-flops when the queue is empty and no read is in flight.
+     - ``test=report_rate`` (one tile reporting on every byte).
    * - R6
      - serious
      - A record waits in the spine while ``m_axis_tready`` is low for 1.4 ms. The stream runs 2^20 bytes on and the widened offset is 1 MiB too large. Disabled tiles escape a rule based on the tile's queue.
      - After 16 consecutive held-off cycles both streams stop until a beat is taken. The bound on a record's age is derived in the plan (Report age).
-     - Derivation in the plan. Bench run not yet covered.
+     - ``test=backpressure`` (one record held for a long time while both streams offer bytes). Derivation in the plan.
    * - R7
      - serious
      - A tile switched from stream 0 to stream 1 with a hit on its last stream-0 byte writes a record with stream 1 and the wrong counter.
-     - The stream bit travels with each byte into the hit FIFO. ``STREAM`` can change only while the tile is disabled.
-     - Not yet covered.
+     - The stream bit travels with each byte into the hit FIFO. ``STREAM`` can change only while the tile's enable is clear and applied clear.
+     - ``test=reload`` (tile moved to stream 1 with records of its last stream-0 bytes queued).
    * - R8
      - serious
      - Core domain held in reset while the host writes a tile. ``PREADY`` stays low for the whole reset, forever if ``core_clk`` stops, and the write then takes effect without an error.
      - Core reset state synchronized into ``apb_clk``. Accesses complete at once with ``PSLVERR`` while it is set. The core side takes a request only after seeing it low. ``core_rst_n`` held at least three ``apb_clk`` periods.
-     - Not yet covered.
+     - ``test=core_reset`` (reset in mid-traffic and mid-transfer, access in the first cycle after release), ``test=apb_reset``.
    * - R9
      - serious
      - Tile flip-flops using the full 80 ps window with SRAM clock pins 60 ps earlier give 140 ps of spread in the tile and in the domain, for no setup gain.
      - SRAM clock pins on the register tree within 20 ps of the flip-flop mean, flip-flops within 60 ps. SRAM input hold met with buffers.
-     - Not yet covered.
+     - Flat clock script over flip-flops and SRAM clock pins. Not yet run.
    * - R10
      - moderate
      - A tile tree of about 5,500 flip-flops behind about 130 clock gates takes about 286 ps in RVT and 226 ps in LVT, against 200 ps.
      - Tile budget 250 ps with LVT clock cells. Spine flip-flops balanced to about 500 ps.
-     - Not yet covered.
+     - Tile clock tree run. Not yet run.
    * - R11
      - moderate
      - A 20 um spine is 16% full while about 380 wires cross it.
-     - Height set by the routing cut, first cut 14 um.
-     - Not yet covered.
+     - Height set by the routing cut, first cut 52 rows (14.04 um). The RTL's cut is 474 wires (plan, Spine and channels).
+     - Cluster global route with no overflow. Not yet run.
    * - R12
      - moderate
      - Tile pins on M4 on a horizontal edge, and north and south cluster ports on M6. Both layers are horizontal in the kit.
      - Tile pins on M5, north and south ports on M7, APB ports on M6.
-     - Not yet covered.
+     - Floorplan check scripts of both levels in CI. Not yet landed.
    * - R13
      - moderate
      - A tile fed over its whole M5 straps reads about 0.2% drop, and the drop along the straps between the top's vias is counted at neither level. The top's 2% holds only with a bump of each rail within about 65 um.
      - Tile supply pins are the via landing areas. Bumps of each rail within about 50 um.
-     - Bump plan in the plan (Power). Sign-off ``ir`` not yet run.
+     - Sign-off ``ir`` at both levels, the cluster fed at the bumps of the plan (Power). Not yet run.
    * - R14
      - moderate
      - A 140:1 global select as a tree of 2:1 multiplexers is about eight levels, 1,250 to 1,290 ps of loop at the slow corner.
-     - AND-OR of one-hot selects.
-     - Not yet covered.
+     - AND-OR of one-hot selects, decoded from the configuration outside the loop.
+     - Placed timing of the symbol loop at the slow corner. Not yet run.
    * - R15
      - minor
      - Reset synchronizers built from synchronous-reset flip-flops assert two edges late, so ``tready`` stays high after ``core_rst_n`` asserts. Gate enables of the active vector and counters must include reset. The kit's SRAM model ORs writes. The byte counter wraps after about 98 hours.
-     - Synchronizers from the kit's asynchronous-reset flip-flop. Gate enables include reset. SRAM models of the project's own. The wrap is stated in Interface.
-     - Not yet covered.
+     - Synchronizers from the kit's asynchronous-reset flip-flop, gating the ready and valid outputs at once. Gate enables include reset. SRAM models of the project's own. The wrap is stated in Interface.
+     - ``test=core_reset`` (ready and valid low from the assertion). Gate-level simulation with the project's SRAM models not yet run.
 
 Later cases
 -----------
 
-These cases were found after the review by working the plan and the requirements through further cases.
+These cases were found after the review by working the plan and the requirements through further cases. The design column says how the RTL handles each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 9 25 25 17 20
+   :widths: 4 9 22 22 23 20
 
    * - id
      - severity
@@ -108,25 +108,25 @@ These cases were found after the review by working the plan and the requirements
      - covered by
    * - 1
      - serious
-     - A tile becomes enabled while a match SRAM access is in progress, and its first byte reads the SRAM with the configuration address.
+     - A tile becomes enabled while a match SRAM access is in progress, and its first byte reads the SRAM at the configuration address or overwrites it.
      - Configuration access is refused while the enable is requested or applied (Interface, Where requests meet).
-     - Not yet checked.
-     - Not yet covered.
+     - Handled. The configuration engine refuses the access when the tile's enable is set or applied, and it serves one APB access at a time, so no enable can be written while an access runs.
+     - ``test=reload`` and ``test=config_errors`` (accesses with the enable requested and not yet applied, and applied).
    * - 2
      - serious
      - The first byte after a tile is re-enabled is sent although the tile still stalls from its previous flow, and can overflow the hit FIFO.
      - The stream is held at a first byte while a tile with a pending enable stalls.
-     - Not yet checked.
-     - Not yet covered.
+     - Handled. Stream control holds the stream when the byte starts a flow and a pending tile on that stream stalls.
+     - ``test=reload`` sets up a tile re-enabled while its stall is high and checks that its next flow arrives whole. The stall meeting the first byte is not observed.
    * - 3
      - serious
      - Reset assertion reaches synchronous-reset flip-flops straight from the asynchronous synchronizer, unsynchronized, and can corrupt configuration that has no reset.
-     - Two ordinary flip-flops after the synchronizer drive every synchronous reset. Byte registers have no reset.
-     - Not yet checked.
-     - Not yet covered.
+     - Two ordinary flip-flops after the synchronizer drive every synchronous reset. Byte registers and configuration words have no reset.
+     - Handled. Each reset synchronizer ends in two plain flip-flops that drive the domain's synchronous resets. Only the port gates use the synchronizer's own output.
+     - ``test=core_reset`` (configuration kept across resets in mid-traffic). The timing hazard itself is not visible in simulation.
    * - 4
      - moderate
      - Port budgets counted from the clock port leave ``m_axis`` 62 ps and need about 500 ps of input hold padding.
      - Port delays counted from the mean clock arrival at the port registers. Neighbours are clocked at that latency.
-     - Not yet checked.
-     - Not yet covered.
+     - Handled in the tile's constraints, which set every port delay from the mean clock arrival at the tile's registers. The cluster's constraints have not landed.
+     - Sign-off port budgets at both levels. Not yet run.

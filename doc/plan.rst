@@ -257,7 +257,7 @@ Top
 Serializers
 ~~~~~~~~~~~
 
-Each stream has a serializer with a two-beat buffer of ``tdata``, ``tkeep`` and ``tlast``. The buffer lets the next beat be taken while the last bytes of the current one leave, so one byte leaves a cycle with no bubble between beats. ``tready`` comes from a flip-flop and is low while the core domain is in reset.
+Each stream has a serializer with a two-beat buffer of ``tdata``, ``tkeep`` and ``tlast``. The buffer lets the next beat be taken while the last bytes of the current one leave, so one byte leaves a cycle with no bubble between beats. A beat with ``tkeep`` zero is not stored, and its ``tlast`` marks the end of the flow on the beat before it. ``tready`` comes from a flip-flop and is gated low by the reset synchronizer while the core domain is in reset.
 
 Broadcast and stream advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,7 +347,7 @@ The bound is 34% of the limit. It counts every cycle of the second kind as a ful
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The APB3 slave runs on ``apb_clk``. It captures address, direction and write data in the setup phase, raises a request and holds the captured fields until the acknowledge is seen. The request and acknowledge cross through two-flop synchronizers in a four-phase handshake. The core side captures the fields when it sees the request, decodes the access and decides ``PSLVERR`` from the requested and applied enables. It then performs the access on a tile's ``cfg_*`` port through the tile's feed, or on ``TILE_CTRL`` or ``TILE_STATUS``, and raises the acknowledge with the read data and the error. Each tile drives ``cfg_rdata`` to 0 except with ``cfg_ack``, so the engine ORs the eight read buses. It takes a new request only after it has seen the request low.
+The APB3 slave runs on ``apb_clk``. It captures address, direction and write data in the first cycle in which it sees ``apb_psel`` with no answer pending, which is the setup phase except for a transfer that starts while its own reset is still being released. It then raises a request and holds the captured fields until the acknowledge is seen. The request and acknowledge cross through two-flop synchronizers in a four-phase handshake. The core side captures the fields when it sees the request, decodes the access and decides ``PSLVERR`` from the requested and applied enables. It then performs the access on a tile's ``cfg_*`` port through the tile's feed, or on ``TILE_CTRL`` or ``TILE_STATUS``, and raises the acknowledge with the read data and the error. Each tile drives ``cfg_rdata`` to 0 except with ``cfg_ack``, so the engine ORs the eight read buses. It takes a new request only after it has seen the request low.
 
 For a match SRAM access the engine loads the tile's byte register with the word address one cycle before ``cfg_req`` and leaves it there until the answer, because the tile takes no bytes while it is disabled with no enable pending. APB accesses are serial, so no configuration access is in progress when an enable is written, and an access to a tile with its enable set or applied is refused before it starts (later case 1 in Design review).
 
