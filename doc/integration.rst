@@ -134,4 +134,6 @@ Copies are placed in the orientation of the views (R0). Each copy needs its own 
 
 Copies are stepped at a multiple of 10.8 um in both directions, so that the M9 straps of every copy line up with the chip's bump array and every copy is fed at the same positions. That step is also a whole number of placement sites (0.054 um), rows (0.27 um) and M4 and M5 tracks (0.048 um).
 
+Loading one tile takes 1,024 match SRAM half words and up to 122 configuration words. Each APB transfer takes about 57 core cycles through the crossing in the testbench, so a full load takes about 65,000 cycles, or 82 us, and the other tiles keep matching meanwhile.
+
 Each copy brings out 36 scan chains, 32 from its tiles and 4 of its own, each of one clock and at most 2,600 flip-flops. Chains of different copies can be joined at the chip level as long as a joined chain stays on one clock.

@@ -593,11 +593,11 @@ The tile is square. Its side follows from the cell area, the SRAM footprint and 
    * - core at 56%
      - 8,914.8
      - 9,367.2
-   * - side
+   * - side of a square core
      - 94.4 um
      - 96.8 um
 
-The flow rounds the side up to its placement grid. Cells added in placement (timing repair and hold buffers) raise the utilization above the synthesis figure.
+The tile is 96.768 um wide, whole steps of 0.432 um (eight sites and nine M5 tracks), and 96.660 um high, whole pairs of rows, so that stepped or mirrored tiles keep their tracks and rails in line. Rows stop one row short of the north and south edges, and the SRAMs still sit flush with the die. Cells added in placement (timing repair and hold buffers) raise the utilization above the synthesis figure, so the placed figure is the one held to 56%.
 
 The match SRAMs stand in the two corners of the spine edge, bank 0 west and bank 1 east, turned so that their data pins face the state array and their address pins face the spine. States 0 to 63 lie in the west half, 64 to 127 in the east half, and the global selects between them. The report SRAM stands on the spine edge beside bank 1, near the report pins. Each SRAM keeps a halo of 3 um beside it and 2 um above it, free of cells, so that its pins stay reachable. Pins sit on the spine edge on M5, the vertical layer, with ``clk`` at the centre of that edge (finding R12). Tiles route on M2 to M5.
 
@@ -663,7 +663,26 @@ The wires run east and west on the horizontal layers M4 and M6.
 
 The first cut is 52 rows (14.04 um, finding R11). The spine's cells are sparse, about 2,800 flip-flops among a planned 10,000 cells in a strip of about 390 by 14 um, so M2 and M3 carry much of the local wiring and some of the cut. Whether the cut fits at this height is decided by the cluster's global route, which must show no overflow. Each tile's read data is 0 except with its answer, so ORing it in the feeds as it passes west would take 96 wires off the cut.
 
-The column pitch is the tile's width plus a 2 um channel, rounded up to whole M5 tracks so that every tile's pins fall on the top's tracks. Channels hold no cells and carry only the top's M6 to M9 wiring, well inside the 10 um limit. The top routes signals on M2 to M7 in the spine and on M6 and M7 over the tiles. The north and south cluster ports are on M7, and the APB, reset, ``apb_clk`` and scan ports are at the west end of the spine on M6.
+The column pitch is the tile's width plus a 2 um channel, rounded up to whole M5 tracks so that every tile's pins fall on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - um
+   * - column pitch, 96.768 + 2 rounded up to 0.048
+     - 98.784
+   * - channel between tiles
+     - 2.016
+   * - die width, 3 x 98.784 + 96.768
+     - 393.120
+   * - spine, 52 rows of 0.27
+     - 14.040
+   * - die height, 96.660 + 14.040 + 96.660
+     - 207.360
+
+Channels hold no cells and carry only the top's M6 to M9 wiring, well inside the 10 um limit. The top routes signals on M2 to M7 in the spine and on M6 and M7 over the tiles. The north and south cluster ports are on M7, and the APB, reset, ``apb_clk`` and scan ports are at the west end of the spine on M6.
 
 Power
 -----
@@ -695,7 +714,18 @@ The 3% static IR drop is shared between the levels, because a tile's drop adds t
 
 The SRAM figures are those set for IR analysis. The logic figures are estimates until the workload's power run replaces them. At 0.7 V the cluster draws about 100 mA.
 
-The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for each rail over the whole cluster, with M5 straps lifting the spine's rails to it and stacked vias landing on the tiles' M5 supply pins. The top is fed at bump positions, not along all of its straps, and every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand in four rows at an eighth, three eighths, five eighths and seven eighths of the die height. Along each row VDD and VSS alternate, seven of each, with VDD bumps near a quarter and VSS bumps near three quarters of each seventh of the die width, each moved onto the nearest M9 strap of its rail. The farthest point of the die is then 48 to 52 um from a bump of each rail.
+The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for each rail over the whole cluster, with M5 straps lifting the spine's rails to it and stacked vias landing on the tiles' M5 supply pins. The top is fed at bump positions, not along all of its straps, and every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand in four rows at an eighth, three eighths, five eighths and seven eighths of the die height. Along each row VDD and VSS alternate, seven of each, at least 27 um apart, each on an M9 strap of its rail (VDD straps centred at 2.8 + 10.8k um, VSS at 8.2 + 10.8k um). The farthest point of the die is 42.7 um from a VDD bump and 48.2 um from a VSS bump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - rail
+     - x (um), in every row at y = 25.92, 77.76, 129.60 and 181.44 um
+   * - VDD
+     - 13.6, 67.6, 121.6, 186.4, 240.4, 294.4, 359.2
+   * - VSS
+     - 40.6, 94.6, 159.4, 213.4, 267.4, 321.4, 386.2
 
 Sizing
 ------
