@@ -66,6 +66,7 @@ module nfa_cluster (
   logic [1:0]       stream_first;
   logic [1:0]       stream_advance;
   logic [1:0][47:0] stream_offset;
+  logic [1:0][27:0] stream_offset_high_previous;
   logic [1:0][19:0] stream_offset_low;
   logic             report_hold;
 
@@ -129,31 +130,33 @@ module nfa_cluster (
 
   // stream advance and byte counters
   nfa_stream_control u_stream0 (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .byte_valid     (stream_valid[0]),
-    .byte_first     (stream_first[0]),
-    .tile_on_stream (~tile_stream),
-    .tile_applied   (tile_applied),
-    .tile_pending   (tile_pending),
-    .tile_stall     (tile_stall),
-    .report_hold    (report_hold),
-    .advance        (stream_advance[0]),
-    .offset         (stream_offset[0])
+    .clk                  (core_clk),
+    .reset                (core_reset),
+    .byte_valid           (stream_valid[0]),
+    .byte_first           (stream_first[0]),
+    .tile_on_stream       (~tile_stream),
+    .tile_applied         (tile_applied),
+    .tile_pending         (tile_pending),
+    .tile_stall           (tile_stall),
+    .report_hold          (report_hold),
+    .advance              (stream_advance[0]),
+    .offset               (stream_offset[0]),
+    .offset_high_previous (stream_offset_high_previous[0])
   );
 
   nfa_stream_control u_stream1 (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .byte_valid     (stream_valid[1]),
-    .byte_first     (stream_first[1]),
-    .tile_on_stream (tile_stream),
-    .tile_applied   (tile_applied),
-    .tile_pending   (tile_pending),
-    .tile_stall     (tile_stall),
-    .report_hold    (report_hold),
-    .advance        (stream_advance[1]),
-    .offset         (stream_offset[1])
+    .clk                  (core_clk),
+    .reset                (core_reset),
+    .byte_valid           (stream_valid[1]),
+    .byte_first           (stream_first[1]),
+    .tile_on_stream       (tile_stream),
+    .tile_applied         (tile_applied),
+    .tile_pending         (tile_pending),
+    .tile_stall           (tile_stall),
+    .report_hold          (report_hold),
+    .advance              (stream_advance[1]),
+    .offset               (stream_offset[1]),
+    .offset_high_previous (stream_offset_high_previous[1])
   );
 
   assign stream_offset_low[0] = stream_offset[0][19:0];
@@ -232,18 +235,19 @@ module nfa_cluster (
   logic [7:0][27:0] record;
 
   nfa_report_merger u_merger (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .async_reset   (core_async_reset),
-    .scan_en       (scan_en),
-    .ready         (record_ready),
-    .pop           (record_pop),
-    .record        (record),
-    .offset        (stream_offset),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
-    .report_hold   (report_hold)
+    .clk                  (core_clk),
+    .reset                (core_reset),
+    .async_reset          (core_async_reset),
+    .scan_en              (scan_en),
+    .ready                (record_ready),
+    .pop                  (record_pop),
+    .record               (record),
+    .offset               (stream_offset),
+    .offset_high_previous (stream_offset_high_previous),
+    .m_axis_tdata         (m_axis_tdata),
+    .m_axis_tvalid        (m_axis_tvalid),
+    .m_axis_tready        (m_axis_tready),
+    .report_hold          (report_hold)
   );
 
   // tile ports

@@ -11,6 +11,7 @@ module nfa_report_merger (
 
   // byte counters of the streams
   input  logic [1:0][47:0] offset,
+  input  logic [1:0][27:0] offset_high_previous,
 
   output logic [63:0]      m_axis_tdata,
   output logic             m_axis_tvalid,
@@ -105,7 +106,7 @@ module nfa_report_merger (
   assign record_stream = selected_record[20];
   assign counter = offset[record_stream];
   assign borrow = record_offset >= counter[19:0];
-  assign offset_high = borrow ? counter[47:20] - 28'd1 : counter[47:20];
+  assign offset_high = borrow ? offset_high_previous[record_stream] : counter[47:20];
   assign beat = {selected_record[27:21], selected_tile, record_stream, offset_high, record_offset};
 
   // three-entry queue behind the output register

@@ -11,7 +11,8 @@ module nfa_stream_control (
   input  logic        report_hold,
 
   output logic        advance,
-  output logic [47:0] offset
+  output logic [47:0] offset,
+  output logic [27:0] offset_high_previous
 );
 
   // stall gathering, every input registered
@@ -24,12 +25,51 @@ module nfa_stream_control (
   assign stall = report_hold || stall_enabled != 8'd0 || (byte_first && stall_pending != 8'd0);
   assign advance = byte_valid && !stall;
 
-  // byte counter, offset of the byte now in the serializer's register
+  // Byte counter, the offset of the byte now in the serializer's register.
+  // A segment steps when every bit below it is set. That condition is kept
+  // in a register per segment, so the late advance passes one gate only.
+  localparam int SEGMENTS = 7;
+  localparam int BOUNDARY [SEGMENTS+1] = '{0, 8, 16, 20, 28, 36, 44, 48};
+
+  logic [SEGMENTS-1:0] step;
+
+  for (genvar i = 0; i < SEGMENTS; i++) begin : g_segment
+    localparam int LOW = BOUNDARY[i];
+    localparam int WIDTH = BOUNDARY[i+1] - LOW;
+
+    if (i == 0) begin : g_first
+      assign step[i] = advance;
+    end else begin : g_upper
+      logic ones_below;
+
+      assign step[i] = advance && ones_below;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          ones_below <= 1'b0;
+        end else if (advance) begin
+          ones_below <= offset[LOW-1:0] == {{(LOW-1){1'b1}}, 1'b0};
+        end else begin
+          ones_below <= &offset[LOW-1:0];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        offset[LOW +: WIDTH] <= '0;
+      end else if (step[i]) begin
+        offset[LOW +: WIDTH] <= offset[LOW +: WIDTH] + WIDTH'(1);
+      end
+    end
+  end
+
+  // high part before its last step, for widening report offsets
   always_ff @(posedge clk) begin
     if (reset) begin
-      offset <= 48'd0;
-    end else if (advance) begin
-      offset <= offset + 48'd1;
+      offset_high_previous <= '1;
+    end else if (step[3]) begin
+      offset_high_previous <= offset[47:20];
     end
   end
 
