@@ -1,47 +1,50 @@
 module nfa_config_engine (
-  input  logic            clk,
-  input  logic            reset,
-  input  logic            scan_en,
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   scan_en,
 
   // crossing from the APB domain
-  input  logic            request,
-  input  logic            request_write,
-  input  logic [14:0]     request_addr,
-  input  logic [31:0]     request_wdata,
-  output logic            ack,
-  output logic [31:0]     ack_rdata,
-  output logic            ack_error,
+  input  logic                                   request,
+  input  logic                                   request_write,
+  input  logic [14:0]                            request_addr,
+  input  logic [31:0]                            request_wdata,
+  output logic                                   ack,
+  output logic [31:0]                            ack_rdata,
+  output logic                                   ack_error,
 
   // tile control registers
-  input  logic [7:0]      tile_enable,
-  input  logic [7:0]      tile_stream,
-  input  logic [7:0]      tile_applied,
-  output logic            control_write,
-  output logic [2:0]      control_tile,
-  output logic            control_enable,
-  output logic            control_stream,
+  input  logic [7:0]                             tile_enable,
+  input  logic [7:0]                             tile_stream,
+  input  logic [7:0]                             tile_applied,
+  output logic                                   control_write,
+  output logic [2:0]                             control_tile,
+  output logic                                   control_enable,
+  output logic                                   control_stream,
 
   // tile configuration ports, through the tile feeds
-  output logic [7:0]      config_load,
-  output logic [7:0]      config_symbol,
-  output logic [7:0]      config_start,
-  output logic            config_write,
-  output logic [7:0]      config_addr,
-  output logic [31:0]     config_wdata,
-  input  logic [7:0]      config_ack,
-  input  logic [7:0][31:0] config_rdata
+  output logic [7:0]                             config_load,
+  output logic [nfa_pkg::SYMBOL_BITS-1:0]        config_symbol,
+  output logic [7:0]                             config_start,
+  output logic                                   config_write,
+  output logic [nfa_pkg::CFG_ADDR_BITS-1:0]      config_addr,
+  output logic [nfa_pkg::CFG_DATA_BITS-1:0]      config_wdata,
+  input  logic [7:0]                             config_ack,
+  input  logic [7:0][nfa_pkg::CFG_DATA_BITS-1:0] config_rdata
 );
 
+  localparam int TILES = 8;
+  localparam int WORDS = nfa_pkg::CFG_WORDS;
+
   // configuration words that hold storage at this tile size
-  function automatic logic [127:0] mapped_words();
-    logic [127:0] mapped;
-    for (int w = 0; w < 128; w++) begin
+  function automatic logic [WORDS-1:0] mapped_words();
+    logic [WORDS-1:0] mapped;
+    for (int w = 0; w < WORDS; w++) begin
       mapped[w] = nfa_pkg::config_used_bits(w, nfa_pkg::STATES) != '0;
     end
     return mapped;
   endfunction
 
-  localparam logic [127:0] WORD_MAPPED = mapped_words();
+  localparam logic [WORDS-1:0] WORD_MAPPED = mapped_words();
 
   logic request_seen;
 
@@ -125,7 +128,7 @@ module nfa_config_engine (
 
   always_comb begin
     tile_rdata = 32'd0;
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < TILES; t++) begin
       tile_rdata = tile_rdata | config_rdata[t];
     end
   end
@@ -141,7 +144,7 @@ module nfa_config_engine (
     end
   end
 
-  assign finish = (state == DECODE && (refused || control_access || status_access)) || (state == WAIT && config_ack != 8'd0);
+  assign finish = (state == DECODE && (refused || control_access || status_access)) || (state == WAIT && config_ack != '0);
 
   nfa_clock_gate u_answer_gate (
     .clk       (clk),
@@ -156,9 +159,9 @@ module nfa_config_engine (
   end
 
   // sequence
-  logic [7:0] tile_select;
+  logic [TILES-1:0] tile_select;
 
-  assign tile_select = 8'd1 << tile;
+  assign tile_select = TILES'(1) << tile;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -166,12 +169,12 @@ module nfa_config_engine (
       ack <= 1'b0;
       dropped <= 1'b0;
       control_write <= 1'b0;
-      config_load <= 8'd0;
-      config_start <= 8'd0;
+      config_load <= '0;
+      config_start <= '0;
     end else begin
       control_write <= 1'b0;
-      config_load <= 8'd0;
-      config_start <= 8'd0;
+      config_load <= '0;
+      config_start <= '0;
       if (state != DRAIN && state != IDLE && !request_seen) begin
         dropped <= 1'b1;
       end
@@ -209,7 +212,7 @@ module nfa_config_engine (
           state <= WAIT;
         end
         WAIT: begin
-          if (config_ack != 8'd0) begin
+          if (config_ack != '0) begin
             state <= DRAIN;
           end
         end
@@ -231,7 +234,7 @@ module nfa_config_engine (
 
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
-      config_addr <= match_access ? {6'b100000, word[9], word[0]} : {1'b0, word[6:0]};
+      config_addr <= match_access ? 8'(nfa_pkg::ADDR_MATCH) | {6'd0, word[9], word[0]} : {1'b0, word[6:0]};
       control_tile <= addr[2:0];
       control_enable <= config_wdata[0];
       control_stream <= config_wdata[1];
@@ -240,7 +243,7 @@ module nfa_config_engine (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (config_ack == 8'd0 || state == WAIT);
+      assert (config_ack == '0 || state == WAIT);
     end
   end
 

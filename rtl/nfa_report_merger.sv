@@ -1,24 +1,27 @@
 module nfa_report_merger (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             async_reset,
-  input  logic             scan_en,
+  input  logic                                 clk,
+  input  logic                                 reset,
+  input  logic                                 async_reset,
+  input  logic                                 scan_en,
 
   // receive buffers
-  input  logic [7:0]       ready,
-  output logic [7:0]       pop,
-  input  logic [7:0][27:0] record,
+  input  logic [7:0]                           ready,
+  output logic [7:0]                           pop,
+  input  logic [7:0][nfa_pkg::RECORD_BITS-1:0] record,
 
   // byte counters of the streams
-  input  logic [1:0][47:0] offset,
-  input  logic [1:0][27:0] offset_high_previous,
+  input  logic [1:0][47:0]                     offset,
+  input  logic [1:0][47:nfa_pkg::OFFSET_BITS]  offset_high_previous,
 
-  output logic [63:0]      m_axis_tdata,
-  output logic             m_axis_tvalid,
-  input  logic             m_axis_tready,
+  output logic [63:0]                          m_axis_tdata,
+  output logic                                 m_axis_tvalid,
+  input  logic                                 m_axis_tready,
 
-  output logic             report_hold
+  output logic                                 report_hold
 );
+
+  localparam int TILES = 8;
+  localparam int OFFSET_BITS = nfa_pkg::OFFSET_BITS;
 
   // Beats granted and not yet taken. Four cover the three cycles from grant
   // to m_axis, so one tile alone can still send a record every cycle.
@@ -28,45 +31,45 @@ module nfa_report_merger (
   assign take = m_axis_tvalid && m_axis_tready;
 
   // round robin over the receive buffers
-  logic [7:0] priority_mask;
-  logic [7:0] masked;
-  logic [7:0] candidates;
-  logic [7:0] grant;
+  logic [TILES-1:0] priority_mask;
+  logic [TILES-1:0] masked;
+  logic [TILES-1:0] candidates;
+  logic [TILES-1:0] grant;
 
   assign masked = ready & priority_mask;
-  assign candidates = masked != 8'd0 ? masked : ready;
-  assign grant = in_flight != 3'd4 ? candidates & (~candidates + 8'd1) : 8'd0;
+  assign candidates = masked != '0 ? masked : ready;
+  assign grant = in_flight != 3'd4 ? candidates & (~candidates + TILES'(1)) : '0;
   assign pop = grant;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      priority_mask <= 8'd0;
+      priority_mask <= '0;
       in_flight <= 3'd0;
     end else begin
-      if (grant != 8'd0) begin
-        priority_mask <= ~({grant[6:0], 1'b0} - 8'd1);
+      if (grant != '0) begin
+        priority_mask <= ~({grant[TILES-2:0], 1'b0} - TILES'(1));
       end
-      in_flight <= in_flight + 3'(grant != 8'd0) - 3'(take);
+      in_flight <= in_flight + 3'(grant != '0) - 3'(take);
     end
   end
 
   // select, one cycle after the pop
-  logic [7:0]  granted;
-  logic [27:0] granted_record;
-  logic [2:0]  granted_tile;
+  logic [TILES-1:0]                granted;
+  logic [nfa_pkg::RECORD_BITS-1:0] granted_record;
+  logic [2:0]                      granted_tile;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      granted <= 8'd0;
+      granted <= '0;
     end else begin
       granted <= grant;
     end
   end
 
   always_comb begin
-    granted_record = 28'd0;
+    granted_record = '0;
     granted_tile = 3'd0;
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < TILES; t++) begin
       if (granted[t]) begin
         granted_record = granted_record | record[t];
         granted_tile = granted_tile | 3'(t);
@@ -74,20 +77,20 @@ module nfa_report_merger (
     end
   end
 
-  logic        selected_valid;
-  logic [27:0] selected_record;
-  logic [2:0]  selected_tile;
+  logic                            selected_valid;
+  logic [nfa_pkg::RECORD_BITS-1:0] selected_record;
+  logic [2:0]                      selected_tile;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       selected_valid <= 1'b0;
     end else begin
-      selected_valid <= granted != 8'd0;
+      selected_valid <= granted != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (granted != 8'd0) begin
+    if (granted != '0) begin
       selected_record <= granted_record;
       selected_tile <= granted_tile;
     end
@@ -95,19 +98,19 @@ module nfa_report_merger (
 
   // Widening. The record's byte has already left the serializer, so it lies
   // below the stream's counter and less than 2^19 bytes behind it.
-  logic [19:0] record_offset;
-  logic        record_stream;
-  logic [47:0] counter;
-  logic        borrow;
-  logic [27:0] offset_high;
-  logic [58:0] beat;
+  logic [OFFSET_BITS-1:0]          record_offset;
+  logic                            record_stream;
+  logic [nfa_pkg::STATE_BITS-1:0]  record_state;
+  logic [47:0]                     counter;
+  logic                            borrow;
+  logic [47:OFFSET_BITS]           offset_high;
+  logic [58:0]                     beat;
 
-  assign record_offset = selected_record[19:0];
-  assign record_stream = selected_record[20];
+  assign {record_state, record_stream, record_offset} = selected_record;
   assign counter = offset[record_stream];
-  assign borrow = record_offset >= counter[19:0];
-  assign offset_high = borrow ? offset_high_previous[record_stream] : counter[47:20];
-  assign beat = {selected_record[27:21], selected_tile, record_stream, offset_high, record_offset};
+  assign borrow = record_offset >= counter[OFFSET_BITS-1:0];
+  assign offset_high = borrow ? offset_high_previous[record_stream] : counter[47:OFFSET_BITS];
+  assign beat = {record_state, selected_tile, record_stream, offset_high, record_offset};
 
   // three-entry queue behind the output register
   logic [58:0] queue [3];

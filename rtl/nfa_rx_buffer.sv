@@ -1,37 +1,40 @@
 module nfa_rx_buffer (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        scan_en,
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic                            scan_en,
 
   // tile side
-  input  logic        rpt_valid,
-  input  logic [27:0] rpt_data,
-  output logic        rpt_credit,
+  input  logic                            rpt_valid,
+  input  logic [nfa_pkg::RECORD_BITS-1:0] rpt_data,
+  output logic                            rpt_credit,
 
   // merger side
-  output logic        ready,
-  input  logic        pop,
-  output logic [27:0] record
+  output logic                            ready,
+  input  logic                            pop,
+  output logic [nfa_pkg::RECORD_BITS-1:0] record
 );
 
-  logic [27:0] entry [4];
-  logic [1:0]  write_index;
-  logic [1:0]  read_index;
-  logic [1:0]  popped_index;
-  logic [2:0]  count;
+  // one entry for each credit the tile holds
+  localparam int DEPTH = nfa_pkg::CREDITS;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [nfa_pkg::RECORD_BITS-1:0] entry [DEPTH];
+  logic [INDEX_BITS-1:0]           write_index;
+  logic [INDEX_BITS-1:0]           read_index;
+  logic [INDEX_BITS-1:0]           popped_index;
+  logic [INDEX_BITS:0]             count;
 
   // records are written straight from the tile's output flops
-  for (genvar e = 0; e < 4; e++) begin : g_entry
-    logic entry_clk;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                            entry_clk;
+    logic [nfa_pkg::RECORD_BITS-1:0] stored;
 
     nfa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rpt_valid && write_index == 2'(e)),
+      .enable    (rpt_valid && write_index == INDEX_BITS'(e)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
-
-    logic [27:0] stored;
 
     always_ff @(posedge entry_clk) begin
       stored <= rpt_data;
@@ -42,14 +45,14 @@ module nfa_rx_buffer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_index <= 2'd0;
-      read_index <= 2'd0;
-      count <= 3'd0;
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
       rpt_credit <= 1'b0;
     end else begin
-      write_index <= write_index + 2'(rpt_valid);
-      read_index <= read_index + 2'(pop);
-      count <= count + 3'(rpt_valid) - 3'(pop);
+      write_index <= write_index + INDEX_BITS'(rpt_valid);
+      read_index <= read_index + INDEX_BITS'(pop);
+      count <= count + (INDEX_BITS+1)'(rpt_valid) - (INDEX_BITS+1)'(pop);
       rpt_credit <= pop;
     end
   end
@@ -63,12 +66,12 @@ module nfa_rx_buffer (
   end
 
   assign record = entry[popped_index];
-  assign ready = count != 3'd0;
+  assign ready = count != '0;
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(rpt_valid && count == 3'd4));
-      assert (!(pop && count == 3'd0));
+      assert (!(rpt_valid && count == (INDEX_BITS+1)'(DEPTH)));
+      assert (!(pop && count == '0));
     end
   end
 

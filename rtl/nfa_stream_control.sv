@@ -1,35 +1,36 @@
 module nfa_stream_control (
-  input  logic        clk,
-  input  logic        reset,
+  input  logic                           clk,
+  input  logic                           reset,
 
-  input  logic        byte_valid,
-  input  logic        byte_first,
-  input  logic [7:0]  tile_on_stream,
-  input  logic [7:0]  tile_applied,
-  input  logic [7:0]  tile_pending,
-  input  logic [7:0]  tile_stall,
-  input  logic        report_hold,
+  input  logic                           byte_valid,
+  input  logic                           byte_first,
+  input  logic [7:0]                     tile_on_stream,
+  input  logic [7:0]                     tile_applied,
+  input  logic [7:0]                     tile_pending,
+  input  logic [7:0]                     tile_stall,
+  input  logic                           report_hold,
 
-  output logic        advance,
-  output logic [47:0] offset,
-  output logic [27:0] offset_high_previous
+  output logic                           advance,
+  output logic [47:0]                    offset,
+  output logic [47:nfa_pkg::OFFSET_BITS] offset_high_previous
 );
 
   // stall gathering, every input registered
   logic [7:0] stall_enabled;
   logic [7:0] stall_pending;
-  logic       stall;
+  logic                      stall;
 
   assign stall_enabled = tile_stall & tile_on_stream & tile_applied;
   assign stall_pending = tile_stall & tile_on_stream & tile_pending;
-  assign stall = report_hold || stall_enabled != 8'd0 || (byte_first && stall_pending != 8'd0);
+  assign stall = report_hold || stall_enabled != '0 || (byte_first && stall_pending != '0);
   assign advance = byte_valid && !stall;
 
   // Byte counter, the offset of the byte now in the serializer's register.
   // A segment steps when every bit below it is set. That condition is kept
   // in a register per segment, so the late advance passes one gate only.
   localparam int SEGMENTS = 7;
-  localparam int BOUNDARY [SEGMENTS+1] = '{0, 8, 16, 20, 28, 36, 44, 48};
+  localparam int RECORD_SEGMENT = 3;
+  localparam int BOUNDARY [SEGMENTS+1] = '{0, 8, 16, nfa_pkg::OFFSET_BITS, 28, 36, 44, 48};
 
   logic [SEGMENTS-1:0] step;
 
@@ -68,8 +69,8 @@ module nfa_stream_control (
   always_ff @(posedge clk) begin
     if (reset) begin
       offset_high_previous <= '1;
-    end else if (step[3]) begin
-      offset_high_previous <= offset[47:20];
+    end else if (step[RECORD_SEGMENT]) begin
+      offset_high_previous <= offset[47:nfa_pkg::OFFSET_BITS];
     end
   end
 

@@ -25,9 +25,9 @@ module nfa_tile_control (
   // waits for a byte that starts a flow on the tile's stream.
   always_ff @(posedge clk) begin
     if (reset) begin
-      tile_enable <= 8'd0;
-      tile_stream <= 8'd0;
-      tile_applied <= 8'd0;
+      tile_enable <= '0;
+      tile_stream <= '0;
+      tile_applied <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
         if (write && write_tile == 3'(t)) begin
