@@ -12,3 +12,6 @@ include flow/nfa_cluster/cluster.mk
 
 clean:
 	rm -rf build/*
+
+test:
+	scripts/test.sh
