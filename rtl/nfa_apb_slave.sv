@@ -72,7 +72,7 @@ module nfa_apb_slave (
     end else begin
       ready <= 1'b0;
       error <= 1'b0;
-      case (state)
+      unique case (state)
         IDLE: begin
           if (start && core_down) begin
             ready <= 1'b1;
@@ -106,9 +106,6 @@ module nfa_apb_slave (
             error <= ack_error;
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end

@@ -178,7 +178,7 @@ module nfa_config_engine (
       if (state != DRAIN && state != IDLE && !request_seen) begin
         dropped <= 1'b1;
       end
-      case (state)
+      unique case (state)
         DRAIN: begin
           if (!request_seen) begin
             ack <= 1'b0;
@@ -215,9 +215,6 @@ module nfa_config_engine (
           if (config_ack != '0) begin
             state <= DRAIN;
           end
-        end
-        default: begin
-          state <= DRAIN;
         end
       endcase
 
