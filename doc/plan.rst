@@ -264,7 +264,7 @@ Broadcast and stream advance
 
 Each tile has a feed in the spine, placed next to its pins. The feed's byte register (``{byte, offset[19:0]}``, no reset) and its ``valid``, ``first`` and ``stream`` flip-flops load from the stream that the tile follows whenever that stream advances and the tile takes the byte. A tile takes a byte while its enable is applied, and the first byte of a flow while its enable is pending. The feed also registers ``sym_stall`` at the boundary.
 
-Each stream keeps a 48-bit byte counter, which holds the offset of the byte in its serializer and wraps. A stream advances unless one of the three rules of Interface, Streams holds. The rules use only registered signals (the feeds' stall registers and the merger's held-off flag), so the decision is a short OR at the start of the cycle. A stream that no tile follows runs at full rate.
+Each stream keeps a 48-bit byte counter, which holds the offset of the byte in its serializer and wraps. The counter steps in segments of 8 or 4 bits, each with a registered flag that every bit below it is set, so the late advance decision passes a single gate into each segment's enable. A stream advances unless one of the three rules of Interface, Streams holds. The rules use only registered signals (the feeds' stall registers and the merger's held-off flag), so the decision is a short OR at the start of the cycle. A stream that no tile follows runs at full rate.
 
 Tile control
 ~~~~~~~~~~~~
@@ -274,7 +274,7 @@ Each tile has ``enable`` and ``stream`` in ``TILE_CTRL``, and an applied enable 
 Merger and widening
 ~~~~~~~~~~~~~~~~~~~
 
-The merger grants one receive buffer a cycle, round-robin from the buffer after the last one granted. The granted record is read in the next cycle and widened in the cycle after, where its beat is formed. The record's 20-bit offset is widened to 48 bits against the byte counter of the record's stream in that cycle. The counter is always ahead of the record's byte, so the widening is exact for an age of 1 to 2^20 bytes, and the interface promises it below 2^19 (Interface, Report beat). Formed beats wait in a three-entry queue behind the output register that drives ``m_axis``. At most four beats are granted and not yet taken, which covers the three cycles from grant to ``m_axis`` so that one tile alone can still send a record every cycle.
+The merger grants one receive buffer a cycle, round-robin from the buffer after the last one granted. The granted record is read in the next cycle and widened in the cycle after, where its beat is formed. The record's 20-bit offset is widened to 48 bits against the byte counter of the record's stream in that cycle. The counter is always ahead of the record's byte. Where the record's low bits lie at or above the counter's, the record belongs to the counter's previous high part, which the stream keeps beside the counter, so no subtraction is needed. The widening is exact for an age of 1 to 2^20 bytes, and the interface promises it below 2^19 (Interface, Report beat). Formed beats wait in a three-entry queue behind the output register that drives ``m_axis``. At most four beats are granted and not yet taken, which covers the three cycles from grant to ``m_axis`` so that one tile alone can still send a record every cycle.
 
 A five-bit counter counts consecutive cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low. It is cleared by a taken beat or by ``m_axis_tvalid`` low, and when it reaches 16 its held-off flag stops both streams until a beat is taken (finding R6).
 
