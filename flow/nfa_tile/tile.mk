@@ -1,1 +1,110 @@
 # tile flow targets
+
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check-floorplan tile-check-floorplan-bad tile-early
+
+TILE_BUILD   := build/nfa_tile
+TILE_WORK    := $(CURDIR)/$(TILE_BUILD)
+TILE_RESULTS := $(TILE_WORK)/results/asap7/nfa_tile/base
+TILE_THREADS := 8
+
+# the platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/nfa_tile/config.mk \
+	WORK_HOME=$(TILE_WORK) \
+	NUM_CORES=$(TILE_THREADS) \
+	DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+TILE_OPENROAD = openroad -no_init -no_splash -threads $(TILE_THREADS) -exit
+
+TILE_SETTINGS = $(TILE_DONT_USE) threads $(TILE_THREADS) $(shell yosys -V) $(shell openroad -version)
+TILE_STAMP = STAMP_SETTINGS='$(TILE_SETTINGS)' flow/common/stamp.sh
+
+# stage inputs
+TILE_RTL := $(shell jq -r '.files[]' designs/nfa_tile.json)
+TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/nfa_tile.func.sdc flow/nfa_tile/config.mk
+TILE_FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/stamp flow/common/scan_swap.tcl \
+	flow/nfa_tile/macros.tcl flow/nfa_tile/pdn.tcl flow/nfa_tile/pins.tcl
+TILE_PLACE_INPUTS := $(TILE_BUILD)/floorplan/stamp flow/common/scan_stitch.tcl \
+	flow/nfa_tile/detail_place.tcl flow/nfa_tile/place_checks.tcl
+TILE_ABSTRACT_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/abstract.tcl
+
+tile-synth:
+	@if $(TILE_STAMP) check $(TILE_BUILD)/synth/stamp $(TILE_BUILD)/synth/1_synth.odb $(TILE_SYNTH_INPUTS); then \
+		echo "tile-synth: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(TILE_BUILD)/synth/stamp; \
+		$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth; \
+		mkdir -p $(TILE_BUILD)/synth; \
+		cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_synth.odb $(TILE_RESULTS)/1_synth.sdc $(TILE_BUILD)/synth/; \
+		cp $(TILE_WORK)/reports/asap7/nfa_tile/base/synth_stat.txt $(TILE_BUILD)/synth/; \
+		$(TILE_STAMP) write $(TILE_BUILD)/synth/stamp $(TILE_SYNTH_INPUTS); \
+	fi
+
+# the SRAMs are placed by script with the floorplan, so the macro placer is left out
+tile-floorplan: tile-synth
+	@if $(TILE_STAMP) check $(TILE_BUILD)/floorplan/stamp $(TILE_BUILD)/floorplan/2_floorplan.odb $(TILE_FLOORPLAN_INPUTS); then \
+		echo "tile-floorplan: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(TILE_BUILD)/floorplan/stamp; \
+		mkdir -p $(TILE_RESULTS) $(TILE_BUILD)/floorplan; \
+		cp $(TILE_BUILD)/synth/1_synth.odb $(TILE_BUILD)/synth/1_synth.sdc $(TILE_RESULTS)/; \
+		$(TILE_ORFS) do-2_1_floorplan; \
+		cp $(TILE_RESULTS)/2_1_floorplan.odb $(TILE_RESULTS)/2_2_floorplan_macro.odb; \
+		$(TILE_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc; \
+		cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc $(TILE_BUILD)/floorplan/; \
+		$(TILE_STAMP) write $(TILE_BUILD)/floorplan/stamp $(TILE_FLOORPLAN_INPUTS); \
+	fi
+
+# the placed database is kept only once it has passed the flow's own checks
+tile-place: tile-floorplan
+	@if $(TILE_STAMP) check $(TILE_BUILD)/place/stamp $(TILE_BUILD)/place/3_place.odb $(TILE_PLACE_INPUTS); then \
+		echo "tile-place: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(TILE_BUILD)/place/stamp $(TILE_BUILD)/place/3_place.odb; \
+		mkdir -p $(TILE_RESULTS) $(TILE_BUILD)/place; \
+		cp $(TILE_BUILD)/floorplan/2_floorplan.odb $(TILE_BUILD)/floorplan/2_floorplan.sdc $(TILE_RESULTS)/; \
+		$(TILE_ORFS) do-place; \
+		TILE_DB=$(TILE_RESULTS)/3_place.odb TILE_REPORT=$(TILE_BUILD)/place/timing.rpt \
+			$(TILE_OPENROAD) flow/nfa_tile/place_checks.tcl 2>&1 | tee $(TILE_BUILD)/place/checks.log; \
+		cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_BUILD)/place/; \
+		$(TILE_STAMP) write $(TILE_BUILD)/place/stamp $(TILE_PLACE_INPUTS); \
+	fi
+
+# one session per corner, so that neither view takes the other's clock-to-output
+tile-abstract: tile-place
+	@if $(TILE_STAMP) check $(TILE_BUILD)/abstract/stamp $(TILE_BUILD)/abstract/nfa_tile_fast.lib $(TILE_ABSTRACT_INPUTS); then \
+		echo "tile-abstract: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(TILE_BUILD)/abstract/stamp; \
+		mkdir -p $(TILE_BUILD)/abstract; \
+		for corner in slow fast; do \
+			TILE_DB=$(TILE_BUILD)/place/3_place.odb TILE_CORNER=$$corner TILE_OUT=$(TILE_BUILD)/abstract \
+				$(TILE_OPENROAD) flow/nfa_tile/abstract.tcl 2>&1 | tee $(TILE_BUILD)/abstract/$$corner.log; \
+		done; \
+		$(TILE_STAMP) write $(TILE_BUILD)/abstract/stamp $(TILE_ABSTRACT_INPUTS); \
+	fi
+
+tile-check-floorplan: tile-place
+	TILE_DB=$(TILE_BUILD)/place/3_place.odb $(TILE_OPENROAD) scripts/check_tile_floorplan.tcl
+
+# a database with the west SRAM moved off its edge must fail the floorplan check
+tile-check-floorplan-bad: tile-place
+	mkdir -p $(TILE_BUILD)/bad
+	TILE_DB=$(TILE_BUILD)/place/3_place.odb TILE_OUT=$(TILE_BUILD)/bad/moved_sram.odb \
+		$(TILE_OPENROAD) tests/floorplan/move_sram.tcl
+	if TILE_DB=$(TILE_BUILD)/bad/moved_sram.odb $(TILE_OPENROAD) scripts/check_tile_floorplan.tcl \
+		>$(TILE_BUILD)/bad/check.log 2>&1; then \
+		echo "check_tile_floorplan passed a moved SRAM"; exit 1; \
+	else \
+		grep FAIL $(TILE_BUILD)/bad/check.log; \
+	fi
+
+tile-early: tile-place
+	signoff run -j $(TILE_THREADS) signoff/nfa_tile.toml --early $(TILE_BUILD)/place/3_place.odb --out $(TILE_BUILD)/early

@@ -1,0 +1,58 @@
+export DESIGN_NAME     = nfa_tile
+export DESIGN_NICKNAME = nfa_tile
+export PLATFORM        = asap7
+
+TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# sources
+export VERILOG_FILES = $(addprefix $(TILE_ROOT)/,$(shell jq -r '.files[]' $(TILE_ROOT)/designs/nfa_tile.json))
+export SDC_FILE      = $(TILE_ROOT)/constraints/nfa_tile.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# synthesis
+# the stock adder map and the area script both leave the symbol loop short of
+# 800 MHz at this size, so adders are left to abc and LVT comes first
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# cells with scan flops (about 3,750 um2) and the three SRAMs (1,456 um2) need
+# 9,300 um2 at 56%, or 96.4 um a side. the width is whole 0.432 um steps (sites
+# and M5 tracks) and the height whole row pairs, so stepped or mirrored tiles
+# keep their tracks and rails in line. the rows stop one row short of the south
+# and north edges, because pdngen drops the vias of a rail on the die edge; the
+# SRAMs still sit flush with the die.
+export DIE_AREA  = 0 0 96.768 96.66
+export CORE_AREA = 0 0.27 96.768 96.39
+export TILE_UTILIZATION = 56
+
+export PRE_FLOORPLAN_TCL  = $(TILE_ROOT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TILE_ROOT)/flow/nfa_tile/macros.tcl
+export PDN_TCL            = $(TILE_ROOT)/flow/nfa_tile/pdn.tcl
+export POST_PDN_TCL       = $(TILE_ROOT)/flow/nfa_tile/pins.tcl
+export MACRO_ROWS_HALO_X  = 3
+export MACRO_ROWS_HALO_Y  = 2
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+# placement
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_ROOT)/flow/nfa_tile/detail_place.tcl
+export SCAN_CHAINS      = 4
+export SCAN_CHAIN_LIMIT = 2600
