@@ -122,7 +122,6 @@ module nfa_config_engine (
   // answers
   logic        finish;
   logic        answer_clk;
-  logic        dropped;
   logic [31:0] answer;
   logic [31:0] tile_rdata;
 
@@ -167,7 +166,6 @@ module nfa_config_engine (
     if (reset) begin
       state <= DRAIN;
       ack <= 1'b0;
-      dropped <= 1'b0;
       control_write <= 1'b0;
       config_load <= '0;
       config_start <= '0;
@@ -175,9 +173,6 @@ module nfa_config_engine (
       control_write <= 1'b0;
       config_load <= '0;
       config_start <= '0;
-      if (state != DRAIN && state != IDLE && !request_seen) begin
-        dropped <= 1'b1;
-      end
       unique case (state)
         DRAIN: begin
           if (!request_seen) begin
@@ -186,7 +181,6 @@ module nfa_config_engine (
           end
         end
         IDLE: begin
-          dropped <= 1'b0;
           if (request_seen) begin
             state <= DECODE;
           end
@@ -218,13 +212,11 @@ module nfa_config_engine (
         end
       endcase
 
-      // An access whose request fell while it ran was left by an APB reset.
-      // It finishes unreported.
+      // An APB reset drops the request three apb_clk edges after it asserts,
+      // later than any access here ends. The access then finishes and its
+      // answer is not raised.
       if (finish) begin
-        ack <= request_seen && !dropped;
-        if (!request_seen || dropped) begin
-          state <= IDLE;
-        end
+        ack <= request_seen;
       end
     end
   end
