@@ -212,11 +212,11 @@ module nfa_config_engine (
         end
       endcase
 
-      // An APB reset drops the request three apb_clk edges after it asserts,
-      // later than any access here ends. The access then finishes and its
-      // answer is not raised.
+      // An APB reset clears the request three apb_clk edges after it asserts,
+      // later than any access here ends. An access in progress therefore
+      // finishes, and its answer goes unreported on the APB side.
       if (finish) begin
-        ack <= request_seen;
+        ack <= 1'b1;
       end
     end
   end
