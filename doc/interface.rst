@@ -118,7 +118,7 @@ A stream advances when none of these holds:
 
 - an enabled tile that follows the stream asserts ``sym_stall``;
 - a tile whose enable is pending on the stream asserts ``sym_stall`` and the next byte starts a flow;
-- ``m_axis`` has been held off (``tvalid`` high, ``tready`` low) for 16 or more consecutive cycles and no beat has been taken since.
+- ``m_axis`` has been held off (``tvalid`` high, ``tready`` low) for 16 or more consecutive cycles and no beat has been taken since. The stall still holds in the cycle in which a beat is taken and lifts in the cycle after.
 
 A stream that no tile follows runs at full rate and its bytes are dropped.
 
@@ -172,7 +172,7 @@ An access to an address that is not listed, or that the rules below refuse, comp
      - ``TILE_STATUS``
      - read only
 
-Configuration words that name states at or above ``STATES`` are unmapped.
+Configuration words 0x6E, 0x6F and 0x74 to 0x77, and words that name states at or above ``STATES``, are unmapped.
 
 ``TILE_CTRL[t]``
 
@@ -324,9 +324,9 @@ Every tile port is driven by, or drives, a flip-flop next to the boundary on eac
 
 Stall. The spine registers ``sym_stall`` at the boundary and uses the registered value to decide the next load of the tile's byte register. So after ``sym_stall`` first reads high at the tile's port, at most two more valid bytes arrive: one in that cycle and one in the next. The same delay holds when it falls.
 
-Reports. The tile holds four credits after reset. It sends a record only while it holds a credit, and spends one for each cycle with ``rpt_valid`` high. The spine writes each record straight into a four-entry receive buffer at the boundary, and returns one ``rpt_credit`` pulse as each record leaves that buffer.
+Reports. The tile holds four credits after reset. It sends a record only while it holds a credit, and spends one for each cycle with ``rpt_valid`` high. The spine writes each record straight into a four-entry receive buffer at the boundary, and returns one ``rpt_credit`` pulse as each record leaves that buffer. The round trip is four cycles, two in the spine (a record present at the port in cycle a can leave the buffer in cycle a+1, and its credit is at the port in cycle a+2) and two in the tile (the credit flop feeds the send decision directly). So four credits sustain one record a cycle.
 
-Configuration. The spine sends ``cfg_req`` only while the tile is disabled for writes and match SRAM accesses, and only while no byte is valid. It holds ``sym_byte`` at the match SRAM word address from the cycle before ``cfg_req`` until ``cfg_ack``. One request is outstanding at a time.
+Configuration. The spine sends ``cfg_req`` for a write or a match SRAM access only while the tile is disabled with no enable pending, so no byte is valid then. A read of a configuration word can be sent at any time, while bytes flow too. The spine holds ``sym_byte`` at the match SRAM word address from the cycle before ``cfg_req`` until ``cfg_ack``. One request is outstanding at a time.
 
 Where requests meet
 -------------------
@@ -354,7 +354,7 @@ Where requests meet
    * - stall and a configuration access
      - independent. A stalled tile that is disabled can be configured.
    * - APB access while the core domain is in reset
-     - completes at once with ``apb_pslverr``. A transfer waiting when the core reset asserts ends the same way.
+     - completes with ``apb_pslverr`` and no wait state when the APB side already sees the core reset in the setup phase, else one ``apb_clk`` cycle after it sees it. A transfer waiting when the core reset asserts ends the same way.
    * - APB access that overlaps the assertion of a core reset
      - completes either with ``apb_pslverr`` and no effect, or normally. A write may or may not have taken effect when the error is given.
    * - core reset alone
