@@ -84,7 +84,7 @@ A tile holds ``STATES`` states in rows of 16, so 128 states make eight rows. The
 
 ``row_or[s]`` is a 16-input AND-OR of the state's own row under its ``ROW_MASK``. ``global_or[s]`` is an 8-input AND-OR of the global lines under its ``GLOBAL_MASK``. Each global line selects one of 140 sources (128 states, four counters, eight booleans) by an 8-bit code. The low and high nibbles of the code are decoded to one-hot selects straight from the configuration flip-flops, outside the loop. The loop then sees a 16-input AND-OR within each group of 16 sources and a 9-input AND-OR across the groups, instead of the eight levels of a tree of 2:1 multiplexers (finding R14).
 
-The symbol loop runs from the active flip-flops through the global select, the row and global OR and the match AND back to the active flip-flops in one cycle. It is the critical path of the tile and is estimated at about 950 ps of the 1,250 ps period at the slow corner, with OCV and setup uncertainty. The match bits enter the same cone from the SRAM outputs, so this figure rests on the SRAM's typical-only view and is an estimate.
+The symbol loop runs from the active flip-flops through the global select, the row and global OR and the match AND back to the active flip-flops in one cycle. The match bits enter the same cone from the SRAM outputs. In the first placed tile (run ``nfa_tile_place_2``, ideal clocks, slow corner with OCV and setup uncertainty) the worst path between registers has 258 ps of slack and the loop through the SRAM data 460 ps. The worst path starts at a global select word and runs through the decode into a boolean element, which is a configuration path and static in operation. The SRAM figure rests on its typical-only view and is an estimate.
 
 The active vector, the counters and the element outputs are clock gated by the valid bit of the byte, so they hold while the stream is stalled and while the tile is idle. Their gate enables include the synchronous reset, so a reset reaches them with no byte present.
 
@@ -351,7 +351,7 @@ The APB3 slave runs on ``apb_clk``. It captures address, direction and write dat
 
 For a match SRAM access the engine loads the tile's byte register with the word address one cycle before ``cfg_req`` and leaves it there until the answer, because the tile takes no bytes while it is disabled with no enable pending. APB accesses are serial, so no configuration access is in progress when an enable is written, and an access to a tile with its enable set or applied is refused before it starts (later case 1 in Design review).
 
-An APB reset alone leaves the core side running. An access then in progress finishes on the core side, sees the request low, and is not reported. The APB side's acknowledge synchronizer resets to busy, so no new request is raised until the core side is seen idle.
+An APB reset alone leaves the core side running. The request falls three ``apb_clk`` edges after the reset asserts, later than any core-side access ends, so an access in progress finishes and its answer is dropped on the APB side. The APB side's acknowledge synchronizer resets to busy, so no new request is raised until the core side is seen idle.
 
 Resets
 ~~~~~~
@@ -464,7 +464,7 @@ Inside is the period less the outside delay and the 38 ps setup uncertainty. ``s
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-Every SRAM input is met for hold with buffers, never with skew. At the fast corner the data must reach the SRAM at least 55 + 8 = 63 ps after the SRAM's clock, plus any lead of the launching flip-flop's clock over the SRAM's, less that flip-flop's clock-to-output of about 30 ps. Within the clock budget (flip-flops within 30 ps of the tile's mean, SRAM clock pins within 20 ps) that is 33 to 83 ps. ``sym_byte`` is timed in the tile against a 0 ps minimum from the mean, without the spine's clock-to-output, so it needs 63 to 83 ps.
+Every SRAM input is met for hold with buffers, never with skew. At the fast corner the data must reach the SRAM at least 55 + 8 = 63 ps after the SRAM's clock, plus any lead of the launching flip-flop's clock over the SRAM's, less that flip-flop's clock-to-output of about 30 ps. Within the clock budget (flip-flops within 30 ps of the tile's mean, SRAM clock pins within 20 ps) that is 33 ps with both at the mean, and at most 83 ps. ``sym_byte`` is timed in the tile against a 0 ps minimum from the mean, without the spine's clock-to-output, so it needs 63 to 83 ps.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +483,32 @@ Every SRAM input is met for hold with buffers, never with skew. At the fast corn
      - 76 ps
      - 3
 
-The flow keeps the kit's fractional-drive cells (``*xp*``) out of use, and with them its hold cells, so hold is met with ``BUFx2`` and similar buffers. That takes about five an input where the launching flip-flop and the SRAM clock pin lie near the mean, and six or seven on ``sym_byte``. At the slow corner seven ``BUFx2`` cost about 190 ps, which with the 55 ps setup fits the 262 ps inside the tile because the same late SRAM clock that needs them adds to the setup window. A tile has 182 SRAM inputs that switch (the chip enables are tied), so its hold buffers take about 930 x 0.073 = 68 um2, under 2% of its cell area. These figures rest on the SRAM's typical-only view and are estimates.
+The flow keeps the kit's fractional-drive cells (``*xp*``) out of use, and with them its hold cells, so hold is met with ``BUFx2`` and similar buffers. That takes three an input where the launching flip-flop and the SRAM clock pin lie near the mean, and up to eight where the flip-flop is early and the SRAM clock late in their windows.
+
+On ``sym_byte`` the two buffers that drive both SRAMs from the pin already take 107 ps at the slow corner in the first placed tile, about 46 ps at the fast corner. The table counts the ``BUFx2`` that must be added (11 ps each at the fast corner, 27 ps at the slow corner with derates) for each place of the SRAM clock pin in its window, and the setup slack left from the placed 97.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - SRAM clock pin from the mean
+     - hold needed at FF
+     - buffers added
+     - setup slack at SS
+   * - 20 ps early
+     - 43 ps
+     - 0
+     - 77 ps
+   * - at the mean
+     - 63 ps
+     - 2
+     - 43 ps
+   * - 20 ps late
+     - 83 ps
+     - 4
+     - 8 ps
+
+The margin is thin only with the SRAM clock at the late end of its window, so the tile's tree should land its SRAM clock pins at or before the mean of its flip-flops. A tile has 182 SRAM inputs that switch (the chip enables of the match SRAMs are tied), so at no more than eight buffers each its hold buffers take at most 182 x 8 x 0.073 = 106 um2, under 3% of its cell area. These figures rest on the SRAM's typical-only view and are estimates.
 
 Cluster ports
 ~~~~~~~~~~~~~
@@ -566,7 +591,7 @@ Floorplan
 Tile
 ~~~~
 
-The tile is square. Its side follows from the cell area, the SRAM footprint and the 56% utilization, which counts cells and macros over the core. The cell area is that of the first synthesis of the tile at ``STATES`` = 128 (``make tile-synth`` on the RTL of commit 3a3d5d9), with every flip-flop taken at the area of its scan twin.
+The tile is square. Its side follows from the cell area, the SRAM footprint and the 56% utilization, which counts cells and macros over the core. The cell area is that of the first synthesis of the tile at ``STATES`` = 128 (run ``nfa_tile_synth_1``, on the RTL of commit 3a3d5d9), with every flip-flop taken at the area of its scan twin.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +622,7 @@ The tile is square. Its side follows from the cell area, the SRAM footprint and 
      - 94.4 um
      - 96.8 um
 
-The tile is 96.768 um wide, whole steps of 0.432 um (eight sites and nine M5 tracks), and 96.660 um high, whole pairs of rows, so that stepped or mirrored tiles keep their tracks and rails in line. Rows stop one row short of the north and south edges, and the SRAMs still sit flush with the die. Cells added in placement (timing repair and hold buffers) raise the utilization above the synthesis figure, so the placed figure is the one held to 56%.
+The tile is 96.768 um wide, whole steps of 0.432 um (eight sites and nine M5 tracks), and 96.660 um high, whole pairs of rows, so that stepped or mirrored tiles keep their tracks and rails in line. Rows stop one row short of the north and south edges, and the SRAMs still sit flush with the die. Cells added in placement and later (timing repair and hold buffers) raise the utilization above the synthesis figure, so the placed figure is the one held to 56%. The first placement (run ``nfa_tile_place_2``) is at 56.1%, with 8.9% of its cells SLVT.
 
 The match SRAMs stand in the two corners of the spine edge, bank 0 west and bank 1 east, turned so that their data pins face the state array and their address pins face the spine. States 0 to 63 lie in the west half, 64 to 127 in the east half, and the global selects between them. The report SRAM stands on the spine edge beside bank 1, near the report pins. Each SRAM keeps a halo of 3 um beside it and 2 um above it, free of cells, so that its pins stay reachable. Pins sit on the spine edge on M5, the vertical layer, with ``clk`` at the centre of that edge (finding R12). Tiles route on M2 to M5.
 
@@ -732,4 +757,4 @@ Sizing
 
 ``STATES`` is set once, at the first synthesis, to 96, 112 or 128, whichever comes nearest to 26,000 tile cells as placed. Two 64-bit match SRAMs give 128 match columns, and 160 states would need a third match SRAM a tile, which the count of 24 SRAMs excludes. The choice moves capacity, not throughput.
 
-The first synthesis at 128 states gives 23,876 standard cells, 5,498 of them flip-flops. Placement adds timing repair, hold buffers and tap cells to that count, so 128 comes nearest to 26,000, and ``STATES`` stays at 128. At 112 the configuration, the state logic and the hit FIFO would shrink by an eighth, about 3,000 cells, leaving the tile well below the estimate.
+The first synthesis at 128 states (run ``nfa_tile_synth_1``) gives 23,876 standard cells, 5,498 of them flip-flops, and the first placement (run ``nfa_tile_place_2``) 22,902 before the clock tree and hold repair add to it. 128 therefore comes nearest to 26,000, and ``STATES`` stays at 128. At 112 the configuration, the state logic and the hit FIFO would shrink by about an eighth, leaving the tile near 20,000 cells.
