@@ -22,3 +22,88 @@ model = ["rtl/sim/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/sim/fakeram7_64x28.sv"]
+
+# scan ports, against the clock of their chain
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# functional ports keep their functional budgets in shift mode
+[[timing.port]]
+name = "s0_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "s1_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# the hardened tile, as its placed abstract until the tile is routed
+[[macro]]
+name = "nfa_tile"
+lef = "build/nfa_tile/abstract/nfa_tile.lef"
+lib = { slow = "build/nfa_tile/abstract/nfa_tile_slow.lib", fast = "build/nfa_tile/abstract/nfa_tile_fast.lib" }
+gds = "build/nfa_tile/final/6_final.gds"
+
+# the flow swaps every flop for its scan twin after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace every flop after synthesis except the reset synchronizers' set and reset flops, and the top's chains are stitched after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "outside pin, asserted asynchronously and released through the two-flop reset synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+reason = "outside pin, asserted asynchronously and released through the two-flop reset synchronizer u_apb_reset"
+
+# configuration handshake between apb_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_config.ack", "u_core_reset.u_second"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer, and the core reset state into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_addr", "u_apb.request_wdata", "u_config.ack_rdata", "u_config.ack_error"]
+reason = "held stable while the request or acknowledge is high, and taken only on the synchronized strobe"
+
+# constant bits of the report beat
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[63]", "m_axis_tdata[62]", "m_axis_tdata[61]", "m_axis_tdata[60]", "m_axis_tdata[59]"]
+reason = "bits 63 to 59 of a report beat are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[1]", "apb_paddr[0]"]
+reason = "APB addresses are word aligned, so the byte address bits are ignored"

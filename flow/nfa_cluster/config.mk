@@ -1,0 +1,65 @@
+export DESIGN_NAME     = nfa_cluster
+export DESIGN_NICKNAME = nfa_cluster
+export PLATFORM        = asap7
+
+CLUSTER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CLUSTER_ROOT
+
+# sources
+# the tile is a black box here, so its own units are left out and only the
+# package and the clock gate wrapper, which both levels use, are read twice
+CLUSTER_FILES := $(shell jq -r '.files[]' $(CLUSTER_ROOT)/designs/nfa_cluster.json)
+TILE_UNITS    := $(filter-out rtl/nfa_pkg.sv rtl/nfa_clock_gate.sv,$(shell jq -r '.files[]' $(CLUSTER_ROOT)/designs/nfa_tile.json))
+export VERILOG_FILES = $(addprefix $(CLUSTER_ROOT)/,$(filter-out $(TILE_UNITS),$(CLUSTER_FILES)))
+export SDC_FILE      = $(CLUSTER_ROOT)/constraints/nfa_cluster.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# tile abstract
+TILE_ABSTRACT ?= $(CLUSTER_ROOT)/build/nfa_tile/abstract
+export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/nfa_tile.lef
+export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/nfa_tile_slow.lib
+
+# corners for repair and reports, the tile's view with each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/nfa_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_ABSTRACT)/nfa_tile_fast.lib
+
+# synthesis
+# same mapping as the tile, so that both levels share the flop and clock cell flavour
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# the die is sized from the tile abstract: four columns of tiles with narrow
+# channels, and a spine of 52 rows (14.04 um) between the two rows of tiles
+export CLUSTER_CHANNEL    = 2.0
+export CLUSTER_SPINE_ROWS = 52
+export PRE_FLOORPLAN_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/pre_floorplan.tcl
+export FOOTPRINT_TCL      = $(CLUSTER_ROOT)/flow/nfa_cluster/floorplan.tcl
+export PDN_TCL            = $(CLUSTER_ROOT)/flow/nfa_cluster/pdn.tcl
+
+# Rows are cut a full channel beside each tile, so none are left in the
+# channels, and two rows above and below, so that spine rails never meet the
+# tiles' own rails at their edges.
+export MACRO_ROWS_HALO_X  = $(CLUSTER_CHANNEL)
+export MACRO_ROWS_HALO_Y  = 0.54
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(CLUSTER_ROOT)/flow/nfa_cluster/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/release_port_buffers.tcl
+export POST_DETAIL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/place_report.tcl

@@ -1,0 +1,29 @@
+# placed cluster, clocks still ideal
+set report $::env(REPORTS_DIR)/3_cluster_timing.rpt
+
+set top_cells 0
+set tiles 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "nfa_tile"} {
+    incr tiles
+  } elseif {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+    incr top_cells
+  }
+}
+
+# report_wns and report_tns take the worst over both corners, so each is read alone
+set channel [open $report w]
+puts $channel "top cells $top_cells (taps and end caps aside), tiles $tiles"
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $channel [format "%s setup wns %s tns %s, hold wns %s ps" $corner \
+    [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+    [sta::format_time [sta::worst_slack_scene $scene min] 1]]
+}
+close $channel
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end >> $report
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
