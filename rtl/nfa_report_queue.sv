@@ -21,6 +21,8 @@ module nfa_report_queue (
   logic full;
   logic credit_ok;
   logic bypass;
+  logic queue_request;
+  logic wrote;
   logic write;
   logic read;
   logic send;
@@ -32,10 +34,15 @@ module nfa_report_queue (
   // sending spend the credit when the record is chosen.
   assign credit_ok = credits != '0 || credit;
 
-  // bypass, else queue with writes first
+  // A record bypasses the queue when it is empty. While the last queued
+  // record is being read it waits a cycle instead, so that it can still
+  // bypass and no backlog forms.
   assign bypass = record_valid & empty & ~read_pending & credit_ok;
-  assign write = record_valid & ~bypass & ~full;
-  assign read = ~empty & ~write & credit_ok;
+  assign queue_request = record_valid & ~bypass & ~full & ~(empty & read_pending);
+
+  // writes first, and a read waits at most one cycle
+  assign read = ~empty & credit_ok & (~queue_request | wrote);
+  assign write = queue_request & ~read;
   assign send = bypass | read;
   assign record_taken = bypass | write;
 
@@ -56,6 +63,7 @@ module nfa_report_queue (
       read_pointer <= '0;
       count <= '0;
       read_pending <= 1'b0;
+      wrote <= 1'b0;
       credits <= 3'(nfa_pkg::CREDITS);
     end else begin
       if (write) begin
@@ -66,6 +74,7 @@ module nfa_report_queue (
       end
       count <= count + write - read;
       read_pending <= read;
+      wrote <= write;
       credits <= credits + credit - send;
     end
   end
