@@ -27,16 +27,12 @@ module nfa_global_select #(
     logic [GROUPS-1:0] high_hot;
     logic [GROUPS-1:0] group_hit;
 
-    always_comb begin
-      for (int l = 0; l < 16; l++) begin
-        low_hot[l] = select[g][3:0] == 4'(l);
-      end
-      for (int h = 0; h < GROUPS; h++) begin
-        high_hot[h] = select[g][7:4] == 4'(h);
-      end
+    for (genvar l = 0; l < 16; l++) begin : g_low
+      assign low_hot[l] = select[g][3:0] == 4'(l);
     end
 
     for (genvar h = 0; h < GROUPS; h++) begin : g_group
+      assign high_hot[h] = select[g][7:4] == 4'(h);
       assign group_hit[h] = |(source[16*h +: 16] & low_hot);
     end
 

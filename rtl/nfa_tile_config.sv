@@ -133,11 +133,13 @@ module nfa_tile_config #(
   assign match_write_data = {write_data, staged};
 
   // read back, answered two cycles after the request register
-  logic [DATA_BITS-1:0] read_word;
-  logic [DATA_BITS-1:0] read_half;
+  logic [DATA_BITS-1:0]            read_word;
+  logic [nfa_pkg::MATCH_BITS-1:0]  bank_word;
+  logic [DATA_BITS-1:0]            read_half;
 
   assign read_word = word_access ? word[address[6:0]] : '0;
-  assign read_half = match_access ? match_read_data[bank][DATA_BITS*half +: DATA_BITS] : '0;
+  assign bank_word = bank ? match_read_data[1] : match_read_data[0];
+  assign read_half = match_access ? (half ? bank_word[2*DATA_BITS-1:DATA_BITS] : bank_word[DATA_BITS-1:0]) : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
