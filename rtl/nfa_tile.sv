@@ -49,7 +49,9 @@ module nfa_tile #(
   /* verilator lint_on UNUSEDSIGNAL */
   assign scan_out = '0;
 
-  // input registers
+  // Input registers have no reset. They follow the spine, which is reset
+  // with the tile, so a byte or request in the first cycle after rst_n
+  // rises is kept.
   logic                   reset_n;
   logic                   byte_valid;
   logic                   byte_first;

@@ -56,12 +56,15 @@ module nfa_tile_config #(
     write_data <= cfg_wdata;
   end
 
+  // no reset, as for the other input registers
+  always_ff @(posedge clk) begin
+    request <= cfg_req;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request <= 1'b0;
       pending <= 1'b0;
     end else begin
-      request <= cfg_req;
       pending <= request;
     end
   end
