@@ -196,7 +196,7 @@ Reports and the credit path
 
 A state with its report bit set reports when it becomes active. One cycle after a valid byte the tile forms the hit vector ``active & REPORT`` from the active register and pushes it, with the byte's 20-bit offset and stream bit, into the hit FIFO when it is not zero. The offset and stream bit travel with the byte from the tile port, so a record keeps the stream that it was found on even when the tile is later switched (finding R7).
 
-The encoder loads one hit vector at a time from the FIFO into a register of its own and produces one record a cycle, lowest state first, into a record register. It loads the next vector in the cycle that it emits the last record of the current one. A record is ``{state[6:0], stream, offset[19:0]}``. Records are written to the report queue, a ``fakeram7_64x28`` used as a FIFO, or pass straight to the output flip-flops when the queue is empty, no read is in flight and a credit is held. The queue has one port and a write takes it before a read, so a tile delivers one record a cycle while the queue is empty and one every two cycles while it has a backlog (finding R5).
+The encoder loads one hit vector at a time from the FIFO into a register of its own and produces one record a cycle, lowest state first, into a record register. It loads the next vector in the cycle that it emits the last record of the current one. A record is ``{state[6:0], stream, offset[19:0]}``. Records are written to the report queue, a ``fakeram7_64x28`` used as a FIFO, or pass straight to the output flip-flops when the queue is empty, no read is in flight and a credit is held. The queue has one port. A write takes it first, but a read waits at most one cycle, so writes and reads alternate while a backlog stands. A record that meets the read of the last queued record waits a cycle and then bypasses, so no new backlog forms. A tile therefore delivers one record a cycle while the queue is empty and one every two cycles while it has a backlog (finding R5).
 
 The tile holds four credits after reset and spends one on each record that it chooses to send, by the bypass or by a queue read. The spine writes every record into a four-record receive buffer at the boundary and returns one ``rpt_credit`` pulse as each record leaves it, so no record is lost or duplicated whatever ``m_axis_tready`` does (finding R4).
 
@@ -304,7 +304,7 @@ The bound below counts the records that can be ahead of a record R in its own ti
 
 Cycles before R's beat is formed fall into two kinds. In the first, R's tile has a record in its receive buffer. The merger then grants in every cycle in which fewer than four beats are in flight. When four are in flight it waits for a taken beat with ``m_axis_tvalid`` high, and the held-off rule lets the stream advance at most 16 bytes before that beat is taken. A grant therefore costs at most 17 bytes. Between two grants of R's tile each of the other seven buffers is granted at most once, so each of the 1,220 records and R costs at most eight grants.
 
-In the second kind, R's tile has nothing in its receive buffer, the stream may run at a byte a cycle, and the tile is held back by nothing outside it. Each such cycle is spent on a step that a record ahead of R, or R, must pass, or on one of 63 writes of later records that can take the queue's port before R is read.
+In the second kind, R's tile has nothing in its receive buffer, the stream may run at a byte a cycle, and the tile is held back by nothing outside it. Each such cycle is spent on a step that a record ahead of R, or R, must pass.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,9 @@ In the second kind, R's tile has nothing in its receive buffer, the stream may r
      - cycles at most
    * - queue write and queue read, on one port
      - 2
-   * - read data in flight, which blocks the bypass
+   * - write of a later record, which a read waits behind at most once
+     - 1
+   * - read data in flight, which holds back the bypass
      - 1
    * - output flip-flop and receive buffer write
      - 3
@@ -323,7 +325,7 @@ In the second kind, R's tile has nothing in its receive buffer, the stream may r
    * - encoder loading the next vector
      - 1
    * - total a record
-     - 9
+     - 10
 
 .. list-table::
    :header-rows: 1
@@ -333,12 +335,12 @@ In the second kind, R's tile has nothing in its receive buffer, the stream may r
      - bytes
    * - receive buffer not empty, 1,221 x 8 grants x 17
      - 166,056
-   * - receive buffer empty, 1,221 x 9 + 63
-     - 11,052
+   * - receive buffer empty, 1,221 x 10
+     - 12,210
    * - R's own byte, three cycles to its hit FIFO push, two from R's grant to its beat
      - 6
    * - bound on a record's age
-     - 177,114
+     - 178,272
    * - limit, 2^19
      - 524,288
 
@@ -739,7 +741,7 @@ The 3% static IR drop is shared between the levels, because a tile's drop adds t
 
 The SRAM figures are those set for IR analysis. The logic figures are estimates until the workload's power run replaces them. At 0.7 V the cluster draws about 100 mA.
 
-The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for each rail over the whole cluster, with M5 straps lifting the spine's rails to it and stacked vias landing on the tiles' M5 supply pins. The top is fed at bump positions, not along all of its straps, and every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand in four rows at an eighth, three eighths, five eighths and seven eighths of the die height. Along each row VDD and VSS alternate, seven of each, at least 27 um apart, each on an M9 strap of its rail (VDD straps centred at 2.8 + 10.8k um, VSS at 8.2 + 10.8k um). The farthest point of the die is 42.7 um from a VDD bump and 48.2 um from a VSS bump.
+The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for each rail over the whole cluster, with M5 straps lifting the spine's rails to it and stacked vias landing on the tiles' M5 supply pins. The top is fed at bump positions, not along all of its straps, and every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand in four rows at an eighth, three eighths, five eighths and seven eighths of the die height. Along each row VDD and VSS alternate, seven of each, at least 27 um apart and at least 10 um inside the die edge, each centred on an M9 strap of its rail (VDD straps centred at 3.6 + 10.8k um, VSS at 9.0 + 10.8k um). The farthest point of the die is 50.9 um from a VDD bump and 48.8 um from a VSS bump.
 
 .. list-table::
    :header-rows: 1
@@ -748,9 +750,9 @@ The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for
    * - rail
      - x (um), in every row at y = 25.92, 77.76, 129.60 and 181.44 um
    * - VDD
-     - 13.6, 67.6, 121.6, 186.4, 240.4, 294.4, 359.2
+     - 14.4, 68.4, 122.4, 176.4, 230.4, 284.4, 349.2
    * - VSS
-     - 40.6, 94.6, 159.4, 213.4, 267.4, 321.4, 386.2
+     - 41.4, 95.4, 149.4, 203.4, 257.4, 311.4, 376.2
 
 Sizing
 ------
