@@ -362,7 +362,7 @@ Each reset port goes through a reset synchronizer in its own domain, built from 
 
 A tile's ``rst_n`` is driven by a flip-flop in its feed and registered again at the tile's input, so a tile enters and leaves reset two cycles after the spine. The gate enables of the active vector, the counters and the element outputs include that reset.
 
-The core domain's reset state is synchronized into ``apb_clk``. While it is set, every APB access completes at once with ``PSLVERR``, and a request pending when it rises is ended the same way (finding R8). ``core_rst_n`` must be held low for at least three ``apb_clk`` periods so that the APB side sees every core reset. What each reset alone does, and the outcome of accesses that overlap one, is given in Interface, Where requests meet.
+The core domain's reset state is synchronized into ``apb_clk``. While it is set, every APB access completes with ``PSLVERR`` without waiting for the core side, and a request pending when it rises is ended the same way (finding R8). The wait states this takes are given in Interface, Where requests meet. ``core_rst_n`` must be held low for at least three ``apb_clk`` periods so that the APB side sees every core reset. What each reset alone does, and the outcome of accesses that overlap one, is given in Interface, Where requests meet.
 
 Memories
 --------
