@@ -1,7 +1,7 @@
 Ashlar-NFA cluster
 ==================
 
-The cluster matches two byte streams against the automata of up to eight tiles and reports every match on one output stream. Each tile holds 128 states and follows one of the two streams. Every stream advances one byte a cycle at 800 MHz, so the cluster takes 12.8 Gb/s, and the chip places sixteen clusters. The automaton model, with its state, counter and boolean elements, follows "Demystifying Automata Processing: GPUs, FPGAs or Micron's AP?", section 2.2. Rule sets are split offline so that no transition crosses a tile, replicating shared states as in section 4 of the same paper.
+The cluster matches two byte streams against the automata of up to eight tiles and reports the matches on one output stream. Each tile holds 128 states and follows one of the two streams. Every stream advances one byte a cycle at 800 MHz, which gives the cluster 12.8 Gb/s. The chip places sixteen clusters. The automaton model, with its state, counter and boolean elements, follows "Demystifying Automata Processing: GPUs, FPGAs or Micron's AP?", section 2.2. Rule sets are split offline so that no transition crosses a tile, replicating shared states as in section 4 of the same paper.
 
 Ports, registers, configuration words and element behaviour are specified in Interface. The design is built in ASAP7 as one hardened partition, ``nfa_tile``, placed eight times, and a top level, ``nfa_cluster``, whose own logic lies in a spine between two rows of four tiles.
 
@@ -27,7 +27,7 @@ Levels and names
    * - sizing parameter
      - ``STATES`` in ``nfa_tile``, default 128
 
-Every module is in a file of its own name under ``rtl/``.
+Each module is in a file of its name under ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +80,13 @@ Tile
 State array and symbol loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tile holds ``STATES`` states in rows of 16, so 128 states make eight rows. The byte that the spine holds for the tile drives the address pins of both match SRAMs through buffers only. One cycle later each SRAM returns the 64 match bits of its half of the states for that byte, and the state array forms ``active_next`` as given in Interface, Element behaviour.
+A tile holds ``STATES`` states in rows of 16, eight rows at 128 states. The byte that the spine holds for the tile drives the address pins of both match SRAMs through buffers only. One cycle later each SRAM returns the 64 match bits of its half of the states for that byte, and the state array forms ``active_next`` as given in Interface, Element behaviour.
 
 ``row_or[s]`` is a 16-input AND-OR of the state's own row under its ``ROW_MASK``. ``global_or[s]`` is an 8-input AND-OR of the global lines under its ``GLOBAL_MASK``. Each global line selects one of 140 sources (128 states, four counters, eight booleans) by an 8-bit code. The low and high nibbles of the code are decoded to one-hot selects straight from the configuration flip-flops, outside the loop. The loop then sees a 16-input AND-OR within each group of 16 sources and a 9-input AND-OR across the groups, instead of the eight levels of a tree of 2:1 multiplexers (finding R14).
 
 The symbol loop runs from the active flip-flops through the global select, the row and global OR and the match AND back to the active flip-flops in one cycle. The match bits enter the same cone from the SRAM outputs. In the first placed tile (run ``nfa_tile_place_2``, ideal clocks, slow corner with OCV and setup uncertainty) the worst path between registers has 258 ps of slack and the loop through the SRAM data 460 ps. The worst path starts at a global select word and runs through the decode into a boolean element, which is a configuration path and static in operation. The SRAM figure rests on its typical-only view and is an estimate.
 
-The active vector, the counters and the element outputs are clock gated by the valid bit of the byte, so they hold while the stream is stalled and while the tile is idle. Their gate enables include the synchronous reset, so a reset reaches them with no byte present.
+The active vector, the counters and the element outputs are clock gated by the valid bit of the byte and hold while the stream is stalled and while the tile is idle. Their gate enables include the synchronous reset, because a reset must reach them with no byte present.
 
 Elements
 ~~~~~~~~
@@ -107,7 +107,7 @@ Counters and booleans act on the same byte as the states that feed them, as the 
      - ``active_next`` of the last row under a 16-bit mask
      - registered AND or OR, optionally inverted
 
-A counter compares its count before the byte with the target less one. The count and the first-byte flag are registered, so the comparison is ready early in the cycle and only the final AND with the count input, the inverted clear input and the enable waits for ``active_next``. The next count is a 12-bit increment selected by the same late inputs. A boolean is a 16-input AND-OR. Element outputs reach states only through the global lines, so no combinational loop can form. The offline rule compiler places states that feed an element in these positions and replicates them where a state feeds more than one.
+A counter compares its count before the byte with the target less one. Because the count and the first-byte flag are registered, the comparison is ready early in the cycle and only the final AND with the count input, the inverted clear input and the enable waits for ``active_next``. The next count is a 12-bit increment selected by the same late inputs. A boolean is a 16-input AND-OR. Element outputs reach states only through the global lines, and no combinational loop can form. The offline rule compiler places states that feed an element in these positions and replicates them where a state feeds more than one.
 
 The case that fixed this arrangement (finding R1) is a counter with target 2 fed by a state that matches ``c``, a reporting state after it that also matches ``c``, and the input ``ccc``.
 
@@ -137,7 +137,7 @@ Had the counter taken its input from a global line, the count would reach 2 only
 Configuration storage
 ~~~~~~~~~~~~~~~~~~~~~
 
-Configuration is held in flip-flops in 32-bit words. Each word sits behind its own clock gate, which opens for one cycle on a write to that word. The words have no reset, so they survive a core reset. A tile is written only while it is disabled (Interface, Register map).
+Configuration is held in flip-flops in 32-bit words. Each word sits behind its own clock gate, which opens for one cycle on a write to that word. The words have no reset and survive a core reset. A tile is written only while it is disabled (Interface, Register map).
 
 .. list-table::
    :header-rows: 1
@@ -187,18 +187,18 @@ Configuration is held in flip-flops in 32-bit words. Each word sits behind its o
 Match SRAM access
 ~~~~~~~~~~~~~~~~~
 
-Bank 0 (``fakeram_256x64``) holds states 0 to 63 and bank 1 states 64 to 127. Both have their chip enable tied high and read the column at ``sym_byte`` in every cycle, which the power figures assume.
+Bank 0 (``fakeram_256x64``) holds states 0 to 63 and bank 1 states 64 to 127. Both have their chip enable tied high and read the column at ``sym_byte`` in each cycle, which the power figures assume.
 
-A configuration access reaches the SRAMs only while the tile is disabled with no enable pending and has no valid byte. The spine then loads the tile's byte register with the word address, so the same pins carry the address, and holds it until the access is answered. A write of half 0 is staged in the tile. A write of half 1 writes the whole 64-bit word from it and the staged half, because the SRAM has no write mask. A read returns the addressed half on ``cfg_rdata``. The tile answers every request with ``cfg_ack`` three cycles after ``cfg_req``.
+A configuration access reaches the SRAMs only while the tile is disabled with no enable pending and has no valid byte. The spine then loads the tile's byte register with the word address, which reaches the SRAMs on the same pins, and holds it until the access is answered. A write of half 0 is staged in the tile. A write of half 1 writes the whole 64-bit word from it and the staged half, because the SRAM has no write mask. A read returns the addressed half on ``cfg_rdata``. The tile answers a request with ``cfg_ack`` three cycles after ``cfg_req``.
 
 Reports and the credit path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A state with its report bit set reports when it becomes active. One cycle after a valid byte the tile forms the hit vector ``active & REPORT`` from the active register and pushes it, with the byte's 20-bit offset and stream bit, into the hit FIFO when it is not zero. The offset and stream bit travel with the byte from the tile port, so a record keeps the stream that it was found on even when the tile is later switched (finding R7).
+A state with its report bit set reports when it becomes active. One cycle after a valid byte the tile forms the hit vector ``active & REPORT`` from the active register and pushes it, with the byte's 20-bit offset and stream bit, into the hit FIFO when it is not zero. The offset and stream bit travel with the byte from the tile port, and a record keeps the stream that it was found on even when the tile is later switched (finding R7).
 
-The encoder loads one hit vector at a time from the FIFO into a register of its own and produces one record a cycle, lowest state first, into a record register. It loads the next vector in the cycle that it emits the last record of the current one. A record is ``{state[6:0], stream, offset[19:0]}``. Records are written to the report queue, a ``fakeram7_64x28`` used as a FIFO, or pass straight to the output flip-flops when the queue is empty, no read is in flight and a credit is held. The queue has one port. A write takes it first, but a read waits at most one cycle, so writes and reads alternate while a backlog stands. A record that meets the read of the last queued record waits a cycle and then bypasses, so no new backlog forms. A tile therefore delivers one record a cycle while the queue is empty and one every two cycles while it has a backlog (finding R5).
+The encoder loads one hit vector at a time from the FIFO into a register of its own and produces one record a cycle, lowest state first, into a record register. It loads the next vector in the cycle that it emits the last record of the current one. A record is ``{state[6:0], stream, offset[19:0]}``. Records are written to the report queue, a ``fakeram7_64x28`` used as a FIFO, or pass straight to the output flip-flops when the queue is empty, no read is in flight and a credit is held. The queue has one port. A write takes it first, but a read waits at most one cycle, and writes and reads alternate while a backlog stands. A record that meets the read of the last queued record waits a cycle and then bypasses instead of starting a new backlog. A tile therefore delivers one record a cycle while the queue is empty and one every two cycles while it has a backlog (finding R5).
 
-The tile holds four credits after reset and spends one on each record that it chooses to send, by the bypass or by a queue read. The spine writes every record into a four-record receive buffer at the boundary and returns one ``rpt_credit`` pulse as each record leaves it, so no record is lost or duplicated whatever ``m_axis_tready`` does (finding R4).
+The tile holds four credits after reset and spends one on each record that it chooses to send, by the bypass or by a queue read. The spine writes each record into a four-record receive buffer at the boundary and returns one ``rpt_credit`` pulse as each record leaves it. No record is lost or duplicated whatever ``m_axis_tready`` does (finding R4).
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ A credit comes back four cycles after it is spent, so four credits keep one reco
 Stall
 ~~~~~
 
-A tile raises ``sym_stall`` when its hit FIFO has no more free entries than the hit vectors that can still be pushed after the stall register is set. Every byte pushes at most one entry, two cycles after it stands at the port. The stall register is set at the end of cycle t from the FIFO's fill level in cycle t, which does not yet count the push at that edge.
+A tile raises ``sym_stall`` when its hit FIFO has no more free entries than the hit vectors that can still be pushed after the stall register is set. A byte pushes at most one entry, two cycles after it stands at the port. The stall register is set at the end of cycle t from the FIFO's fill level in cycle t, which does not yet count the push at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +247,9 @@ A tile raises ``sym_stall`` when its hit FIFO has no more free entries than the 
      - 5
      -
 
-The FIFO has eight entries, so the stall is raised when it holds three or more. Those three entries absorb short bursts at the full byte rate before the stream is held. The encoder empties an entry a cycle while each vector has one hit and its records leave at one a cycle, so such a stream runs without a stall.
+With eight entries, the stall is raised when the FIFO holds three or more. Those three entries absorb short bursts at the full byte rate before the stream is held. The encoder empties an entry a cycle while each vector has one hit and its records leave at one a cycle, and such a stream runs without a stall.
 
-The report queue needs no stall of its own. The encoder takes no new vector while its record register is full and the queue cannot take the record, so a full queue fills the hit FIFO and stalls the stream through it.
+The report queue needs no stall of its own. The encoder takes no new vector while its record register is full and the queue cannot take the record. A full queue therefore fills the hit FIFO and stalls the stream through it.
 
 Top
 ---
@@ -257,14 +257,14 @@ Top
 Serializers
 ~~~~~~~~~~~
 
-Each stream has a serializer with a two-beat buffer of ``tdata``, ``tkeep`` and ``tlast``. The buffer lets the next beat be taken while the last bytes of the current one leave, so one byte leaves a cycle with no bubble between beats. A beat with ``tkeep`` zero is not stored, and its ``tlast`` marks the end of the flow on the beat before it. ``tready`` comes from a flip-flop and is gated low by the reset synchronizer while the core domain is in reset.
+Each stream has a serializer with a two-beat buffer of ``tdata``, ``tkeep`` and ``tlast``. The buffer lets the next beat be taken while the last bytes of the current one leave, and one byte leaves a cycle with no bubble between beats. A beat with ``tkeep`` zero is not stored, and its ``tlast`` marks the end of the flow on the beat before it. ``tready`` comes from a flip-flop and is gated low by the reset synchronizer while the core domain is in reset.
 
 Broadcast and stream advance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each tile has a feed in the spine, placed next to its pins. The feed's byte register (``{byte, offset[19:0]}``, no reset) and its ``valid``, ``first`` and ``stream`` flip-flops load from the stream that the tile follows whenever that stream advances and the tile takes the byte. A tile takes a byte while its enable is applied, and the first byte of a flow while its enable is pending. The feed also registers ``sym_stall`` at the boundary.
 
-Each stream keeps a 48-bit byte counter, which holds the offset of the byte in its serializer and wraps. The counter steps in segments of 8 or 4 bits, each with a registered flag that every bit below it is set, so the late advance decision passes a single gate into each segment's enable. A stream advances unless one of the three rules of Interface, Streams holds. The rules use only registered signals (the feeds' stall registers and the merger's held-off flag), so the decision is a short OR at the start of the cycle. A stream that no tile follows runs at full rate.
+Each stream keeps a 48-bit byte counter, which holds the offset of the byte in its serializer and wraps. The counter steps in segments of 8 or 4 bits, each with a registered flag that every bit below it is set, so the late advance decision passes a single gate into each segment's enable. A stream advances unless one of the three rules of Interface, Streams holds. The rules use only registered signals (the feeds' stall registers and the merger's held-off flag), and the decision is a short OR at the start of the cycle. A stream that no tile follows runs at full rate.
 
 Tile control
 ~~~~~~~~~~~~
@@ -274,7 +274,7 @@ Each tile has ``enable`` and ``stream`` in ``TILE_CTRL``, and an applied enable 
 Merger and widening
 ~~~~~~~~~~~~~~~~~~~
 
-The merger grants one receive buffer a cycle, round-robin from the buffer after the last one granted. The granted record is read in the next cycle and widened in the cycle after, where its beat is formed. The record's 20-bit offset is widened to 48 bits against the byte counter of the record's stream in that cycle. The counter is always ahead of the record's byte. Where the record's low bits lie at or above the counter's, the record belongs to the counter's previous high part, which the stream keeps beside the counter, so no subtraction is needed. The widening is exact for an age of 1 to 2^20 bytes, and the interface promises it below 2^19 (Interface, Report beat). Formed beats wait in a three-entry queue behind the output register that drives ``m_axis``. At most four beats are granted and not yet taken, which covers the three cycles from grant to ``m_axis`` so that one tile alone can still send a record every cycle.
+The merger grants one receive buffer a cycle, round-robin from the buffer after the last one granted. The granted record is read in the next cycle and widened in the cycle after, where its beat is formed. The record's 20-bit offset is widened to 48 bits against the byte counter of the record's stream in that cycle. The counter is always ahead of the record's byte. Where the record's low bits lie at or above the counter's, the record belongs to the counter's previous high part, which the stream keeps beside the counter, and no subtraction is needed. The widening is exact for an age of 1 to 2^20 bytes, and the interface promises it below 2^19 (Interface, Report beat). Formed beats wait in a three-entry queue behind the output register that drives ``m_axis``. At most four beats are granted and not yet taken, which covers the three cycles from grant to ``m_axis`` so that one tile alone can still send a record every cycle.
 
 A five-bit counter counts consecutive cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low. It is cleared by a taken beat or by ``m_axis_tvalid`` low, and when it reaches 16 its held-off flag stops both streams until a beat is taken (finding R6).
 
@@ -302,7 +302,7 @@ The bound below counts the records that can be ahead of a record R in its own ti
    * - total
      - 1,220
 
-Cycles before R's beat is formed fall into two kinds. In the first, R's tile has a record in its receive buffer. The merger then grants in every cycle in which fewer than four beats are in flight. When four are in flight it waits for a taken beat with ``m_axis_tvalid`` high, and the held-off rule lets the stream advance at most 16 bytes before that beat is taken. A grant therefore costs at most 17 bytes. Between two grants of R's tile each of the other seven buffers is granted at most once, so each of the 1,220 records and R costs at most eight grants.
+Cycles before R's beat is formed fall into two kinds. In the first, R's tile has a record in its receive buffer. The merger then grants in each cycle in which fewer than four beats are in flight. When four are in flight it waits for a taken beat with ``m_axis_tvalid`` high, and the held-off rule lets the stream advance at most 16 bytes before that beat is taken. A grant therefore costs at most 17 bytes. Between two grants of R's tile each of the other seven buffers is granted at most once, so each of the 1,220 records and R costs at most eight grants.
 
 In the second kind, R's tile has nothing in its receive buffer, the stream may run at a byte a cycle, and the tile is held back by nothing outside it. Each such cycle is spent on a step that a record ahead of R, or R, must pass.
 
@@ -344,25 +344,25 @@ In the second kind, R's tile has nothing in its receive buffer, the stream may r
    * - limit, 2^19
      - 524,288
 
-The bound is 34% of the limit. It counts every cycle of the second kind as a full byte and adds steps that overlap, so the real worst case is lower.
+The bound is 34% of the limit. It counts each cycle of the second kind as a full byte and adds steps that overlap, so the real worst case is lower.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The APB3 slave runs on ``apb_clk``. It captures address, direction and write data in the first cycle in which it sees ``apb_psel`` with no answer pending, which is the setup phase except for a transfer that starts while its own reset is still being released. It then raises a request and holds the captured fields until the acknowledge is seen. The request and acknowledge cross through two-flop synchronizers in a four-phase handshake. The core side captures the fields when it sees the request, decodes the access and decides ``PSLVERR`` from the requested and applied enables. It then performs the access on a tile's ``cfg_*`` port through the tile's feed, or on ``TILE_CTRL`` or ``TILE_STATUS``, and raises the acknowledge with the read data and the error. Each tile drives ``cfg_rdata`` to 0 except with ``cfg_ack``, so the engine ORs the eight read buses. It takes a new request only after it has seen the request low.
+The APB3 slave runs on ``apb_clk``. It captures address, direction and write data in the first cycle in which it sees ``apb_psel`` with no answer pending, which is the setup phase except for a transfer that starts while its own reset is still being released. It then raises a request and holds the captured fields until the acknowledge is seen. The request and acknowledge cross through two-flop synchronizers in a four-phase handshake. The core side captures the fields when it sees the request, decodes the access and decides ``PSLVERR`` from the requested and applied enables. It then performs the access on a tile's ``cfg_*`` port through the tile's feed, or on ``TILE_CTRL`` or ``TILE_STATUS``, and raises the acknowledge with the read data and the error. Each tile drives ``cfg_rdata`` to 0 except with ``cfg_ack``, and the engine ORs the eight read buses. It takes a new request only after it has seen the request low.
 
-For a match SRAM access the engine loads the tile's byte register with the word address one cycle before ``cfg_req`` and leaves it there until the answer, because the tile takes no bytes while it is disabled with no enable pending. APB accesses are serial, so no configuration access is in progress when an enable is written, and an access to a tile with its enable set or applied is refused before it starts (later case 1 in Design review).
+For a match SRAM access the engine loads the tile's byte register with the word address one cycle before ``cfg_req`` and leaves it there until the answer, because the tile takes no bytes while it is disabled with no enable pending. Because APB accesses are serial, no configuration access is in progress when an enable is written, and an access to a tile with its enable set or applied is refused before it starts (later case 1 in Design review).
 
-An APB reset alone leaves the core side running. The request falls three ``apb_clk`` edges after the reset asserts, later than any core-side access ends, so an access in progress finishes and its answer is dropped on the APB side. The APB side's acknowledge synchronizer resets to busy, so no new request is raised until the core side is seen idle.
+An APB reset alone leaves the core side running. The request falls three ``apb_clk`` edges after the reset asserts, later than any core-side access ends, so an access in progress finishes and its answer is dropped on the APB side. The APB side's acknowledge synchronizer resets to busy, and no new request is raised until the core side is seen idle.
 
 Resets
 ~~~~~~
 
-Each reset port goes through a reset synchronizer in its own domain, built from the kit's asynchronous set and reset flip-flop (``DFFASRHQNx1_ASAP7_75t_R``), so that assertion is immediate and release is synchronous (finding R15). The synchronizer's output gates ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` low at once. Two ordinary flip-flops follow it and drive every synchronous reset of the domain, because the synchronizer's output changes between clock edges and would reach reset logic unsynchronized (later case 3 in Design review). Every other flip-flop uses a synchronous reset, since the kit's scan flip-flops have no asynchronous one. Registers that hold only data, such as the feeds' byte registers and the configuration words, have no reset.
+Each reset port goes through a reset synchronizer in its own domain, built from the kit's asynchronous set and reset flip-flop (``DFFASRHQNx1_ASAP7_75t_R``), so that assertion is immediate and release is synchronous (finding R15). The synchronizer's output gates ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` low at once. Two ordinary flip-flops follow it and drive every synchronous reset of the domain, because the synchronizer's output changes between clock edges and would reach reset logic unsynchronized (later case 3 in Design review). The other flip-flops use synchronous resets, since the kit's scan flip-flops have no asynchronous one. Registers that hold only data, such as the feeds' byte registers and the configuration words, have no reset.
 
-A tile's ``rst_n`` is driven by a flip-flop in its feed and registered again at the tile's input, so a tile enters and leaves reset two cycles after the spine. The gate enables of the active vector, the counters and the element outputs include that reset.
+A tile's ``rst_n`` is driven by a flip-flop in its feed and registered again at the tile's input, and a tile enters and leaves reset two cycles after the spine. The gate enables of the active vector, the counters and the element outputs include that reset.
 
-The core domain's reset state is synchronized into ``apb_clk``. While it is set, every APB access completes with ``PSLVERR`` without waiting for the core side, and a request pending when it rises is ended the same way (finding R8). The wait states this takes are given in Interface, Where requests meet. ``core_rst_n`` must be held low for at least three ``apb_clk`` periods so that the APB side sees every core reset. What each reset alone does, and the outcome of accesses that overlap one, is given in Interface, Where requests meet.
+The core domain's reset state is synchronized into ``apb_clk``. While it is set, every APB access completes with ``PSLVERR`` without waiting for the core side, and a request pending when it rises is ended the same way (finding R8). The wait states this takes are given in Interface, Where requests meet. ``core_rst_n`` must be held low for at least three ``apb_clk`` periods so that the APB side sees each core reset. What each reset alone does, and the outcome of accesses that overlap one, is given in Interface, Where requests meet.
 
 Memories
 --------
@@ -387,7 +387,7 @@ Memories
      - 14.63 x 6.00
      - report queue
 
-Each macro is behind a wrapper (``nfa_match_ram``, ``nfa_report_ram``) with a simulation model of the project's own, because the kit's model ORs write data into the stored word and the 64x28 ships none. The kit's timing views are typical-only. They give 218 ps from clock to read data and 50 ps of setup and of hold on every input, at every corner. Timing derates these instances by 10%, and the budgets below count 240 ps, 55 ps and 55 ps. Every figure that rests on these views is an estimate.
+Each macro is behind a wrapper (``nfa_match_ram``, ``nfa_report_ram``) with a simulation model of the project's own, because the kit's model ORs write data into the stored word and the 64x28 ships none. The kit's timing views are typical-only. They give 218 ps from clock to read data and 50 ps of setup and of hold on each input, at all corners. Timing derates these instances by 10%, and the budgets below count 240 ps, 55 ps and 55 ps. Figures that rest on these views are estimates.
 
 Clocks
 ------
@@ -438,7 +438,7 @@ Port delays at both levels are counted from the mean clock arrival at the regist
 Tile ports
 ~~~~~~~~~~
 
-Every tile port except ``sym_byte`` runs between a flip-flop next to the boundary on each side. The spine side's clock-to-output or setup, one buffer and about 25 um of wire take under 100 ps at the slow corner, and a spine flip-flop may be clocked up to 100 ps from the tile's mean, so 200 ps is kept outside. Hold across the boundary is closed flat against the cluster's clock balance, so the minimum delay outside is 0 ps.
+Every tile port except ``sym_byte`` runs between a flip-flop next to the boundary on each side. The spine side's clock-to-output or setup, one buffer and about 25 um of wire take under 100 ps at the slow corner, and a spine flip-flop may be clocked up to 100 ps from the tile's mean, so 200 ps is kept outside. Hold across the boundary is closed flat against the cluster's clock balance, and the minimum delay outside is 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -461,12 +461,12 @@ Every tile port except ``sym_byte`` runs between a flip-flop next to the boundar
      - 262 ps
      - 0 ps
 
-Inside is the period less the outside delay and the 38 ps setup uncertainty. ``sym_byte`` runs from the spine's byte register straight to the address pins of both match SRAMs, so the inside of the tile carries the SRAM's 55 ps setup, the wire to both SRAMs and the buffers that the SRAM's hold needs.
+Inside is the period less the outside delay and the 38 ps setup uncertainty. Because ``sym_byte`` runs from the spine's byte register straight to the address pins of both match SRAMs, the inside of the tile carries the SRAM's 55 ps setup, the wire to both SRAMs and the buffers that the SRAM's hold needs.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
 
-Every SRAM input is met for hold with buffers, never with skew. At the fast corner the data must reach the SRAM at least 55 + 8 = 63 ps after the SRAM's clock, plus any lead of the launching flip-flop's clock over the SRAM's, less that flip-flop's clock-to-output of about 30 ps. Within the clock budget (flip-flops within 30 ps of the tile's mean, SRAM clock pins within 20 ps) that is 33 ps with both at the mean, and at most 83 ps. ``sym_byte`` is timed in the tile against a 0 ps minimum from the mean, without the spine's clock-to-output, so it needs 63 to 83 ps.
+Hold at the SRAM inputs is met with buffers, not with skew. At the fast corner the data must reach the SRAM at least 55 + 8 = 63 ps after the SRAM's clock, plus any lead of the launching flip-flop's clock over the SRAM's, less that flip-flop's clock-to-output of about 30 ps. Within the clock budget (flip-flops within 30 ps of the tile's mean, SRAM clock pins within 20 ps) that is 33 ps with both at the mean, and at most 83 ps. ``sym_byte`` is timed in the tile against a 0 ps minimum from the mean, without the spine's clock-to-output, and needs 63 to 83 ps.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +510,7 @@ On ``sym_byte`` the two buffers that drive both SRAMs from the pin already take 
      - 4
      - 8 ps
 
-The margin is thin only with the SRAM clock at the late end of its window, so the tile's tree should land its SRAM clock pins at or before the mean of its flip-flops. A tile has 182 SRAM inputs that switch (the chip enables of the match SRAMs are tied), so at no more than eight buffers each its hold buffers take at most 182 x 8 x 0.073 = 106 um2, under 3% of its cell area. These figures rest on the SRAM's typical-only view and are estimates.
+The margin is thin only with the SRAM clock at the late end of its window, and the tile's tree should therefore land its SRAM clock pins at or before the mean of its flip-flops. A tile has 182 SRAM inputs that switch (the chip enables of the match SRAMs are tied). At no more than eight buffers each, its hold buffers take at most 182 x 8 x 0.073 = 106 um2, under 3% of its cell area. These figures rest on the SRAM's typical-only view and are estimates.
 
 Cluster ports
 ~~~~~~~~~~~~~
@@ -546,12 +546,12 @@ The locked delays are counted from the mean clock arrival at the cluster's port 
      - 5,462 ps
      - west edge to the APB slave, on ``apb_clk``
 
-Inside is the period less the delay and the 38 ps setup uncertainty. Counted from the clock port instead, the port registers' 500 ps of insertion and the port driver's 25 ps would come off every output and leave ``m_axis`` 1,250 - 625 - 38 - 500 - 25 = 62 ps, and every input would need about 500 ps of hold padding.
+Inside is the period less the delay and the 38 ps setup uncertainty. Counted from the clock port instead, the port registers' 500 ps of insertion and the port driver's 25 ps would come off each output and leave ``m_axis`` 1,250 - 625 - 38 - 500 - 25 = 62 ps, and every input would need about 500 ps of hold padding.
 
 Scan and test
 -------------
 
-Scan flip-flops (``SDFHx1`` of the same threshold) replace every flip-flop after synthesis, and every clock gate (``ICGx1_ASAP7_75t_R`` behind ``nfa_clock_gate``) takes ``scan_en`` on its SE pin. A chain holds flip-flops of one clock only and at most 2,600 of them. Shift runs both clocks at 10 ns.
+Scan flip-flops (``SDFHx1`` of the same threshold) replace all flip-flops after synthesis, and each clock gate (``ICGx1_ASAP7_75t_R`` behind ``nfa_clock_gate``) takes ``scan_en`` on its SE pin. A chain holds flip-flops of one clock only and at most 2,600 of them. Shift runs both clocks at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +593,7 @@ Floorplan
 Tile
 ~~~~
 
-The tile is square. Its side follows from the cell area, the SRAM footprint and the 56% utilization, which counts cells and macros over the core. The cell area is that of the first synthesis of the tile at ``STATES`` = 128 (run ``nfa_tile_synth_1``, on the RTL of commit 3a3d5d9), with every flip-flop taken at the area of its scan twin.
+The tile is square. Its side follows from the cell area, the SRAM footprint and the 56% utilization, which counts cells and macros over the core. The cell area is that of the first synthesis of the tile at ``STATES`` = 128 (run ``nfa_tile_synth_1``, on the RTL of commit 3a3d5d9), with each flip-flop taken at the area of its scan twin.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +624,7 @@ The tile is square. Its side follows from the cell area, the SRAM footprint and 
      - 94.4 um
      - 96.8 um
 
-The tile is 96.768 um wide, whole steps of 0.432 um (eight sites and nine M5 tracks), and 96.660 um high, whole pairs of rows, so that stepped or mirrored tiles keep their tracks and rails in line. Rows stop one row short of the north and south edges, and the SRAMs still sit flush with the die. Cells added in placement and later (timing repair and hold buffers) raise the utilization above the synthesis figure, so the placed figure is the one held to 56%. The first placement (run ``nfa_tile_place_2``) is at 56.1%, with 8.9% of its cells SLVT.
+The tile is 96.768 um wide, whole steps of 0.432 um (eight sites and nine M5 tracks), and 96.660 um high, whole pairs of rows, so that stepped or mirrored tiles keep their tracks and rails in line. Rows stop one row short of the north and south edges, and the SRAMs still sit flush with the die. Cells added in placement and later (timing repair and hold buffers) raise the utilization above the synthesis figure, and the placed figure is the one held to 56%. The first placement (run ``nfa_tile_place_2``) is at 56.1%, with 8.9% of its cells SLVT.
 
 The match SRAMs stand in the two corners of the spine edge, bank 0 west and bank 1 east, turned so that their data pins face the state array and their address pins face the spine. States 0 to 63 lie in the west half, 64 to 127 in the east half, and the global selects between them. The report SRAM stands on the spine edge beside bank 1, near the report pins. Each SRAM keeps a halo of 3 um beside it and 2 um above it, free of cells, so that its pins stay reachable. Pins sit on the spine edge on M5, the vertical layer, with ``clk`` at the centre of that edge (finding R12). Tiles route on M2 to M5.
 
@@ -688,7 +688,7 @@ The wires run east and west on the horizontal layers M4 and M6.
      - 253
      - 80%
 
-The first cut is 52 rows (14.04 um, finding R11). The spine's cells are sparse, about 2,800 flip-flops among a planned 10,000 cells in a strip of about 390 by 14 um, so M2 and M3 carry much of the local wiring and some of the cut. Whether the cut fits at this height is decided by the cluster's global route, which must show no overflow. Each tile's read data is 0 except with its answer, so ORing it in the feeds as it passes west would take 96 wires off the cut.
+The first cut is 52 rows (14.04 um, finding R11). The spine's cells are sparse, about 2,800 flip-flops among a planned 10,000 cells in a strip of about 390 by 14 um, and M2 and M3 can carry much of the local wiring and some of the cut. Whether the cut fits at this height is decided by the cluster's global route, which must show no overflow. Each tile's read data is 0 except with its answer, and ORing it in the feeds as it passes west would take 96 wires off the cut.
 
 The column pitch is the tile's width plus a 2 um channel, rounded up to whole M5 tracks so that every tile's pins fall on the top's tracks.
 
