@@ -27,7 +27,7 @@ Levels and names
    * - sizing parameter
      - ``STATES`` in ``nfa_tile``, default 128
 
-Each module is in a file of its name under ``rtl/``.
+Each module is in a file named after it under ``rtl/``.
 
 .. list-table::
    :header-rows: 1
