@@ -68,7 +68,7 @@ Findings
    * - R11
      - moderate
      - A 20 um spine is 16% full while about 380 wires cross it.
-     - Height set by the routing cut, first cut 52 rows (14.04 um). The RTL's cut is 474 wires (plan, Spine and channels).
+     - Height set by the routing cut, first cut 52 rows (14.04 um). The RTL's cut is 470 wires (plan, Spine and channels).
      - Cluster global route with no overflow. Not yet run.
    * - R12
      - moderate

@@ -649,9 +649,9 @@ The spine's height is set by the routing that crosses it, not by its cells. The 
    * - core reset
      - 1
      - 1
-   * - enable, pending and stream state, stall, load, start and acknowledge, a tile
-     - 8
-     - 32
+   * - stream, applied and pending state, stall, load, start and acknowledge, a tile
+     - 7
+     - 28
    * - configuration read data, a tile
      - 32
      - 128
@@ -663,7 +663,7 @@ The spine's height is set by the routing that crosses it, not by its cells. The 
      - 84
    * - total
      -
-     - 474
+     - 470
 
 The wires run east and west on the horizontal layers M4 and M6.
 
@@ -674,7 +674,7 @@ The wires run east and west on the horizontal layers M4 and M6.
    * - height
      - M4 tracks, 48 nm pitch
      - M6 tracks, 64 nm pitch
-     - 474 wires use
+     - 470 wires use
    * - 12 um
      - 250
      - 187
@@ -682,7 +682,7 @@ The wires run east and west on the horizontal layers M4 and M6.
    * - 14.04 um, 52 rows
      - 292
      - 219
-     - 93%
+     - 92%
    * - 16.2 um, 60 rows
      - 337
      - 253
