@@ -6,17 +6,23 @@ set_clock_uncertainty -setup 38 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # functional mode
-# scan_en is held low so that every flop captures through D and every clock gate follows its enable
-set_case_analysis 0 [get_ports scan_en]
+# the flow sets NFA_SCAN_FREE and leaves scan_en free, so that its tree is buffered and the
+# shift paths get hold repair; sign-off and the tile's views hold it low
+if {![info exists ::env(NFA_SCAN_FREE)]} {
+    # every flop captures through D and every clock gate follows its enable
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# the SRAM views are typical only, so their delays and checks take 10%
+# the SRAM views are typical only, so their delays spread by 10% and their setup and hold grow by 10%
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
-set_timing_derate -early 0.90 -cell_delay -cell_check $sram_cells
-set_timing_derate -late 1.10 -cell_delay -cell_check $sram_cells
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # port drive and load
 # the cluster's views are written without the driver, because the timing model would add its delay to every arc

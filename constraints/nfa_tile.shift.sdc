@@ -13,10 +13,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# the SRAM views are typical only, so their delays and checks take 10%
+# the SRAM views are typical only, so their delays spread by 10% and their setup and hold grow by 10%
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
-set_timing_derate -early 0.90 -cell_delay -cell_check $sram_cells
-set_timing_derate -late 1.10 -cell_delay -cell_check $sram_cells
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

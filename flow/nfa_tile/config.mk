@@ -7,6 +7,10 @@ TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 # sources
 export VERILOG_FILES = $(addprefix $(TILE_ROOT)/,$(shell jq -r '.files[]' $(TILE_ROOT)/designs/nfa_tile.json))
 export SDC_FILE      = $(TILE_ROOT)/constraints/nfa_tile.func.sdc
+
+# the flow times scan_en as a plain input, so that its tree is buffered and the
+# shift paths get hold repair; the functional SDC holds it low everywhere else
+export NFA_SCAN_FREE = 1
 export SYNTH_HDL_FRONTEND = slang
 
 # macros
