@@ -16,8 +16,8 @@ module nfa_counter (
   logic                           below;
   logic                           fire;
 
-  // Compare against the count before the byte, so the late count and clear
-  // inputs only pass through the final gates.
+  // compare against the count before the byte, so that the late count and
+  // clear inputs only pass through the last gates
   assign base = first ? '0 : count;
   assign at_last = base == target - 1'b1;
   assign below = base < target;

@@ -20,8 +20,8 @@ module nfa_global_select #(
     source[nfa_pkg::SOURCE_BOOLEAN +: nfa_pkg::BOOLEANS] = boolean_out;
   end
 
-  // Each line is an AND-OR over one-hot selects, split on the two nibbles
-  // of its code. A tree of 2:1 multiplexers would be too deep for the loop.
+  // each line is an AND-OR over one-hot selects split on the two nibbles of
+  // its code, because a tree of 2:1 multiplexers is too deep for the loop
   for (genvar g = 0; g < nfa_pkg::GLOBAL_LINES; g++) begin : g_line
     logic [15:0]       low_hot;
     logic [GROUPS-1:0] high_hot;

@@ -6,7 +6,7 @@ module nfa_match_ram (
   output logic [nfa_pkg::MATCH_BITS-1:0]   read_data
 );
 
-  // every cycle reads the byte's column, and the power plan counts full rate anyway
+  // always enabled, as the stream reads a column in every cycle
   fakeram_256x64 u_sram (
     .clk     (clk),
     .ce_in   (1'b1),

@@ -43,8 +43,8 @@ package nfa_pkg;
   localparam int WORD_BOOLEAN = 'h78;
   localparam int ADDR_MATCH = 'h80;
 
-  // Bits of configuration word that hold storage in a tile of the given
-  // size. A word with none is unmapped, and its other bits read 0.
+  // bits of a configuration word that a tile of the given size stores; a
+  // word without any is unmapped, and bits outside them read 0
   function automatic logic [CFG_DATA_BITS-1:0] config_used_bits(int word, int states);
     logic [CFG_DATA_BITS-1:0] used;
     int first;

@@ -30,13 +30,13 @@ module nfa_report_queue (
   assign empty = count == '0;
   assign full = count[ADDR_BITS];
 
-  // A credit that arrives this cycle can be spent at once. Both ways of
-  // sending spend the credit when the record is chosen.
+  // a returned credit can be spent in the cycle that it is registered, and
+  // a record takes its credit when it is chosen, before rpt_valid rises
   assign credit_ok = credits != '0 || credit;
 
-  // A record bypasses the queue when it is empty. While the last queued
-  // record is being read it waits a cycle instead, so that it can still
-  // bypass and no backlog forms.
+  // a record bypasses the empty queue, and one that meets the read of the
+  // last queued record waits a cycle for the bypass instead of starting a
+  // new backlog
   assign bypass = record_valid & empty & ~read_pending & credit_ok;
   assign queue_request = record_valid & ~bypass & ~full & ~(empty & read_pending);
 

@@ -27,31 +27,29 @@ module nfa_tile #(
 
   // scan
   input  logic                              scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [nfa_pkg::SCAN_CHAINS-1:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [nfa_pkg::SCAN_CHAINS-1:0]   scan_out
 );
 
   localparam int ROW = nfa_pkg::ROW_STATES;
   localparam int OFFSET_BITS = nfa_pkg::OFFSET_BITS;
 
-  // Hit FIFO depth and stall level. When the stall register is set from
-  // the fill level, five more hit vectors can still be pushed: the byte in
-  // the active register, the byte in the input register, the byte at the
-  // port, and the two bytes that the spine sends after it sees the stall.
+  // once the stall register is set from the fill level, five more hit
+  // vectors can be pushed: the byte in the active register, the byte in the
+  // input register, the byte at the port and the two that the spine sends
+  // after it sees the stall
   localparam int HIT_DEPTH = 8;
   localparam int BYTES_AFTER_STALL = 5;
   localparam int STALL_LEVEL = HIT_DEPTH - BYTES_AFTER_STALL;
 
   // the chains are stitched after synthesis
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [nfa_pkg::SCAN_CHAINS-1:0] scan_unused;
-  assign scan_unused = scan_in;
-  /* verilator lint_on UNUSEDSIGNAL */
   assign scan_out = '0;
 
-  // Input registers have no reset. They follow the spine, which is reset
-  // with the tile, so a byte or request in the first cycle after rst_n
-  // rises is kept.
+  // input registers have no reset and follow the spine, which is reset with
+  // the tile, so that a byte or request in the first cycle after rst_n rises
+  // is kept
   logic                   reset_n;
   logic                   byte_valid;
   logic                   byte_first;
