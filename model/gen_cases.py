@@ -61,10 +61,13 @@ WINDOW_SHARED_REPORTERS = 2
 
 CUT_NO_FLOOR = 0xFFFF
 
-ALPHABET = b"abcdefgh"
-WORKLOAD_ALPHABET = b"abcdef"
-SMALL_ALPHABET = b"abcdexyr"
-TINY_ALPHABET = b"abcd"
+# Every alphabet holds 'a' and its complement, so that each bit of a tile's
+# byte takes both values.
+NOT_A = b"\x9e"
+ALPHABET = b"abcdefg" + NOT_A
+WORKLOAD_ALPHABET = b"abc" + NOT_A
+ELEMENT_ALPHABET = b"abc" + NOT_A
+TINY_ALPHABET = b"abc" + NOT_A
 
 
 def keep_mask(count):
@@ -121,14 +124,16 @@ class Program:
     def ctrl(self, tile, enable, stream):
         return self.write(nm.CTRL_BASE + 4 * tile, enable | (stream << 1))
 
-    def configure(self, tile, config, symbols, every_word=False):
+    def configure(self, tile, config, symbols, every_word=False, extra_words=(), skip_match=False):
         """Write the words that decide the tile on these symbols, then their match columns."""
         if every_word:
             words = [w for w in range(0x80) if nm.word_bits(w) is not None]
         else:
-            words = sorted(nm.required_words(config, set(symbols)))
+            words = sorted(nm.required_words(config, set(symbols)) | set(extra_words))
         for word in words:
             self.write(nm.tile_address(tile, word), config.words[word], expect=True)
+        if skip_match:
+            return
         for symbol in sorted(set(symbols)):
             for bank in range(2):
                 column = config.match[bank][symbol] or 0
@@ -223,7 +228,7 @@ class Program:
         """Every queued beat taken, every record out, pipelines empty."""
         self.drain(0)
         self.wait_records()
-        self.wait(64)
+        self.wait(32)
 
     def ready(self, mode, percent=100, burst=1):
         self.emit(OP_READY, mode, percent | (burst << 8))
@@ -330,22 +335,23 @@ def random_counts(rng, length, allow_empty=True):
 
 # workload
 
-def workload_rules(rng):
+def workload_rules(rng, tile):
     rules = Rules(rng, WORKLOAD_ALPHABET)
+    row = 16 * (tile % 7)
     for half in range(2):
         length = rng.randint(5, 8)
-        rules.pattern(8 * half, rules.random_classes(length), loops=(rng.randrange(1, length),))
-    # boolean of two busy states, then a rare pair
-    rules.pattern(112, [b"abc"], report=False)
-    rules.pattern(113, [b"cde"], report=False)
+        rules.pattern(row + 8 * half, rules.random_classes(length), loops=(rng.randrange(1, length),))
+    # boolean of two busy states, then a rare triple
+    rules.pattern(112, [b"ab"], report=False)
+    rules.pattern(113, [b"bc"], report=False)
     rules.config.set_boolean(0, 0b11, use_or=0)
-    rules.pattern(118, [b"f", b"e"])
-    rules.link(6, nm.SOURCE_BOOLEAN + 0, 118)
+    rules.pattern(116, [NOT_A, b"c", b"c"])
+    rules.link(6, nm.SOURCE_BOOLEAN + 0, 116)
     # latched counter of 'a' with clear on 'b', then a rare triple
     rules.pattern(120, [b"a"], report=False)
     rules.pattern(121, [b"b"], report=False)
     rules.config.set_counter(0, 3, enable=1, latch=1)
-    rules.pattern(122, [b"c", b"d", b"f"])
+    rules.pattern(122, [b"c", NOT_A, b"c"])
     rules.link(7, nm.SOURCE_COUNTER + 0, 122)
     return rules
 
@@ -354,7 +360,7 @@ def workload_traffic(rng, rules_list, length):
     """Background with an instance of some tile's pattern every few hundred bytes."""
     data = bytearray()
     while len(data) < length:
-        data += background(rng, WORKLOAD_ALPHABET, rng.randint(150, 450))
+        data += background(rng, WORKLOAD_ALPHABET, rng.randint(100, 300))
         rules = rng.choice(rules_list)
         data += rules.instance(rng.randrange(2))
     return bytes(data[:length])
@@ -362,7 +368,7 @@ def workload_traffic(rng, rules_list, length):
 
 def build_workload():
     p = Program("workload", 1)
-    rules = [workload_rules(p.rng) for _ in range(nm.TILES)]
+    rules = [workload_rules(p.rng, t) for t in range(nm.TILES)]
     for tile in range(nm.TILES):
         p.configure(tile, rules[tile].config, WORKLOAD_ALPHABET)
     for tile in range(nm.TILES):
@@ -388,118 +394,79 @@ def build_workload():
 
 # elements
 
-def elements_rules(rng, tile):
-    rules = Rules(rng, SMALL_ALPHABET)
-    everything = SMALL_ALPHABET
-    if tile == 0:
-        # counter target 2 on 'c', report the state after it
-        rules.pattern(120, [b"c"], report=False)
-        rules.config.set_counter(0, 2, enable=1, latch=0)
-        rules.pattern(5, [everything], start=nm.START_NONE)
-        rules.link(0, nm.SOURCE_COUNTER + 0, 5)
-        # latch with clear on 'r'
-        rules.pattern(122, [b"c"], report=False)
-        rules.pattern(123, [b"r"], report=False)
-        rules.config.set_counter(1, 2, enable=1, latch=1)
-        rules.pattern(6, [everything], start=nm.START_NONE)
-        rules.link(1, nm.SOURCE_COUNTER + 1, 6)
-        # target 0 never fires, a disabled counter gives 0
-        rules.pattern(124, [b"c"], report=False)
-        rules.config.set_counter(2, 0, enable=1, latch=1)
-        rules.pattern(7, [everything], start=nm.START_NONE)
-        rules.link(2, nm.SOURCE_COUNTER + 2, 7)
-        rules.pattern(126, [b"c"], report=False)
-        rules.config.set_counter(3, 1, enable=0, latch=0)
-        rules.pattern(8, [everything], start=nm.START_NONE)
-        rules.link(3, nm.SOURCE_COUNTER + 3, 8)
-        # a state on a global line, for comparison
-        rules.pattern(40, [b"x", b"y"], report=False)
-        rules.pattern(70, [everything], start=nm.START_NONE)
-        rules.link(4, 41, 70)
-    elif tile == 1:
-        rules.pattern(112, [b"a"], report=False)
-        rules.pattern(113, [b"ab"], report=False)
-        rules.pattern(114, [b"bc"], report=False)
-        rules.pattern(115, [b"c"], report=False)
-        rules.config.set_boolean(0, 0b0011, use_or=0, invert=0)
-        rules.config.set_boolean(1, 0b1100, use_or=1, invert=0)
-        rules.config.set_boolean(2, 0b0110, use_or=0, invert=1)
-        rules.config.set_boolean(3, 0b1001, use_or=1, invert=1)
-        rules.config.set_boolean(4, 0, use_or=0, invert=0)
-        rules.config.set_boolean(5, 0, use_or=1, invert=1)
-        rules.config.set_boolean(6, 0, use_or=1, invert=0)
-        rules.config.set_boolean(7, 0xFFFF, use_or=0, invert=0)
-        targets = [everything, b"abcd", b"ab", b"xy", b"x", b"y", everything, everything]
-        for j in range(nm.BOOLEANS):
-            rules.pattern(j, [targets[j]], start=nm.START_NONE)
-            rules.link(j, nm.SOURCE_BOOLEAN + j, j)
-    elif tile == 2:
-        # count and clear on one byte: clear wins
-        rules.pattern(120, [b"ac"], report=False)
-        rules.pattern(121, [b"bc"], report=False)
-        rules.config.set_counter(0, 3, enable=1, latch=1)
-        rules.pattern(10, [everything], start=nm.START_NONE)
-        rules.link(0, nm.SOURCE_COUNTER + 0, 10)
-        rules.pattern(122, [b"a"], report=False)
-        rules.config.set_counter(1, 1, enable=1, latch=0)
-        rules.pattern(11, [everything], start=nm.START_NONE)
-        rules.link(1, nm.SOURCE_COUNTER + 1, 11)
-        # counts 'da' pairs through a row link
-        rules.pattern(123, [b"d", b"a"], report=False)
-        rules.config.set_counter(2, 5, enable=1, latch=0)
-        rules.pattern(12, [everything], start=nm.START_NONE)
-        rules.link(2, nm.SOURCE_COUNTER + 2, 12)
-        # latch with a clear state that never matches
-        rules.pattern(126, [b"e"], report=False)
-        rules.config.set_counter(3, 2, enable=1, latch=1)
-        rules.pattern(13, [everything], start=nm.START_NONE)
-        rules.link(3, nm.SOURCE_COUNTER + 3, 13)
-        # counter into a last-row state into a boolean
-        rules.pattern(116, [b"x"], start=nm.START_NONE, report=False)
-        rules.link(5, nm.SOURCE_COUNTER + 1, 116)
-        rules.config.set_boolean(0, 1 << 4, use_or=1)
-        rules.pattern(14, [everything], start=nm.START_NONE)
-        rules.link(4, nm.SOURCE_BOOLEAN + 0, 14)
-    else:
-        # long target and first-byte behaviour
-        rules.pattern(120, [b"abc"], report=False)
-        rules.config.set_counter(0, 37, enable=1, latch=0)
-        rules.pattern(20, [everything], start=nm.START_NONE)
-        rules.link(0, nm.SOURCE_COUNTER + 0, 20)
-        rules.pattern(116, [everything], start=nm.START_FIRST, report=False)
-        rules.pattern(117, [b"abxy"], start=nm.START_FIRST, report=False)
-        rules.config.set_boolean(0, 0b11, use_or=0)
-        rules.pattern(21, [everything], start=nm.START_NONE)
-        rules.link(1, nm.SOURCE_BOOLEAN + 0, 21)
-        rules.config.set_boolean(1, 0b10, use_or=1, invert=1)
-        rules.pattern(22, [b"abcde"], start=nm.START_NONE)
-        rules.link(2, nm.SOURCE_BOOLEAN + 1, 22)
-        rules.pattern(33, [b"e", b"e", b"r"], start=nm.START_FIRST)
-        rules.pattern(122, [b"r"], report=False)
-        rules.pattern(123, [b"x"], report=False)
-        rules.config.set_counter(1, 2, enable=1, latch=1)
-        rules.pattern(23, [b"y"], start=nm.START_NONE)
-        rules.link(3, nm.SOURCE_COUNTER + 1, 23)
+def element_rules(rng, tile):
+    """Every counter and boolean of the tile, seen through listeners on the global lines."""
+    rules = Rules(rng, ELEMENT_ALPHABET)
+    c = rules.config
+    every = ELEMENT_ALPHABET
+    row = 16 * (tile % 7)
+
+    # one listener a line, each on a different symbol
+    for line in range(nm.GLOBALS):
+        rules.pattern(row + line, [every[line % 4:line % 4 + 2]], start=nm.START_NONE)
+        c.set_global_mask(row + line, 1 << line)
+    rules.pattern(row + 8, [every], start=nm.START_FIRST)
+    rules.pattern(row + 9, [b"a", b"b", b"c"], loops=(1,))
+    rules.pattern(row + 12, [b"bc"], start=nm.START_NONE)
+    c.set_row_mask(row + 12, 1 << 9)
+
+    # boolean inputs
+    inputs = [b"a", b"ab", b"bc", b"c", NOT_A, b"a" + NOT_A, b"b" + NOT_A]
+    for index, symbols in enumerate(inputs):
+        rules.pattern(112 + index, [symbols], report=index in (3, 6))
+    rules.pattern(119, [every], start=nm.START_FIRST, report=False)
+
+    # counter inputs, with count and clear sharing 'c' on counter 2
+    for k, (count, clear) in enumerate(((b"c", NOT_A), (b"a", b"b"), (b"ac", b"c" + NOT_A), (b"b", b"a"))):
+        rules.pattern(120 + 2 * k, [count], report=False)
+        rules.pattern(121 + 2 * k, [clear], report=False)
+        enable = 0 if (tile >= 4 and k == tile % 4) else 1
+        c.set_counter(k, (2, 3, 1, 5)[(k + tile) % 4], enable=enable, latch=(k + tile) % 2)
+    for j in range(nm.BOOLEANS):
+        mask = sum(1 << i for i in rng.sample(range(16), rng.randint(2, 4)))
+        if j >= 4 and j % 4 == tile % 4:
+            mask = 0
+        c.set_boolean(j, mask, use_or=(j + tile) % 2, invert=((j + tile) // 2) % 2)
     return rules
+
+
+def element_selects(tile, phase):
+    """Counters and half the booleans first, then the other booleans and states of several groups."""
+    row = 16 * (tile % 7)
+    half = nm.SOURCE_BOOLEAN + 4 * ((tile + phase) % 2)
+    if phase == 0:
+        return [nm.SOURCE_COUNTER + k for k in range(4)] + [half + j for j in range(4)]
+    idle = 16 * ((tile % 7 + 3) % 7) + 5
+    return [half + j for j in range(4)] + [row + 9 + 2 * (tile % 2), 116, idle, nm.SOURCE_NONE + tile]
 
 
 def build_elements():
     p = Program("elements", 2)
-    rules = [elements_rules(p.rng, t) for t in range(4)]
-    for tile in range(4):
-        p.configure(tile, rules[tile].config, SMALL_ALPHABET)
-        p.enable(tile, tile % 2)
-
-    fixed = [b"ccc", b"cccccc", b"ccrcc", b"crcccrccc", b"xyxxy", b"cxcxc",
-             b"abcabccba", b"aabbcc", b"xyyx", b"dadadadadada", b"ecce", b"ccacbcc"]
-    for index, text in enumerate(fixed):
-        p.beats(index % 2, text)
-        p.beats((index + 1) % 2, text, counts=random_counts(p.rng, len(text), allow_empty=False))
-    for _ in range(16):
-        for s in range(2):
-            text = background(p.rng, SMALL_ALPHABET, p.rng.randint(8, 90))
-            p.beats(s, text, counts=random_counts(p.rng, len(text)))
-    p.settle()
+    rules = [element_rules(p.rng, t) for t in range(nm.TILES)]
+    x = NOT_A
+    fixed = [b"ccc", b"cccccc", b"cc" + x + b"cc", b"c" + x + b"ccc" + x + b"ccc", b"abcabcab", b"aabbcc", b"cacbcc",
+             b"bbbb" + x]
+    for phase in range(2):
+        for tile in range(nm.TILES):
+            if phase:
+                p.ctrl(tile, 0, p.model.stream_of[tile])
+            for line, source in enumerate(element_selects(tile, phase)):
+                rules[tile].config.set_select(line, source)
+            if phase == 0:
+                elements = list(range(nm.WORD_COUNTER, nm.WORD_COUNTER + 4)) + list(range(nm.WORD_BOOLEAN, 0x80))
+                p.configure(tile, rules[tile].config, ELEMENT_ALPHABET, extra_words=elements)
+            else:
+                p.write(nm.tile_address(tile, nm.WORD_SELECT), rules[tile].config.words[nm.WORD_SELECT])
+                p.write(nm.tile_address(tile, nm.WORD_SELECT + 1), rules[tile].config.words[nm.WORD_SELECT + 1])
+            p.enable(tile, (tile + phase) % 2)
+        for index, text in enumerate(fixed):
+            p.beats(index % 2, text)
+            p.beats((index + 1) % 2, text, counts=random_counts(p.rng, len(text), allow_empty=False))
+        for _ in range(4):
+            for s in range(2):
+                text = background(p.rng, ELEMENT_ALPHABET, p.rng.randint(8, 40))
+                p.beats(s, text, counts=random_counts(p.rng, len(text)))
+        p.settle()
     return p
 
 
@@ -523,21 +490,21 @@ def flood_rules(rng, alphabet, count):
 def build_reload():
     p = Program("reload", 3)
     alpha = TINY_ALPHABET
+    marks = alpha + b"qz"
     old = plain_rules(p.rng, alpha, [0, 5, 10, 16, 21], widest=1)
     new = plain_rules(p.rng, alpha, [2, 7, 12, 18, 24], widest=1)
     steady = plain_rules(p.rng, alpha, [0, 6, 11], widest=1)
 
     # tile 0 reloaded in mid-flow while tile 2 stays on stream 0
-    marks = alpha + b"qz"
-    p.configure(0, old.config, marks)
-    p.configure(2, steady.config, marks)
+    p.configure(0, old.config, alpha)
+    p.configure(2, steady.config, alpha)
     p.enable(0, 0)
     p.enable(2, 0)
     p.beats(0, background(p.rng, alpha, 1600), cut_tiles=[0])
     p.wait_bytes(0, 800)
     p.action(ACTION_CUT, 32, 0)
     p.model.write_cluster_register(nm.CTRL_BASE + 0, 0)
-    p.configure(0, new.config, marks)
+    p.configure(0, new.config, alpha)
     p.enable(0, 0)
     p.read(nm.STATUS_ADDR)
     p.settle()
@@ -609,8 +576,8 @@ def build_reload():
 
 def build_match_ram():
     p = Program("match_ram", 4)
-    alpha = ALPHABET
-    rules = [plain_rules(p.rng, alpha, [0, 5, 10], widest=2) for _ in range(2)]
+    alpha = TINY_ALPHABET
+    rules = [plain_rules(p.rng, alpha, [0, 5, 10], widest=1) for _ in range(2)]
     for index, tile in enumerate((4, 5)):
         p.configure(tile, rules[index].config, alpha)
         p.enable(tile, 1)
@@ -629,12 +596,9 @@ def build_match_ram():
 
     p.loop(200, flow)
 
-    columns = {}
     for word in range(nm.MATCH_FIRST, nm.MATCH_LAST + 1, 2):
-        low, high = p.rng.getrandbits(32), p.rng.getrandbits(32)
-        p.write(nm.tile_address(2, word), low, expect=True)
-        p.write(nm.tile_address(2, word + 1), high, expect=True)
-        columns[word] = (low, high)
+        p.write(nm.tile_address(2, word), p.rng.getrandbits(32), expect=True)
+        p.write(nm.tile_address(2, word + 1), p.rng.getrandbits(32), expect=True)
     for word in range(nm.MATCH_FIRST, nm.MATCH_LAST + 1):
         p.read(nm.tile_address(2, word), expect=True)
 
@@ -651,18 +615,14 @@ def build_match_ram():
 
     # the written columns now match a flow of every symbol on stream 0
     p.settle()
+    # every state started on every byte, so only start and report words matter
     user = Rules(p.rng, bytes(range(256)))
     user.config.match = p.model.configs[2].match
-    for first in (0, 20, 60, 64, 90, 120):
-        user.config.set_start(first, nm.START_ALL)
-        for state in range(first + 1, first + 5):
-            user.config.set_row_mask(state, 1 << ((state - 1) % 16))
-        user.config.set_report(first + 4)
-    user.config.set_report(127)
-    user.config.set_report(63)
-    user.config.set_start(63, nm.START_FIRST)
-    user.config.set_start(127, nm.START_ALL)
-    p.configure(2, user.config, b"", every_word=True)
+    for state in range(nm.STATES):
+        user.config.set_start(state, nm.START_ALL)
+    for state in range(0, nm.STATES, 17):
+        user.config.set_report(state)
+    p.configure(2, user.config, bytes(range(256)), skip_match=True)
     p.enable(2, 0)
     symbols = list(range(256))
     p.rng.shuffle(symbols)
@@ -673,24 +633,34 @@ def build_match_ram():
 
 # backpressure
 
+def spread_rules(rng, tile, alphabet, extra=()):
+    """States started on every byte in two rows, so only start and report words matter."""
+    rules = Rules(rng, alphabet)
+    for index, row in enumerate(((tile + 1) % 7, 7)):
+        for k in range(2):
+            state = 16 * row + (7 * k + tile) % 16
+            rules.pattern(state, [bytes(rng.sample(alphabet, 1))])
+    for state, symbols in extra:
+        rules.pattern(state, [symbols])
+    return rules
+
+
 def build_backpressure():
     p = Program("backpressure", 5)
-    alpha = WORKLOAD_ALPHABET
+    alpha = b"a" + NOT_A
     marks = alpha + b"qz"
-    for tile in (0, 3, 4, 7):
-        rules = plain_rules(p.rng, alpha, [0, 5, 10, 16, 21, 26], widest=2)
-        if tile == 0:
-            rules.pattern(30, [b"q"])
-        p.configure(tile, rules.config, marks)
+    for tile in range(nm.TILES):
+        extra = [(96, b"q")] if tile == 0 else []
+        p.configure(tile, spread_rules(p.rng, tile, alpha, extra).config, marks)
         p.enable(tile, tile // 4)
 
     # bursty ready, with holds past the 16-cycle limit
     p.ready(READY_RANDOM, 50, 24)
     p.valid(0, 85)
     p.valid(1, 70)
-    for _ in range(12):
+    for _ in range(4):
         for s in range(2):
-            text = background(p.rng, alpha, p.rng.randint(60, 240))
+            text = background(p.rng, alpha + b"zzz", p.rng.randint(60, 160))
             p.beats(s, text, counts=random_counts(p.rng, len(text)))
     p.settle()
 
@@ -712,38 +682,47 @@ def build_backpressure():
 # report rate
 
 def build_report_rate():
+    """Every state of every tile reports on 'a'; state 0 alone reports on 'b'."""
     p = Program("report_rate", 6)
-    alpha = TINY_ALPHABET
-    fill = b"z"
-    for tile in range(4):
-        p.configure(tile, flood_rules(p.rng, alpha, 1).config, alpha + fill)
-    sparse = plain_rules(p.rng, alpha, [3, 8, 12], widest=1)
-    p.configure(4, sparse.config, alpha + fill)
+    symbols = b"abz"
+    flood = Rules(p.rng, symbols)
+    for state in range(nm.STATES):
+        flood.pattern(state, [b"a"])
+    flood.config.set_match(0, {ord("a"), ord("b")})
+    for tile in range(nm.TILES):
+        p.configure(tile, flood.config, symbols)
 
     # one tile reporting on every byte
     p.enable(0, 0)
-    p.beats(0, background(p.rng, alpha, 2000))
-    p.wait_bytes(0, 400)
+    p.beats(0, b"b" * 1400)
+    p.wait_bytes(0, 300)
     p.action(ACTION_WINDOW_START)
-    p.wait_bytes(0, 1800)
+    p.wait_bytes(0, 1300)
     p.action(ACTION_WINDOW_STOP, WINDOW_SINGLE_REPORTER)
     p.settle()
 
-    # four tiles on stream 0 stall it, stream 1 runs on
-    for tile in (1, 2, 3):
-        p.enable(tile, 0)
-    p.enable(4, 1)
-    start = [p.model.offset[0], p.model.offset[1]]
-    p.beats(0, background(p.rng, alpha, 1400))
-    for _ in range(3):
-        p.beats(1, background(p.rng, alpha, 64), last=False)
-        p.repeat_beat(1, fill * 8, 200)
-    p.beats(1, b"dca")
-    p.wait_bytes(0, start[0] + 300)
-    p.action(ACTION_WINDOW_START)
-    p.wait_bytes(0, start[0] + 1100)
-    p.action(ACTION_WINDOW_STOP, WINDOW_SHARED_REPORTERS)
-    p.settle()
+    # four tiles flood one stream with full hit vectors while the other runs on
+    groups = ((0, 1, 2, 3), (4, 5, 6, 7))
+    for flooded_stream, flooded, flood in ((0, 0, b"a" * 8), (1, 1, b"a" * 8), (1, 0, b"b" * 400), (0, 1, b"b" * 400)):
+        free_stream = 1 - flooded_stream
+        for tile in range(nm.TILES):
+            if p.model.enable[tile]:
+                p.ctrl(tile, 0, p.model.stream_of[tile])
+        for tile in groups[flooded]:
+            p.enable(tile, flooded_stream)
+        for tile in groups[1 - flooded]:
+            p.enable(tile, free_stream)
+        start = list(p.model.offset)
+        p.beats(flooded_stream, flood + b"z" * 32)
+        p.beats(free_stream, b"z" * 8, last=False)
+        p.repeat_beat(free_stream, b"zzzzzzzz", 250)
+        p.beats(free_stream, b"b")
+        p.wait_bytes(flooded_stream, start[flooded_stream] + (8 if flood[0] == ord("a") else 120))
+        p.wait_bytes(free_stream, start[free_stream] + 64)
+        p.action(ACTION_WINDOW_START)
+        p.wait(600)
+        p.action(ACTION_WINDOW_STOP, WINDOW_SHARED_REPORTERS | (flooded_stream << 8))
+        p.settle()
     return p
 
 
@@ -758,6 +737,8 @@ def build_core_reset():
     p.configure(6, spare.config, alpha)
     target = nm.tile_address(6, 0x21)
     refused = nm.tile_address(6, 0x22)
+    p.write(target, 0x5A5A0F0F)
+    p.write(refused, 0x0F0F5A5A)
 
     def traffic_until_reset():
         p.enable(0, 0)
@@ -807,7 +788,8 @@ def build_apb_reset():
     alpha = TINY_ALPHABET
     p.configure(1, plain_rules(p.rng, alpha, [0, 5, 10, 16, 21], widest=1).config, alpha)
     p.configure(4, plain_rules(p.rng, alpha, [2, 7, 12, 18, 24], widest=1).config, alpha)
-    p.configure(6, plain_rules(p.rng, alpha, [2]).config, alpha)
+    for word, data in ((0x30, 0x11112222), (0x31, 0x33334444), (0x32, 0x55556666), (0x33, 0x77778888)):
+        p.write(nm.tile_address(6, word), data)
     p.enable(1, 0)
     p.enable(4, 1)
     p.beats(0, background(p.rng, alpha, 2500))
@@ -840,17 +822,32 @@ def build_apb_reset():
 
 def build_config_errors():
     p = Program("config_errors", 9)
-    alpha = b"ab"
+    alpha = b"a" + NOT_A
     tile = 5
 
-    # every word written and read back
-    for word in range(0x80):
+    # every word of one tile written and read back
+    words = [w for w in range(0x80) if nm.word_bits(w) is not None]
+    for word in words:
         p.write(nm.tile_address(tile, word), p.rng.getrandbits(32))
-    for word in range(0x80):
+    for word in words:
+        p.read(nm.tile_address(tile, word))
+    for word in (0x6E, 0x77):
+        p.write(nm.tile_address(tile, word), 0xFFFFFFFF)
         p.read(nm.tile_address(tile, word))
     for word in (0x73, 0x7F):
         p.write(nm.tile_address(tile, word), 0xFFFFFFFF)
         p.read(nm.tile_address(tile, word))
+
+    # two words of every other tile, read twice
+    for other in range(nm.TILES):
+        if other == tile:
+            continue
+        first, second = nm.tile_address(other, 0x11 + other), nm.tile_address(other, 0x50 + other)
+        p.write(first, p.rng.getrandbits(32))
+        p.write(second, p.rng.getrandbits(32))
+        p.read(first)
+        p.read(second)
+        p.read(first)
 
     # unmapped addresses
     for address in (nm.tile_address(tile, 0x80), nm.tile_address(tile, 0x3FF), nm.tile_address(0, 0x200),
@@ -877,7 +874,7 @@ def build_config_errors():
                 p.write(address, (column >> (32 * half)) & 0xFFFFFFFF, expect=True)
 
     # refusals with the enable requested and not yet applied
-    match_address = nm.tile_address(tile, nm.match_word(1, ord("b"), 0))
+    match_address = nm.tile_address(tile, nm.match_word(1, ord("a"), 0))
     p.read(match_address, expect=True)
     p.ctrl(tile, 1, 0)
     p.read(nm.STATUS_ADDR)
@@ -916,11 +913,11 @@ def build_config_errors():
 
 # random flows
 
-def random_rules(rng, alphabet):
-    """Random masks over two rows and the element row, so few words decide the tile."""
+def random_rules(rng, alphabet, tile):
+    """Random masks over one row and the element row, and a state on every flow's first byte."""
     rules = Rules(rng, alphabet)
     c = rules.config
-    rows = [rng.randrange(7), 7]
+    rows = [(tile + rng.randrange(7)) % 7, 7]
     states = [16 * row + j for row in rows for j in range(16)]
     for state in states:
         c.set_match(state, {symbol for symbol in alphabet if rng.random() < 0.4})
@@ -929,6 +926,10 @@ def random_rules(rng, alphabet):
         roll = rng.random()
         c.set_start(state, nm.START_FIRST if roll < 0.08 else nm.START_ALL if roll < 0.16 else nm.START_NONE)
         c.set_report(state, 1 if rng.random() < 0.15 else 0)
+    first = states[rng.randrange(16)]
+    c.set_match(first, set(alphabet))
+    c.set_start(first, nm.START_FIRST)
+    c.set_report(first)
     for line in range(nm.GLOBALS):
         roll = rng.random()
         if roll < 0.35:
@@ -950,20 +951,21 @@ def random_rules(rng, alphabet):
 def build_flows():
     p = Program("flows", 10)
     alpha = WORKLOAD_ALPHABET
-    enabled = []
-    for seed in range(2):
-        for tile in enabled:
-            p.ctrl(tile, 0, p.model.stream_of[tile])
-        enabled = sorted(p.rng.sample(range(nm.TILES), 3))
-        for tile in enabled:
-            p.configure(tile, random_rules(p.rng, alpha).config, alpha)
+    tiles = list(range(nm.TILES))
+    p.rng.shuffle(tiles)
+    for round_tiles in (sorted(tiles[:4]), sorted(tiles[4:])):
+        for tile in range(nm.TILES):
+            if p.model.enable[tile]:
+                p.ctrl(tile, 0, p.model.stream_of[tile])
+        for tile in round_tiles:
+            p.configure(tile, random_rules(p.rng, alpha, tile).config, alpha)
             p.enable(tile, p.rng.getrandbits(1))
         p.ready(READY_RANDOM, p.rng.choice((60, 85, 100)), 6)
         p.valid(0, p.rng.choice((50, 80, 100)))
         p.valid(1, p.rng.choice((50, 80, 100)))
-        for _ in range(16):
+        for _ in range(12):
             for s in range(2):
-                text = background(p.rng, alpha, p.rng.randint(1, 160))
+                text = background(p.rng, alpha, p.rng.randint(1, 120))
                 counts = random_counts(p.rng, len(text))
                 last = p.rng.random() < 0.85
                 p.beats(s, text, last=last, counts=counts)

@@ -61,7 +61,8 @@ def required_words(config, symbols):
 
     A state whose match bits are clear for every symbol never becomes
     active, so its own words, and any select or element that only it
-    listens to, cannot change a record.
+    listens to, cannot change a record. A state started on every byte is
+    active exactly when it matches, so its masks cannot either.
     """
     live = set()
     for symbol in symbols:
@@ -72,8 +73,10 @@ def required_words(config, symbols):
                     live.add(64 * bank + bit)
     words = set()
     for state in live:
-        words.update((WORD_ROW_MASK + state // 2, WORD_GLOBAL_MASK + state // 4,
-                      WORD_START + state // 16, WORD_REPORT + state // 32))
+        words.update((WORD_START + state // 16, WORD_REPORT + state // 32))
+        if config.start(state) & START_ALL:
+            continue
+        words.update((WORD_ROW_MASK + state // 2, WORD_GLOBAL_MASK + state // 4))
         for line in range(GLOBALS):
             if (config.global_mask(state) >> line) & 1:
                 words.add(WORD_SELECT + line // 4)

@@ -1,7 +1,7 @@
 module nfa_cluster_tb;
 
   localparam int PROGRAM_LINES = 16384;
-  localparam longint RECORD_QUIET = 64;
+  localparam longint RECORD_QUIET = 48;
   localparam int APB_HANG = 400;
   localparam int IN_RESET_WAITS = 2;
   localparam int MAX_ERRORS = 8;
@@ -530,13 +530,13 @@ module nfa_cluster_tb;
     return ((window_record_count - 1) * 1000) / cycles;
   endfunction
 
-  task automatic window_stop(int kind);
+  task automatic window_stop(int kind, int flooded);
     longint rate0;
     longint rate1;
     longint records;
     window_open = 1'b0;
-    rate0 = stream_rate(0);
-    rate1 = stream_rate(1);
+    rate0 = stream_rate(flooded);
+    rate1 = stream_rate(1 - flooded);
     records = record_rate();
     $display("window: stream 0 %0d bytes in %0d cycles, stream 1 %0d bytes in %0d cycles, %0d records in %0d cycles",
              window_last_bytes[0] - window_first_bytes[0], window_last_cycle[0] - window_first_cycle[0],
@@ -555,8 +555,10 @@ module nfa_cluster_tb;
       default: begin
         $display("FIGURE shared_records_per_kcycle %0d", records);
         $display("FIGURE stalled_stream_bytes_per_kcycle %0d", rate0);
-        if (rate1 != 1000) fail($sformatf("stream 1 takes %0d bytes per 1,000 cycles while stream 0 stalls", rate1));
-        if (rate0 > 260) fail($sformatf("stream 0 takes %0d bytes per 1,000 cycles with four records a byte", rate0));
+        if (rate1 != 1000)
+          fail($sformatf("stream %0d takes %0d bytes per 1,000 cycles while the other stalls", 1 - flooded, rate1));
+        if (rate0 > 260)
+          fail($sformatf("stream %0d takes %0d bytes per 1,000 cycles with four records a byte", flooded, rate0));
         if (records < 500) fail($sformatf("report output carries %0d records per 1,000 cycles", records));
       end
     endcase
@@ -705,7 +707,7 @@ module nfa_cluster_tb;
     case (ident)
       ACTION_WAIT_BYTES: wait_bytes(int'(b[7:0]), longint'(a), longint'(b[39:8]));
       ACTION_WINDOW_START: window_start();
-      ACTION_WINDOW_STOP: window_stop(int'(a));
+      ACTION_WINDOW_STOP: window_stop(int'(a[7:0]), int'(a[8]));
       ACTION_CUT: action_cut(longint'(a), int'(b[2:0]), int'(b[8]));
       ACTION_HOLD: action_hold(longint'(a));
       ACTION_CORE_RESET: action_core_reset(longint'(a), b[16:0]);
@@ -808,8 +810,14 @@ module nfa_cluster_tb;
 
   initial begin
     string path;
-    valid_percent[0] = 100;
-    valid_percent[1] = 100;
+    for (int s = 0; s < 2; s++) begin
+      valid_percent[s] = 100;
+      presenting[s] = 1'b0;
+      flush_request[s] = 1'b0;
+      bytes_taken[s] = 0;
+      beats_taken[s] = 0;
+      window_started[s] = 1'b0;
+    end
     for (int t = 0; t < 8; t++) begin
       cut_floor[t] = 0;
       cut_ceiling[t] = 64'h7FFF_FFFF_FFFF_FFFF;
