@@ -25,7 +25,7 @@ Views
    * - SDC
      - the cluster's functional and shift constraints
 
-The SRAM views of the kit are typical-only, so every timing figure that rests on them is an estimate.
+The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. The cluster has not yet been routed, so none of these views has been built from it.
 
 Clocks and ports
 ----------------
@@ -53,7 +53,7 @@ Clocks and ports
      - west, M6
      - around the west end of the spine
 
-Every port delay is counted from the mean clock arrival at the cluster's own port registers, not from its clock port. That arrival is about 500 ps after the ``core_clk`` port, which is the cluster's planned clock insertion. The flow scheduler, the DMA engine and the APB master must clock the registers that face the cluster at the same latency from the chip's clock source, so that both ends of every port path see the same edge.
+Every port delay is counted from the mean clock arrival at the cluster's own port registers, not from its clock port. For the stream and report ports that arrival is about 500 ps after the ``core_clk`` port, which is the cluster's planned clock insertion. The APB ports count from the mean arrival of ``apb_clk`` at the APB slave's port registers in the same way. The flow scheduler, the DMA engine and the APB master must clock the registers that face the cluster at the same latency from the chip's clock source, so that both ends of every port path see the same edge.
 
 .. list-table::
    :header-rows: 1
