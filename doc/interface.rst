@@ -172,7 +172,7 @@ An access to an address that is not listed, or that the rules below refuse, comp
      - ``TILE_STATUS``
      - read only
 
-Configuration words 0x6E, 0x6F and 0x74 to 0x77, and words that name states at or above ``STATES``, are unmapped.
+Configuration words 0x6E, 0x6F and 0x74 to 0x77, and words that name only states at or above ``STATES``, are unmapped. A word that names some states below ``STATES`` is mapped, and its bits for the others read 0. All four match SRAM half words of every symbol are mapped for any ``STATES``, because half 1 completes the word.
 
 ``TILE_CTRL[t]``
 
@@ -249,7 +249,7 @@ On every byte that the tile takes, with ``first`` high on the first byte of a fl
 
 where ``row_or[s]`` is the OR over the state's row of ``active & ROW_MASK``, ``global_or[s]`` is the OR of ``global & GLOBAL_MASK``, and ``start[s]`` is ``START bit 1 | (START bit 0 & first)``. The global lines and the element outputs are those registered on the tile's previous byte. On a first byte they are ignored.
 
-Counter k counts on ``active_next[STATES-8+2k]`` and is cleared by ``active_next[STATES-7+2k]``. With count ``c`` before the byte (0 on a first byte), it fires on the byte when enabled, its count input is high, its clear input is low and ``c`` equals target minus 1. The count then goes to 0 on a clear, up by one on a count below target, else holds. In pulse mode the output is high for the byte that fires. In latch mode it is high from that byte until a clear or the next first byte. Target 0 never fires.
+Counter k counts on ``active_next[STATES-8+2k]`` and is cleared by ``active_next[STATES-7+2k]``. With count ``c`` before the byte (0 on a first byte), it fires on the byte when enabled, its count input is high, its clear input is low and ``c`` equals target minus 1. The count then goes to 0 on a clear, up by one on a count below target, else holds. In pulse mode the output is high for the byte that fires. In latch mode it is high from that byte up to, not including, the next byte that clears it or starts a flow. Target 0 never fires.
 
 Boolean j is the AND (or OR) of ``active_next`` over the bits of its mask in the last row, then inverted if set. An empty mask gives 1 for AND and 0 for OR, before inversion. A disabled counter's output is 0.
 
@@ -342,7 +342,7 @@ Where requests meet
    * - match SRAM: configuration write and read
      - one request at a time, in APB order
    * - report queue: write and read in one cycle
-     - the write goes first and the read waits a cycle. A record goes straight to the output buffer when the queue is empty and the buffer has room, so the tile delivers one record a cycle without a backlog and one every two cycles with one.
+     - while a backlog stands, writes and reads alternate, so a read waits at most one cycle. A record goes straight to the output buffer when the queue is empty and the buffer has room, so the tile delivers one record a cycle without a backlog and one every two cycles with one.
    * - APB write to a tile's configuration and the tile's enable
      - refused while ``ENABLE`` is set or applied. APB transfers are serial, so no configuration access is in progress when an enable applies.
    * - ``TILE_CTRL`` stream change and the tile's enable
