@@ -1,4 +1,4 @@
-# the placed tile (TILE_DB) and the flow's settings against the floorplan and scan targets
+# placed tile against the floorplan and scan targets
 
 set failures 0
 proc result {ok text} {

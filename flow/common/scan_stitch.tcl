@@ -1,7 +1,6 @@
-# Chains are stitched once global placement has put each flop beside its logic. The
-# flops are cut into SCAN_CHAINS strips of equal count from west to east; each chain
-# climbs the west half of its strip and comes down the east half, so that both of its
-# ends lie at the south edge beside the scan pins. SDFH has only QN, so every link
+# chains are stitched by location once global placement has put each flop beside its logic.
+# each chain takes a strip of equal count, climbs its west half and comes down its east half,
+# so that both ends lie at the south edge by the scan pins. SDFH has only QN, so every link
 # inverts the shifted data.
 
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
-# The stock scan_replace crashes on asap7, so each DFFHQN flop is rebuilt here as the
-# SDFH flop of the same drive and threshold. Both store D and drive it inverted on QN.
-# SE goes to the scan_en port; SI is left open until the chains are stitched after placement.
+# the stock scan_replace crashes on asap7, so each DFFHQN flop is rebuilt as the SDFH flop of
+# the same drive and threshold; both drive D inverted on QN. SI stays open until the chains
+# are stitched after global placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

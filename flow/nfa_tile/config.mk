@@ -34,8 +34,7 @@ export SYNTH_HIERARCHICAL = 0
 # 9,300 um2 at 56%, or 96.4 um a side. the width is whole 0.432 um steps (sites
 # and M5 tracks) and the height whole row pairs, so stepped or mirrored tiles
 # keep their tracks and rails in line. the rows stop one row short of the south
-# and north edges, because pdngen drops the vias of a rail on the die edge; the
-# SRAMs still sit flush with the die.
+# and north edges, because pdngen drops the vias of a rail on the die edge.
 export DIE_AREA  = 0 0 96.768 96.66
 export CORE_AREA = 0 0.27 96.768 96.39
 export TILE_UTILIZATION = 56

@@ -1,8 +1,3 @@
-# Every signal pin is on the south (spine) edge on M5, on a track clear of the supply
-# straps and outside the SRAM halos. Groups run west to east in data-flow order: the
-# stream pins beside the west SRAM's address end, configuration and scan, the clock at
-# the centre, then the report pins beside the report SRAM.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -33,7 +28,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# free tracks
+# free M5 tracks on the south edge, clear of the straps
 set straps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -136,6 +131,7 @@ set names [concat rpt_credit rpt_valid [bits rpt_data 28]]
 place_group $names [expr {$x + $pitch}] $report_limit
 
 # stream, configuration and scan
+# the stream pins start beside the west SRAM's address pins
 set names [concat [bits sym_byte 8] sym_valid sym_first sym_stream sym_stall [bits sym_offset 20]]
 lappend names cfg_req cfg_write {*}[bits cfg_addr 8] {*}[bits cfg_wdata 32] {*}[bits cfg_rdata 32] cfg_ack
 lappend names {*}[bits scan_in 4] {*}[bits scan_out 4]

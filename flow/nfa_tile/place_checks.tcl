@@ -1,21 +1,14 @@
-# The placed tile stops the flow on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an unconnected supply pin. It then reports setup at the
-# slow corner with ideal clocks and the committed constraints.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures {}
 
 read_db $::env(TILE_DB)
 source $platform/liberty_suppressions.tcl
 
-# slow corner, all three thresholds, and the SRAMs' only view
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
+# slow corner
+source flow/common/asap7_libs.tcl
+foreach lib [asap7_libs SS] {
+  read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
 
 # constraints
 utl::teeStringBegin

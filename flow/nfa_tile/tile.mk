@@ -28,11 +28,13 @@ TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/nfa_tile.func.sdc flow/nfa_tile/con
 TILE_FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/stamp flow/common/scan_swap.tcl \
 	flow/nfa_tile/macros.tcl flow/nfa_tile/pdn.tcl flow/nfa_tile/pins.tcl
 TILE_PLACE_INPUTS := $(TILE_BUILD)/floorplan/stamp flow/common/scan_stitch.tcl \
-	flow/nfa_tile/detail_place.tcl flow/nfa_tile/place_checks.tcl
-TILE_ABSTRACT_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/abstract.tcl
+	flow/nfa_tile/detail_place.tcl flow/nfa_tile/place_checks.tcl flow/common/asap7_libs.tcl
+TILE_ABSTRACT_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/abstract.tcl flow/common/asap7_libs.tcl
 
+# each stage holds the build folder's lock, so that two checkouts never run a stage at once
 tile-synth:
-	@if $(TILE_STAMP) check $(TILE_BUILD)/synth/stamp $(TILE_BUILD)/synth/1_synth.odb $(TILE_SYNTH_INPUTS); then \
+	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
+	if $(TILE_STAMP) check $(TILE_BUILD)/synth/stamp $(TILE_BUILD)/synth/1_synth.odb $(TILE_SYNTH_INPUTS); then \
 		echo "tile-synth: up to date"; \
 	else \
 		set -eo pipefail; \
@@ -46,7 +48,8 @@ tile-synth:
 
 # the SRAMs are placed by script with the floorplan, so the macro placer is left out
 tile-floorplan: tile-synth
-	@if $(TILE_STAMP) check $(TILE_BUILD)/floorplan/stamp $(TILE_BUILD)/floorplan/2_floorplan.odb $(TILE_FLOORPLAN_INPUTS); then \
+	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
+	if $(TILE_STAMP) check $(TILE_BUILD)/floorplan/stamp $(TILE_BUILD)/floorplan/2_floorplan.odb $(TILE_FLOORPLAN_INPUTS); then \
 		echo "tile-floorplan: up to date"; \
 	else \
 		set -eo pipefail; \
@@ -62,7 +65,8 @@ tile-floorplan: tile-synth
 
 # the placed database is kept only once it has passed the flow's own checks
 tile-place: tile-floorplan
-	@if $(TILE_STAMP) check $(TILE_BUILD)/place/stamp $(TILE_BUILD)/place/3_place.odb $(TILE_PLACE_INPUTS); then \
+	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
+	if $(TILE_STAMP) check $(TILE_BUILD)/place/stamp $(TILE_BUILD)/place/3_place.odb $(TILE_PLACE_INPUTS); then \
 		echo "tile-place: up to date"; \
 	else \
 		set -eo pipefail; \
@@ -78,7 +82,8 @@ tile-place: tile-floorplan
 
 # one session per corner, so that neither view takes the other's clock-to-output
 tile-abstract: tile-place
-	@if $(TILE_STAMP) check $(TILE_BUILD)/abstract/stamp $(TILE_BUILD)/abstract/nfa_tile_fast.lib $(TILE_ABSTRACT_INPUTS); then \
+	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
+	if $(TILE_STAMP) check $(TILE_BUILD)/abstract/stamp $(TILE_BUILD)/abstract/nfa_tile_fast.lib $(TILE_ABSTRACT_INPUTS); then \
 		echo "tile-abstract: up to date"; \
 	else \
 		set -eo pipefail; \
