@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that decided something. Times are in ps at the slow corner with the committed constraints, ideal clocks before the clock tree, and areas in um2 including the SRAMs. Cells exclude taps and SRAMs. A commit marked draft is the state of the flow files shortly before that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - :doc:`nfa_tile_synth_1`
+     - 2026-12-20
+     - 3a3d5d9
+     - nfa_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,804
+     - 23,876
+   * - :doc:`nfa_tile_floorplan_1`
+     - 2026-12-20
+     - 30bc9ad draft
+     - nfa_tile
+     - floorplan (failed)
+     -
+     -
+     -
+     -
+     -
+     - 5,246
+     -
+   * - :doc:`nfa_tile_place_1`
+     - 2026-12-20
+     - 30bc9ad draft
+     - nfa_tile
+     - placement (checks failed)
+     -
+     -
+     -
+     -
+     -
+     - 5,219
+     - 22,902
+   * - :doc:`nfa_tile_place_2`
+     - 2026-12-20
+     - 30bc9ad
+     - nfa_tile
+     - placement
+     - 0 (+97.5)
+     - 0
+     -
+     -
+     -
+     - 5,219
+     - 22,902
+   * - :doc:`nfa_tile_place_3`
+     - 2026-12-20
+     - a7e6e8e
+     - nfa_tile
+     - placement, views
+     - 0 (+97.3)
+     - 0
+     -
+     -
+     -
+     - 5,194
+     - 22,784
