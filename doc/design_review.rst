@@ -19,7 +19,7 @@ Findings
      - serious
      - Counter with target 2 on a state matching ``c``, a reporting state after it, input ``ccc``. With element inputs taken from the global lines the count reaches 2 a byte late and nothing is reported. Booleans slip the same way.
      - Element inputs come from ``active_next`` of dedicated states (counter k on ``STATES-8+2k`` and ``STATES-7+2k``, booleans on the last row), outputs registered beside the active vector.
-     - ``test=elements`` (this case, latch, clear, target 0, booleans into states). Run ``nfa_tile_place_2``: the worst register path ends in a boolean element with 258 ps of slack at the slow corner, before the clock tree.
+     - ``test=elements`` (this case, latch, clear, target 0, booleans into states). Run ``nfa_tile_place_3``: the worst register path ends in a boolean element with 177 ps of slack at the slow corner, before the clock tree.
    * - R2
      - serious
      - Host clears ``enable`` to reload a tile. If the disable waits for a first byte, an idle stream never applies it. If writes are taken at once, the tile matches the rest of the flow with half-old rules.
@@ -74,7 +74,7 @@ Findings
      - moderate
      - Tile pins on M4 on a horizontal edge, and north and south cluster ports on M6. Both layers are horizontal in the kit.
      - Tile pins on M5, north and south ports on M7, APB ports on M6.
-     - Tile floorplan check in CI (``make tile-check-floorplan``), passed in run ``nfa_tile_place_2``. The cluster's check has not landed.
+     - Tile floorplan check in CI (``make tile-check-floorplan``), passed in run ``nfa_tile_place_3``. The cluster's check (``make cluster-check-floorplan``) is not yet in CI and has no recorded run.
    * - R13
      - moderate
      - A tile fed over its whole M5 straps reads about 0.2% drop, and the drop along the straps between the top's vias is counted at neither level. The top's 2% holds only with a bump of each rail within about 65 um.
@@ -84,7 +84,7 @@ Findings
      - moderate
      - A 140:1 global select as a tree of 2:1 multiplexers is about eight levels, 1,250 to 1,290 ps of loop at the slow corner.
      - AND-OR of one-hot selects, decoded from the configuration outside the loop.
-     - Run ``nfa_tile_place_2``: the loop through the SRAM data has 460 ps of slack at the slow corner, before the clock tree. Routed timing not yet run.
+     - Run ``nfa_tile_place_3``: the loop from the SRAM data has 598 ps of slack at the slow corner, before the clock tree. Routed timing not yet run.
    * - R15
      - minor
      - Reset synchronizers built from synchronous-reset flip-flops assert two edges late, so ``tready`` stays high after ``core_rst_n`` asserts. Gate enables of the active vector and counters must include reset. The kit's SRAM model ORs writes. The byte counter wraps after about 98 hours.

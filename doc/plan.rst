@@ -84,7 +84,7 @@ A tile holds ``STATES`` states in rows of 16, eight rows at 128 states. The byte
 
 ``row_or[s]`` is a 16-input AND-OR of the state's own row under its ``ROW_MASK``. ``global_or[s]`` is an 8-input AND-OR of the global lines under its ``GLOBAL_MASK``. Each global line selects one of 140 sources (128 states, four counters, eight booleans) by an 8-bit code. The low and high nibbles of the code are decoded to one-hot selects straight from the configuration flip-flops, outside the loop. The loop then sees a 16-input AND-OR within each group of 16 sources and a 9-input AND-OR across the groups, instead of the eight levels of a tree of 2:1 multiplexers (finding R14).
 
-The symbol loop runs from the active flip-flops through the global select, the row and global OR and the match AND back to the active flip-flops in one cycle. The match bits enter the same cone from the SRAM outputs. In the first placed tile (run ``nfa_tile_place_2``, ideal clocks, slow corner with OCV and setup uncertainty) the worst path between registers has 258 ps of slack and the loop through the SRAM data 460 ps. The worst path starts at a global select word and runs through the decode into a boolean element, which is a configuration path and static in operation. The SRAM figure rests on its typical-only view and is an estimate.
+The symbol loop runs from the active flip-flops through the global select, the row and global OR and the match AND back to the active flip-flops in one cycle. The match bits enter the same cone from the SRAM outputs. In the placed tile of run ``nfa_tile_place_3`` (ideal clocks, slow corner with OCV and setup uncertainty) the worst path between registers has 177 ps of slack and the loop from the SRAM data 598 ps. The worst path starts at a global select word, whose output drives 20 loads, and runs through the decode, a global line and the last row's next-active bits into a boolean element. It starts at configuration, which is static in operation, but it is timed as it stands. The SRAM figure rests on its typical-only view and is an estimate.
 
 The active vector, the counters and the element outputs are clock gated by the valid bit of the byte and hold while the stream is stalled and while the tile is idle. Their gate enables include the synchronous reset, because a reset must reach them with no byte present.
 
@@ -487,7 +487,7 @@ Hold at the SRAM inputs is met with buffers, not with skew. At the fast corner t
 
 The flow keeps the kit's fractional-drive cells (``*xp*``) out of use, and with them its hold cells, so hold is met with ``BUFx2`` and similar buffers. That takes three an input where the launching flip-flop and the SRAM clock pin lie near the mean, and up to eight where the flip-flop is early and the SRAM clock late in their windows.
 
-On ``sym_byte`` the two buffers that drive both SRAMs from the pin already take 107 ps at the slow corner in the first placed tile, about 46 ps at the fast corner. The table counts the ``BUFx2`` that must be added (11 ps each at the fast corner, 27 ps at the slow corner with derates) for each place of the SRAM clock pin in its window, and the setup slack left from the placed 97.5 ps.
+On ``sym_byte`` the two buffers that drive both SRAMs from the pin already take 107 ps at the slow corner in the placed tile (run ``nfa_tile_place_2``), about 46 ps at the fast corner. The table counts the ``BUFx2`` that must be added (11 ps each at the fast corner, 27 ps at the slow corner with derates) for each place of the SRAM clock pin in its window, and the setup slack left from the placed 97.3 ps of run ``nfa_tile_place_3``.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +504,7 @@ On ``sym_byte`` the two buffers that drive both SRAMs from the pin already take 
    * - at the mean
      - 63 ps
      - 2
-     - 43 ps
+     - 42 ps
    * - 20 ps late
      - 83 ps
      - 4
@@ -624,7 +624,7 @@ The tile is square. Its side follows from the cell area, the SRAM footprint and 
      - 94.4 um
      - 96.8 um
 
-The tile is 96.768 um wide, whole steps of 0.432 um (eight sites and nine M5 tracks), and 96.660 um high, whole pairs of rows, so that stepped or mirrored tiles keep their tracks and rails in line. Rows stop one row short of the north and south edges, and the SRAMs still sit flush with the die. Cells added in placement and later (timing repair and hold buffers) raise the utilization above the synthesis figure, and the placed figure is the one held to 56%. The first placement (run ``nfa_tile_place_2``) is at 56.1%, with 8.9% of its cells SLVT.
+The tile is 96.768 um wide, whole steps of 0.432 um (eight sites and nine M5 tracks), and 96.660 um high, whole pairs of rows, so that stepped or mirrored tiles keep their tracks and rails in line. Rows stop one row short of the north and south edges, and the SRAMs still sit flush with the die. Cells added in placement and later (timing repair and hold buffers) raise the utilization above the synthesis figure, and the placed figure is the one held to 56%. The placed tile of run ``nfa_tile_place_3`` is at 55.8%, with 9.2% of its cells SLVT.
 
 The match SRAMs stand in the two corners of the spine edge, bank 0 west and bank 1 east, turned so that their data pins face the state array and their address pins face the spine. States 0 to 63 lie in the west half, 64 to 127 in the east half, and the global selects between them. The report SRAM stands on the spine edge beside bank 1, near the report pins. Each SRAM keeps a halo of 3 um beside it and 2 um above it, free of cells, so that its pins stay reachable. Pins sit on the spine edge on M5, the vertical layer, with ``clk`` at the centre of that edge (finding R12). Tiles route on M2 to M5.
 
@@ -759,4 +759,4 @@ Sizing
 
 ``STATES`` is set once, at the first synthesis, to 96, 112 or 128, whichever comes nearest to 26,000 tile cells as placed. Two 64-bit match SRAMs give 128 match columns, and 160 states would need a third match SRAM a tile, which the count of 24 SRAMs excludes. The choice moves capacity, not throughput.
 
-The first synthesis at 128 states (run ``nfa_tile_synth_1``) gives 23,876 standard cells, 5,498 of them flip-flops, and the first placement (run ``nfa_tile_place_2``) 22,902 before the clock tree and hold repair add to it. 128 therefore comes nearest to 26,000, and ``STATES`` stays at 128. At 112 the configuration, the state logic and the hit FIFO would shrink by about an eighth, leaving the tile near 20,000 cells.
+The first synthesis at 128 states (run ``nfa_tile_synth_1``) gives 23,876 standard cells, 5,498 of them flip-flops, and the latest placement (run ``nfa_tile_place_3``) 22,784 before the clock tree and hold repair add to it. 128 therefore comes nearest to 26,000, and ``STATES`` stays at 128. At 112 the configuration, the state logic and the hit FIFO would shrink by about an eighth, leaving the tile near 20,000 cells.
