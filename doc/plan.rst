@@ -741,7 +741,7 @@ The 3% static IR drop is shared between the levels, because a tile's drop adds t
 
 The SRAM figures are those set for IR analysis. The logic figures are estimates until the workload's power run replaces them. At 0.7 V the cluster draws about 100 mA.
 
-The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for each rail over the whole cluster, with M5 straps lifting the spine's rails to it and stacked vias landing on the tiles' M5 supply pins. The top is fed at bump positions, not along all of its straps, and every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand in four rows at an eighth, three eighths, five eighths and seven eighths of the die height. Along each row VDD and VSS alternate, seven of each, at least 27 um apart and at least 10 um inside the die edge, each centred on an M9 strap of its rail (VDD straps centred at 3.6 + 10.8k um, VSS at 9.0 + 10.8k um). The farthest point of the die is 50.9 um from a VDD bump and 48.8 um from a VSS bump.
+The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for each rail over the whole cluster, with M5 straps lifting the spine's rails to it and stacked vias landing on the tiles' M5 supply pins. The top is fed at bump positions, not along all of its straps, and every point of the M9 grid must lie within about 50 um of a bump of each rail. Bumps stand in four rows at an eighth, three eighths, five eighths and seven eighths of the die height. Along each row VDD and VSS alternate, seven of each, at least 27 um apart and at least 10 um inside the die edge, each centred on an M9 strap of its rail (VDD straps centred at 2.8 + 10.8k um, VSS at 8.2 + 10.8k um). The farthest point of the die is 51.6 um from a VDD bump and 48.2 um from a VSS bump.
 
 .. list-table::
    :header-rows: 1
@@ -750,9 +750,9 @@ The top's grid is a mesh of 1.6 um straps on M8 and M9 at a pitch of 10.8 um for
    * - rail
      - x (um), in every row at y = 25.92, 77.76, 129.60 and 181.44 um
    * - VDD
-     - 14.4, 68.4, 122.4, 176.4, 230.4, 284.4, 349.2
+     - 13.6, 67.6, 121.6, 175.6, 229.6, 283.6, 348.4
    * - VSS
-     - 41.4, 95.4, 149.4, 203.4, 257.4, 311.4, 376.2
+     - 40.6, 94.6, 148.6, 202.6, 256.6, 310.6, 375.4
 
 Sizing
 ------
