@@ -78,3 +78,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      - 5,194
      - 22,784
+   * - :doc:`nfa_tile_place_4`
+     - 2026-12-20
+     - 69f8883
+     - nfa_tile
+     - placement
+     - 0 (+97.6)
+     - 0
+     -
+     -
+     -
+     - 5,260
+     - 23,298
