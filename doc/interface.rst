@@ -6,7 +6,7 @@ The cluster takes two byte streams on AXI4-Stream, matches each byte in every en
 Cluster ports
 -------------
 
-Port delays are counted from the mean arrival of ``core_clk`` at the cluster's port registers, about 500 ps after the clock port (see Clocks in the plan). The flow scheduler and the DMA engine must clock their own port registers at that latency. Minimum input delays are 0 ps against that same reference, so input hold is met by the clock balance and not by padding.
+Port delays are counted from the mean arrival of ``core_clk`` at the cluster's port registers, about 500 ps after the clock port (see Clocks in the plan). The flow scheduler and the DMA engine must clock their own port registers at that latency. APB port delays are counted the same way from the mean arrival of ``apb_clk`` at the APB registers. Minimum input delays are 0 ps against that same reference, so input hold is met by the clock balance and not by padding.
 
 .. list-table::
    :header-rows: 1
