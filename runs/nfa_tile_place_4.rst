@@ -1,7 +1,7 @@
 nfa_tile_place_4: committed flow on the tile RTL of commit 0f367ca
 =================================================================
 
-``make tile-place`` and ``make tile-early`` from the committed flow (commit 69f8883) on the tile RTL of commit 0f367ca, whose changes were comments and a lint waiver. Synthesis still moved: 24,203 cells against 23,639, because ABC's result follows the netlist's order and names, so cell counts between such runs differ by a few percent.
+``make tile-place`` and ``make tile-early`` from the committed flow (commit 69f8883) on the tile RTL of commit 0f367ca, whose changes were comments and a lint waiver. Synthesis still moved, to 24,203 cells from 23,639, with no change of logic, so the tile's cell count carries a spread of a few percent from the source text alone. The same inputs give the same result: the placement inside ``make tile-abstract`` repeated nfa_tile_place_3 cell for cell.
 
 ::
 
