@@ -95,7 +95,7 @@ Port delays are counted from the mean arrival of ``core_clk`` at the cluster's p
    * - ``scan_en``
      - in
      -
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, 0 in functional mode. It must settle for a full 10 ns test clock period before the first capture or shift edge, because neither mode times its change.
    * - ``scan_in[35:0]``
      - in
      -
@@ -320,7 +320,7 @@ Every tile port is driven by, or drives, a flip-flop next to the boundary on eac
      - one-cycle answer, within 8 cycles of ``cfg_req``
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      -
-     - scan, outputs tied low in the RTL
+     - scan, outputs tied low in the RTL. ``scan_en`` is buffered straight to every scan flop and clock gate, with no boundary flop.
 
 Stall. The spine registers ``sym_stall`` at the boundary and uses the registered value to decide the next load of the tile's byte register. So after ``sym_stall`` first reads high at the tile's port, at most two more valid bytes arrive: one in that cycle and one in the next. The same delay holds when it falls.
 
