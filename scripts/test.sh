@@ -33,8 +33,11 @@ function_job=$!
 # flow through placement, floorplan checks, early sign-off
 step tile_place make tile-place
 step tile_floorplan_check make tile-check-floorplan
+step tile_floorplan_check_bad make tile-check-floorplan-bad
 step tile_early make tile-early
-step cluster_synth make cluster-synth
+step cluster_place make cluster-place
+step cluster_floorplan_check make cluster-check-floorplan
+step cluster_floorplan_check_bad make cluster-check-floorplan-bad
 step cluster_early make cluster-early
 
 wait "$function_job"
