@@ -4,8 +4,13 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# functional mode holds scan shift and the clock gate test enables off
-set_case_analysis 0 [get_ports scan_en]
+# functional mode
+# the flow sets NFA_SCAN_FREE and leaves scan_en free, so that its tree is
+# buffered and the shift paths get hold repair; sign-off holds it low
+if {![info exists ::env(NFA_SCAN_FREE)]} {
+  # every flop captures through D and every clock gate follows its enable
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -50,7 +55,7 @@ set core_chains {}
 for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_chains $chain
 }
-set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_in [get_ports [concat scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core_reference -max 250 $core_scan_in
 set_input_delay {*}$core_reference -min 0 $core_scan_in

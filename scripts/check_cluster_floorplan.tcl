@@ -57,6 +57,18 @@ for {set index 0} {$index < 8} {incr index} {
     set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
   }
 }
+foreach inst [dict values $tiles] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    fail "[$inst getName] reaches outside the die"
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
 foreach {north south} {0 4 1 5 2 6 3 7} {
   set upper [[dict get $tiles u_tile$north] getBBox]
   set lower [[dict get $tiles u_tile$south] getBBox]

@@ -61,11 +61,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# the hardened tile, as its placed abstract until the tile is routed
+# the hardened tile, as its placed abstract until the tile is routed; the
+# typical view comes from the cluster flow (make cluster-tile-typical)
 [[macro]]
 name = "nfa_tile"
 lef = "build/nfa_tile/abstract/nfa_tile.lef"
-lib = { slow = "build/nfa_tile/abstract/nfa_tile_slow.lib", fast = "build/nfa_tile/abstract/nfa_tile_fast.lib" }
+lib = { slow = "build/nfa_tile/abstract/nfa_tile_slow.lib", typical = "build/nfa_cluster/tile_views/nfa_tile_typical.lib", fast = "build/nfa_tile/abstract/nfa_tile_fast.lib" }
 gds = "build/nfa_tile/final/6_final.gds"
 
 # the flow swaps every flop for its scan twin after synthesis

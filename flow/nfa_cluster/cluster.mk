@@ -1,13 +1,13 @@
 # cluster flow targets
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-check-floorplan cluster-check-floorplan-bad cluster-early
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-tile-typical cluster-check-floorplan \
+	cluster-check-floorplan-bad cluster-early
 
 CLUSTER_BUILD   := build/nfa_cluster
 CLUSTER_WORK    := $(CURDIR)/$(CLUSTER_BUILD)
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/nfa_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/nfa_cluster/base
 CLUSTER_THREADS := 4
-CLUSTER_STAMP   := flow/common/stamp.sh
 CLUSTER_TILE    := build/nfa_tile/abstract
 
 # the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line
@@ -24,60 +24,81 @@ CLUSTER_OPENROAD = openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exi
 
 # a stage is redone when the content of its inputs or these settings change
 CLUSTER_SETTINGS = $(CLUSTER_DONT_USE) threads $(CLUSTER_THREADS) $(shell yosys -V) $(shell openroad -version)
-CLUSTER_CHECK = STAMP_SETTINGS='$(CLUSTER_SETTINGS)' $(CLUSTER_STAMP) check
-CLUSTER_WRITE = STAMP_SETTINGS='$(CLUSTER_SETTINGS)' $(CLUSTER_STAMP) write
+CLUSTER_STAMP = STAMP_SETTINGS='$(CLUSTER_SETTINGS)' flow/common/stamp.sh
+
+# each stage holds the build folder's lock, so that two checkouts never run a stage at once
+CLUSTER_LOCK = mkdir -p $(CLUSTER_BUILD); exec 9>$(CLUSTER_BUILD)/lock; flock 9
 
 # stage inputs
 CLUSTER_RTL := $(filter-out $(filter-out rtl/nfa_pkg.sv rtl/nfa_clock_gate.sv,$(shell jq -r '.files[]' designs/nfa_tile.json)),\
 	$(shell jq -r '.files[]' designs/nfa_cluster.json))
 CLUSTER_SYNTH_INPUTS := designs/nfa_cluster.json designs/nfa_tile.json $(CLUSTER_RTL) \
-	constraints/nfa_cluster.func.sdc flow/nfa_cluster/config.mk flow/nfa_cluster/cluster.mk \
+	constraints/nfa_cluster.func.sdc flow/nfa_cluster/config.mk \
 	$(CLUSTER_TILE)/nfa_tile.lef $(CLUSTER_TILE)/nfa_tile_slow.lib
 CLUSTER_FLOORPLAN_INPUTS := $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_TILE)/nfa_tile_fast.lib \
 	flow/common/scan_swap.tcl flow/nfa_cluster/pre_floorplan.tcl flow/nfa_cluster/floorplan.tcl \
 	flow/nfa_cluster/pdn.tcl
 CLUSTER_PLACE_INPUTS := $(CLUSTER_BUILD)/floorplan/stamp flow/nfa_cluster/port_buffers.tcl \
 	flow/nfa_cluster/release_port_buffers.tcl flow/nfa_cluster/place_report.tcl
+CLUSTER_TYPICAL_INPUTS := build/nfa_tile/place/3_place.odb constraints/nfa_tile.func.sdc \
+	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_typical.tcl
 
 cluster-synth: tile-abstract
-	@if $(CLUSTER_CHECK) $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_BUILD)/synth/1_synth.odb $(CLUSTER_SYNTH_INPUTS); then \
+	@$(CLUSTER_LOCK); \
+	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_BUILD)/synth/1_synth.odb $(CLUSTER_SYNTH_INPUTS); then \
 		echo "cluster-synth: up to date"; \
 	else \
-		set -e; \
+		set -eo pipefail; \
 		rm -f $(CLUSTER_BUILD)/synth/stamp; \
 		$(CLUSTER_ORFS) do-yosys-canonicalize do-yosys do-1_synth; \
 		mkdir -p $(CLUSTER_BUILD)/synth; \
 		cp $(CLUSTER_RESULTS)/1_2_yosys.v $(CLUSTER_RESULTS)/1_synth.odb $(CLUSTER_RESULTS)/1_synth.sdc \
 			$(CLUSTER_REPORTS)/synth_stat.txt $(CLUSTER_BUILD)/synth/; \
-		$(CLUSTER_WRITE) $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_SYNTH_INPUTS); \
+		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_SYNTH_INPUTS); \
 	fi
 
 cluster-floorplan: cluster-synth
-	@if $(CLUSTER_CHECK) $(CLUSTER_BUILD)/floorplan/stamp $(CLUSTER_BUILD)/floorplan/2_floorplan.odb $(CLUSTER_FLOORPLAN_INPUTS); then \
+	@$(CLUSTER_LOCK); \
+	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/floorplan/stamp $(CLUSTER_BUILD)/floorplan/2_floorplan.odb $(CLUSTER_FLOORPLAN_INPUTS); then \
 		echo "cluster-floorplan: up to date"; \
 	else \
-		set -e; \
+		set -eo pipefail; \
 		rm -f $(CLUSTER_BUILD)/floorplan/stamp; \
 		mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_BUILD)/floorplan; \
 		cp $(CLUSTER_BUILD)/synth/1_synth.odb $(CLUSTER_BUILD)/synth/1_synth.sdc $(CLUSTER_RESULTS)/; \
 		$(CLUSTER_ORFS) do-floorplan; \
 		cp $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_RESULTS)/2_floorplan.sdc $(CLUSTER_BUILD)/floorplan/; \
-		$(CLUSTER_WRITE) $(CLUSTER_BUILD)/floorplan/stamp $(CLUSTER_FLOORPLAN_INPUTS); \
+		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/floorplan/stamp $(CLUSTER_FLOORPLAN_INPUTS); \
 	fi
 
-# the placed database is kept with its slow-corner timing report
+# the placed database is kept with its timing report at both corners
 cluster-place: cluster-floorplan
-	@if $(CLUSTER_CHECK) $(CLUSTER_BUILD)/place/stamp $(CLUSTER_BUILD)/place/3_place.odb $(CLUSTER_PLACE_INPUTS); then \
+	@$(CLUSTER_LOCK); \
+	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/place/stamp $(CLUSTER_BUILD)/place/3_place.odb $(CLUSTER_PLACE_INPUTS); then \
 		echo "cluster-place: up to date"; \
 	else \
-		set -e; \
+		set -eo pipefail; \
 		rm -f $(CLUSTER_BUILD)/place/stamp $(CLUSTER_BUILD)/place/3_place.odb; \
 		mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_BUILD)/place; \
 		cp $(CLUSTER_BUILD)/floorplan/2_floorplan.odb $(CLUSTER_BUILD)/floorplan/2_floorplan.sdc $(CLUSTER_RESULTS)/; \
 		$(CLUSTER_ORFS) do-place; \
 		cp $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_RESULTS)/3_place.sdc \
 			$(CLUSTER_REPORTS)/3_cluster_timing.rpt $(CLUSTER_BUILD)/place/; \
-		$(CLUSTER_WRITE) $(CLUSTER_BUILD)/place/stamp $(CLUSTER_PLACE_INPUTS); \
+		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/place/stamp $(CLUSTER_PLACE_INPUTS); \
+	fi
+
+# the tile's typical view, which sign-off needs beside the tile flow's slow and fast ones
+cluster-tile-typical: tile-abstract
+	@$(CLUSTER_LOCK); \
+	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/tile_views/stamp $(CLUSTER_BUILD)/tile_views/nfa_tile_typical.lib $(CLUSTER_TYPICAL_INPUTS); then \
+		echo "cluster-tile-typical: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(CLUSTER_BUILD)/tile_views/stamp; \
+		mkdir -p $(CLUSTER_BUILD)/tile_views; \
+		TILE_DB=build/nfa_tile/place/3_place.odb CLUSTER_OUT=$(CLUSTER_BUILD)/tile_views \
+			$(CLUSTER_OPENROAD) flow/nfa_cluster/tile_typical.tcl 2>&1 | tee $(CLUSTER_BUILD)/tile_views/typical.log; \
+		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/tile_views/stamp $(CLUSTER_TYPICAL_INPUTS); \
 	fi
 
 cluster-check-floorplan: cluster-place
@@ -95,5 +116,5 @@ cluster-check-floorplan-bad: cluster-place
 		grep FAIL $(CLUSTER_BUILD)/bad/check.log; \
 	fi
 
-cluster-early: cluster-place
+cluster-early: cluster-place cluster-tile-typical
 	signoff run signoff/nfa_cluster.toml --early $(CLUSTER_BUILD)/place/3_place.odb --out $(CLUSTER_BUILD)/early

@@ -14,6 +14,10 @@ export VERILOG_FILES = $(addprefix $(CLUSTER_ROOT)/,$(filter-out $(TILE_UNITS),$
 export SDC_FILE      = $(CLUSTER_ROOT)/constraints/nfa_cluster.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
+# the flow times scan_en as a plain input, so that its tree is buffered and the
+# shift paths get hold repair; the functional SDC holds it low everywhere else
+export NFA_SCAN_FREE = 1
+
 # tile abstract
 TILE_ABSTRACT ?= $(CLUSTER_ROOT)/build/nfa_tile/abstract
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/nfa_tile.lef

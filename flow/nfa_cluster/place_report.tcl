@@ -1,20 +1,24 @@
 # placed cluster, clocks still ideal
 set report $::env(REPORTS_DIR)/3_cluster_timing.rpt
 
+set block [ord::get_db_block]
 set top_cells 0
+set top_area 0
 set tiles 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "nfa_tile"} {
     incr tiles
   } elseif {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
     incr top_cells
+    set top_area [expr {$top_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
+set top_area [expr {$top_area / [$block getDefUnits] / [$block getDefUnits]}]
 
 # report_wns and report_tns take the worst over both corners, so each is read alone
 set channel [open $report w]
-puts $channel "top cells $top_cells (taps and end caps aside), tiles $tiles"
+puts $channel [format "top cells %d (taps and end caps aside), %.1f um2, tiles %d" $top_cells $top_area $tiles]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts $channel [format "%s setup wns %s tns %s, hold wns %s ps" $corner \

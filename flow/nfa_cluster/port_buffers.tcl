@@ -3,6 +3,7 @@
 # over the tiles, about 95 um from the nearest row, and buffers left free to
 # follow them drag the placer into the tiles until it diverges (GPL-0305).
 # The buffers are released again after global placement.
+set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
 set block [ord::get_db_block]
