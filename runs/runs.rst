@@ -90,3 +90,27 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      - 5,260
      - 23,298
+   * - :doc:`nfa_cluster_place_1`
+     - 2026-12-20
+     - 59aadff
+     - nfa_cluster
+     - placement
+     - 0 (+74.6)
+     - 0
+     -
+     -
+     -
+     - 1,662
+     - 10,070
+   * - :doc:`nfa_cluster_place_2`
+     - 2026-12-20
+     - 5305487
+     - nfa_cluster
+     - placement, early sign-off
+     - 0 (+93.9)
+     - 0
+     -
+     -
+     -
+     - 1,662
+     - 10,087
