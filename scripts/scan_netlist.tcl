@@ -103,8 +103,12 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
       set status complete
       break
     }
-    if {[llength $next] != 1} {
-      set reason "[llength $next] scan inputs after $length flops"
+    if {[llength $next] == 0} {
+      set reason "it reaches neither a scan input nor scan_out\[$index\] after $length flops"
+      break
+    }
+    if {[llength $next] > 1} {
+      set reason "it reaches [llength $next] scan inputs after $length flops"
       break
     }
     lassign [lindex $next 0] kind object through
