@@ -105,6 +105,8 @@ Port delays are counted from the mean arrival of ``core_clk`` at the cluster's p
      -
      - scan chain outputs, tied low in the RTL
 
+The reset ports are asynchronous. Their paths into the reset synchronizers are bounded at one ``core_clk`` period (1,250 ps) from the port, with no hold check. On assertion, ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata`` and ``apb_pready`` are forced low from the synchronizers' asynchronous stage, within that same bound and with no clock edge needed. Scan ports carry 250 ps budgets in functional mode and 2,500 ps in shift mode, against the 10 ns test clock.
+
 Chains 0 to 31 are the tile chains, tile ``t`` chain ``c`` at index ``4t+c``. Chains 32 to 34 hold the top's ``core_clk`` flip-flops and chain 35 its ``apb_clk`` flip-flops.
 
 Streams
