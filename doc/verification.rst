@@ -13,7 +13,7 @@ The model is cycle-independent. For every tile it gives the records in the order
    python3 model/gen_cases.py
    python3 -m unittest discover -s model
 
-Configuration flip-flops and match SRAMs have no reset, so a program writes every word that can change a tile's records. A state whose match bits are clear for every symbol of the traffic never becomes active, so its words, and any select or element that only it listens to, are left unwritten. The model refuses to run a tile on which such a word is missing. This keeps the runs short, since each APB transfer costs about 57 core cycles through the crossing.
+Configuration flip-flops and match SRAMs have no reset, so a program writes every word that can change a tile's records. A state whose match bits are clear for every symbol of the traffic never becomes active, so its words, and any select or element that only it listens to, are left unwritten. A state started on every byte is active exactly when it matches, so its masks are left unwritten too. The model refuses to run a tile on which a word that matters is missing. This keeps the runs short, since each APB transfer costs about 57 core cycles through the crossing.
 
 The bench holds the sequence of a program in step with the model only where a test makes it so. An enable is requested with the stream drained, and a tile is disabled only after its stream has drained. Where a run disables or resets a tile in mid-flow, the flow's records of that tile are marked as possibly cut. The bench then accepts any prefix of them that ends between the stream position at the start of the disabling write (less 32 bytes) and at its completion.
 
@@ -46,7 +46,7 @@ Outputs are judged from the third ``apb_clk`` cycle of the reset that opens ever
 Runs
 ----
 
-Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. Every run has a watchdog of 4 ms of simulated time, and every wait in a program has its own time-out.
+Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. Every run has a watchdog of 4 ms of simulated time, and every wait in a program has its own time-out. Every alphabet holds ``a`` (0x61) and its complement (0x9E), so that each bit of every tile's byte takes both values.
 
 .. list-table::
    :header-rows: 1
@@ -56,22 +56,22 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - what it covers
      - review findings
    * - ``workload``
-     - All eight tiles, four on each stream, with full beats on both streams and sparse reports. Prints ``FIGURE stream_bytes_per_kcycle`` over a steady window of 2,432 bytes a stream and fails below 2,000.
+     - All eight tiles, four on each stream, with full beats on both streams and sparse reports from chains, a boolean and a latched counter. Prints ``FIGURE stream_bytes_per_kcycle`` over a steady window of 2,432 bytes a stream and fails below 2,000.
      - power activity
    * - ``elements``
-     - Counters in pulse and latch mode, clear against count on one byte, target 0, a disabled counter, booleans AND, OR and inverted, empty masks, an element driving a state that feeds a boolean, and restart on the first byte of a flow, all at exact byte offsets. Includes the case of a counter with target 2 on ``c`` and input ``ccc``, which reports on byte 2.
+     - All eight tiles. Every counter (pulse and latch, targets 1 to 5, one disabled in four tiles, clear against count on one byte) and every boolean (AND, OR, inverted, empty masks) drives a global line, and a listener state on each line reports. A second round moves each tile to the other stream and selects the other booleans and states of several groups, one that never becomes active and one code above 139. States on the first byte of every flow report. All records are checked at exact byte offsets, including the case of a counter with target 2 on ``c`` and input ``ccc``, which reports on byte 2.
      - R1
    * - ``reload``
      - A tile disabled in mid-flow, rewritten and enabled for the next flow while another tile stays on the stream. A tile rewritten while its stream is idle in mid-flow, whose requested enable refuses match SRAM and configuration writes and applies only at the next flow. A tile moved from stream 0 to stream 1 with its last records still queued. A tile re-enabled while its stall is high, whose next flow must arrive whole.
      - R2, R7
    * - ``match_ram``
-     - Every match SRAM half word of tile 2 written and read back while tile 2 follows the busy stream 1, a staged half that changes nothing until half 1 is written, then every symbol streamed through tile 2 against the written columns.
+     - Every match SRAM half word of tile 2 written and read back while tile 2 follows the busy stream 1, a staged half that changes nothing until half 1 is written, then every symbol streamed through tile 2 with all its states started on every byte, against the written columns.
      - R3
    * - ``backpressure``
-     - Bursty ``m_axis_tready`` with holds past 16 cycles and four tiles reporting. Then ``m_axis_tready`` held low for 2,000 cycles with one record pending, during which neither stream may take more than 16 bytes after the 40th cycle, and the record's offset is checked on release.
+     - All eight tiles reporting under bursty ``m_axis_tready`` with holds past 16 cycles. Then ``m_axis_tready`` held low for 2,000 cycles with one record pending, during which neither stream may take more than 16 bytes after the 40th cycle, and the record's offset is checked on release.
      - R4, R6
    * - ``report_rate``
-     - One state reporting on every byte: stream 0 must take exactly 1,000 bytes per 1,000 cycles and the output carry at least 995 records. Then four tiles on stream 0 each reporting on every byte: stream 0 stalls to at most 260 bytes per 1,000 cycles, stream 1 keeps 1,000, and the output carries at least 500 records.
+     - One state reporting on every byte: stream 0 must take exactly 1,000 bytes per 1,000 cycles and the output carry at least 995 records. Then four rounds in which four tiles stall one stream while the other four follow the other stream: the free stream must keep 1,000 bytes per 1,000 cycles, the stalled one take at most 260 and the output carry at least 500 records. In two rounds every state of the stalled tiles reports on a byte, so that full hit vectors pass through every FIFO entry of every tile.
      - R5
    * - ``core_reset``
      - Core reset alone in mid-traffic and twice in mid-transfer (one and twelve core cycles into the access phase). Accesses during the reset are refused within two wait states, an access in the first ``apb_clk`` cycle after the release completes either way, beats offered across the release are counted from offset 0, tile control is cleared and the configuration is kept.
@@ -80,13 +80,13 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - APB reset alone in the access phase of a write and of a read while both streams run. A read issued in the first cycle after the release must complete normally with its own data. The streams' records are all checked.
      - R8
    * - ``config_errors``
-     - Every configuration word of tile 5 written and read back, unused bits reading 0. Unmapped addresses, a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
+     - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile read twice. Unmapped addresses, a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
      -
    * - ``flows``
-     - Random rule sets over one row and the element row, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats, bubbles on both streams and random ``m_axis_tready``, in two rounds of three tiles.
+     - Random rule sets over one row and the element row of each tile, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats, bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows.
      -
 
-The runs took 37 s together on RTL, of which ``match_ram`` takes 16 s for its 2,048 APB transfers. The RTL simulates at about 8,000 core cycles per second.
+The runs take about 300,000 core cycles together, or 38 s on RTL at the 8,000 core cycles per second it simulates at. ``match_ram`` takes 121,000 cycles of that for its 2,048 APB transfers of about 57 core cycles each.
 
 Outcomes the bench accepts either way
 -------------------------------------

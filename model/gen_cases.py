@@ -43,6 +43,7 @@ EXPECT_STATE_RUN = 0x10
 READY_HIGH = 0
 READY_RANDOM = 1
 READY_LOW = 2
+READY_PULSE = 3
 
 # actions
 ACTION_WAIT_BYTES = 1
@@ -50,6 +51,7 @@ ACTION_WINDOW_START = 2
 ACTION_WINDOW_STOP = 3
 ACTION_CUT = 4
 ACTION_HOLD = 5
+ACTION_QUEUE_DEPTH = 6
 ACTION_CORE_RESET = 16
 ACTION_CORE_RELEASE = 17
 ACTION_CORE_RESET_APB = 18
@@ -65,7 +67,9 @@ CUT_NO_FLOOR = 0xFFFF
 # byte takes both values.
 NOT_A = b"\x9e"
 ALPHABET = b"abcdefg" + NOT_A
-WORKLOAD_ALPHABET = b"abc" + NOT_A
+# 'a' and 'a' with each bit flipped, so that a stuck address bit of any tile
+# folds two written columns onto one
+WORKLOAD_ALPHABET = bytes([0x61] + [0x61 ^ (1 << bit) for bit in range(8)])
 ELEMENT_ALPHABET = b"abc" + NOT_A
 TINY_ALPHABET = b"abc" + NOT_A
 
@@ -337,21 +341,22 @@ def random_counts(rng, length, allow_empty=True):
 
 def workload_rules(rng, tile):
     rules = Rules(rng, WORKLOAD_ALPHABET)
+    a, b, c, d, e = (bytes([x]) for x in WORKLOAD_ALPHABET[:5])
     row = 16 * (tile % 7)
     for half in range(2):
         length = rng.randint(5, 8)
         rules.pattern(row + 8 * half, rules.random_classes(length), loops=(rng.randrange(1, length),))
     # boolean of two busy states, then a rare triple
-    rules.pattern(112, [b"ab"], report=False)
-    rules.pattern(113, [b"bc"], report=False)
+    rules.pattern(112, [a + b], report=False)
+    rules.pattern(113, [b + c], report=False)
     rules.config.set_boolean(0, 0b11, use_or=0)
-    rules.pattern(116, [NOT_A, b"c", b"c"])
+    rules.pattern(116, [d, c, c])
     rules.link(6, nm.SOURCE_BOOLEAN + 0, 116)
-    # latched counter of 'a' with clear on 'b', then a rare triple
-    rules.pattern(120, [b"a"], report=False)
-    rules.pattern(121, [b"b"], report=False)
+    # latched counter of one symbol with clear on another, then a rare triple
+    rules.pattern(120, [a], report=False)
+    rules.pattern(121, [b], report=False)
     rules.config.set_counter(0, 3, enable=1, latch=1)
-    rules.pattern(122, [b"c", NOT_A, b"c"])
+    rules.pattern(122, [c, e, c])
     rules.link(7, nm.SOURCE_COUNTER + 0, 122)
     return rules
 
@@ -399,12 +404,18 @@ def element_rules(rng, tile):
     rules = Rules(rng, ELEMENT_ALPHABET)
     c = rules.config
     every = ELEMENT_ALPHABET
-    row = 16 * (tile % 7)
+    row = element_row(tile)
 
-    # one listener a line, each on a different symbol
+    # one listener a line, those of lines 4 to 7 on fewer symbols
     for line in range(nm.GLOBALS):
-        rules.pattern(row + line, [every[line % 4:line % 4 + 2]], start=nm.START_NONE)
+        symbols = every if line < 4 else every[line % 4:line % 4 + 2]
+        rules.pattern(row + line, [symbols], start=nm.START_NONE)
         c.set_global_mask(row + line, 1 << line)
+
+    # a source on 'b' in every other row, for the sweep of the global lines
+    for group in range(7):
+        if 16 * group != row:
+            rules.pattern(16 * group + 14, [b"b"], report=False)
     rules.pattern(row + 8, [every], start=nm.START_FIRST)
     rules.pattern(row + 9, [b"a", b"b", b"c"], loops=(1,))
     rules.pattern(row + 12, [b"bc"], start=nm.START_NONE)
@@ -430,14 +441,29 @@ def element_rules(rng, tile):
     return rules
 
 
+def element_row(tile):
+    return 16 * ((tile + 3) % 7)
+
+
+def element_source(tile, group):
+    """A state of the group that becomes active on 'b'."""
+    if group == 7:
+        return 113
+    if 16 * group == element_row(tile):
+        return element_row(tile) + 10
+    return 16 * group + 14
+
+
 def element_selects(tile, phase):
-    """Counters and half the booleans first, then the other booleans and states of several groups."""
-    row = 16 * (tile % 7)
+    """Counters and half the booleans, then the other booleans and states, then sweeps over the groups."""
+    row = element_row(tile)
     half = nm.SOURCE_BOOLEAN + 4 * ((tile + phase) % 2)
     if phase == 0:
         return [nm.SOURCE_COUNTER + k for k in range(4)] + [half + j for j in range(4)]
-    idle = 16 * ((tile % 7 + 3) % 7) + 5
-    return [half + j for j in range(4)] + [row + 9 + 2 * (tile % 2), 116, idle, nm.SOURCE_NONE + tile]
+    if phase == 1:
+        idle = 16 * ((row // 16 + 3) % 7) + 5
+        return [half + j for j in range(4)] + [row + 9 + 2 * (tile % 2), 116, idle, nm.SOURCE_NONE + tile]
+    return [element_source(tile, (line + tile + 3 * phase) % 8) for line in range(nm.GLOBALS)]
 
 
 def build_elements():
@@ -446,7 +472,7 @@ def build_elements():
     x = NOT_A
     fixed = [b"ccc", b"cccccc", b"cc" + x + b"cc", b"c" + x + b"ccc" + x + b"ccc", b"abcabcab", b"aabbcc", b"cacbcc",
              b"bbbb" + x]
-    for phase in range(2):
+    for phase in range(4):
         for tile in range(nm.TILES):
             if phase:
                 p.ctrl(tile, 0, p.model.stream_of[tile])
@@ -455,10 +481,21 @@ def build_elements():
             if phase == 0:
                 elements = list(range(nm.WORD_COUNTER, nm.WORD_COUNTER + 4)) + list(range(nm.WORD_BOOLEAN, 0x80))
                 p.configure(tile, rules[tile].config, ELEMENT_ALPHABET, extra_words=elements)
-            else:
+            elif phase == 1:
+                # the booleans change between AND and OR
+                for j in range(nm.BOOLEANS):
+                    word = nm.WORD_BOOLEAN + j
+                    mask = rules[tile].config.words[word] & 0xFFFF or 0x0101 << (j % 8)
+                    p.write(nm.tile_address(tile, word), (rules[tile].config.words[word] ^ 0x10000) & ~0xFFFF | mask)
+            if phase:
                 p.write(nm.tile_address(tile, nm.WORD_SELECT), rules[tile].config.words[nm.WORD_SELECT])
                 p.write(nm.tile_address(tile, nm.WORD_SELECT + 1), rules[tile].config.words[nm.WORD_SELECT + 1])
             p.enable(tile, (tile + phase) % 2)
+        if phase >= 2:
+            for s in range(2):
+                p.beats(s, b"abccb" + NOT_A + b"bab")
+            p.settle()
+            continue
         for index, text in enumerate(fixed):
             p.beats(index % 2, text)
             p.beats((index + 1) % 2, text, counts=random_counts(p.rng, len(text), allow_empty=False))
@@ -699,6 +736,21 @@ def build_report_rate():
     p.action(ACTION_WINDOW_START)
     p.wait_bytes(0, 1300)
     p.action(ACTION_WINDOW_STOP, WINDOW_SINGLE_REPORTER)
+    p.settle()
+
+    # every tile reporting one record a byte while m_axis takes a beat every 15 cycles
+    for tile in range(nm.TILES):
+        if tile:
+            p.enable(tile, tile // 4)
+        elif p.model.stream_of[tile] != 0:
+            p.ctrl(tile, 0, 0)
+            p.ctrl(tile, 1, 0)
+    p.settle()
+    p.ready(READY_PULSE, 0, 15)
+    p.beats(0, b"b" * 160)
+    p.beats(1, b"b" * 160)
+    p.action(ACTION_QUEUE_DEPTH, 150, 56)
+    p.ready(READY_HIGH)
     p.settle()
 
     # four tiles flood one stream with full hit vectors while the other runs on
@@ -950,7 +1002,7 @@ def random_rules(rng, alphabet, tile):
 
 def build_flows():
     p = Program("flows", 10)
-    alpha = WORKLOAD_ALPHABET
+    alpha = ELEMENT_ALPHABET
     tiles = list(range(nm.TILES))
     p.rng.shuffle(tiles)
     for round_tiles in (sorted(tiles[:4]), sorted(tiles[4:])):
@@ -960,6 +1012,12 @@ def build_flows():
         for tile in round_tiles:
             p.configure(tile, random_rules(p.rng, alpha, tile).config, alpha)
             p.enable(tile, p.rng.getrandbits(1))
+        # a flow whose tlast comes on an empty beat while its last bytes still leave
+        for _ in range(3):
+            for s in range(2):
+                text = background(p.rng, alpha, p.rng.randint(10, 23))
+                p.beats(s, text, last=False)
+                p.empty_last(s)
         p.ready(READY_RANDOM, p.rng.choice((60, 85, 100)), 6)
         p.valid(0, p.rng.choice((50, 80, 100)))
         p.valid(1, p.rng.choice((50, 80, 100)))

@@ -30,6 +30,7 @@ module nfa_cluster_tb;
   localparam logic [7:0] ACTION_WINDOW_STOP = 3;
   localparam logic [7:0] ACTION_CUT = 4;
   localparam logic [7:0] ACTION_HOLD = 5;
+  localparam logic [7:0] ACTION_QUEUE_DEPTH = 6;
   localparam logic [7:0] ACTION_CORE_RESET = 16;
   localparam logic [7:0] ACTION_CORE_RELEASE = 17;
   localparam logic [7:0] ACTION_CORE_RESET_APB = 18;
@@ -254,6 +255,7 @@ module nfa_cluster_tb;
     case (ready_mode)
       0: m_axis_tready = 1'b1;
       2: m_axis_tready = 1'b0;
+      3: m_axis_tready = core_cycle % longint'(ready_burst) == 0;
       default: begin
         if (ready_left == 0) begin
           ready_level = chance(ready_percent);
@@ -595,6 +597,22 @@ module nfa_cluster_tb;
         fail($sformatf("stream %0d took %0d bytes while m_axis was held off", s, bytes_taken[s] - early[s]));
   endtask
 
+  // With m_axis taking a beat every few cycles but never held off for 16, the
+  // report queues must fill before any stream stalls.
+  task automatic action_queue_depth(longint cycles, longint least);
+    longint start = core_cycle;
+    longint earlier [2];
+    earlier[0] = bytes_taken[0];
+    earlier[1] = bytes_taken[1];
+    while (core_cycle - start < cycles) @(negedge core_clk);
+    $display("queue depth: streams took %0d and %0d bytes in %0d cycles", bytes_taken[0] - earlier[0],
+             bytes_taken[1] - earlier[1], cycles);
+    for (int s = 0; s < 2; s++)
+      if (bytes_taken[s] - earlier[s] < least)
+        fail($sformatf("stream %0d stalled after %0d bytes with the report queues not full", s,
+                       bytes_taken[s] - earlier[s]));
+  endtask
+
   task automatic assert_core_reset();
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -710,6 +728,7 @@ module nfa_cluster_tb;
       ACTION_WINDOW_STOP: window_stop(int'(a[7:0]), int'(a[8]));
       ACTION_CUT: action_cut(longint'(a), int'(b[2:0]), int'(b[8]));
       ACTION_HOLD: action_hold(longint'(a));
+      ACTION_QUEUE_DEPTH: action_queue_depth(longint'(a), longint'(b[31:0]));
       ACTION_CORE_RESET: action_core_reset(longint'(a), b[16:0]);
       ACTION_CORE_RELEASE: action_core_release();
       ACTION_CORE_RESET_APB: action_core_reset_apb(a, b[16:0], int'(b[39:32]));
