@@ -1,0 +1,96 @@
+Project checks
+==============
+
+Sign-off judges the function, logic, timing, layout and decks of each level. The targets of the requirements that it does not measure are held by the project's own scripts below. Every script prints one line for each figure, in the form ``CHECK name value limit PASS|FAIL``, and exits non-zero when a figure misses its limit or when the script cannot run. A missing database, netlist, SPEF or tool, a crash and an unread report all fail, with ``none`` as the value. The make targets are in ``flow/checks.mk``, and ``make checks`` runs all of them, each even when another fails. Work files go to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 15 20 20 28
+
+   * - script
+     - target
+     - figure and limit
+     - input
+     - failing run on a bad input
+   * - ``x_reset.sh``
+     - ``check-x-reset``
+     - control outputs and tile control ports unknown after both resets, 0
+     - RTL of ``nfa_cluster``
+     - ``check-x-reset-bad``: the receive buffer's count left out of reset. ``m_axis_tvalid`` and ``rpt_credit`` unknown, ``CHECK x_reset 2 0 FAIL``.
+   * - ``scan_shift.sh``
+     - ``check-scan-shift-tile``, ``check-scan-shift-cluster``
+     - chains that do not shift a pattern through exactly their length, 0
+     - placed or routed database of each level
+     - ``check-scan-shift-bad``: one flop's SI cut (chain 0 broken after 388 flops) and one flop's SE tied low (chain 2 whole in the netlist, no shift found), each ``CHECK scan_shift_nfa_tile 1 0 FAIL``.
+   * - ``vt_share.tcl``
+     - ``check-vt-share``
+     - SLVT share of standard cells, at most 25% at each level and flat
+     - placed or routed database of each level
+     - ``check-vt-share-bad``: every third LVT or RVT cell of the placed tile swapped to SLVT, 38.8%.
+   * - ``hold_buffers.tcl``
+     - ``check-hold-buffers``
+     - hold buffers as a share of standard-cell area, under 8% at each level
+     - routed database of each level
+     - ``check-hold-buffers-bad``: a ``hold<N>`` buffer added before every scan flop of the placed tile, 9.69%.
+   * - ``clock_tree.tcl``
+     - ``check-clock-tree``
+     - ``core_clk`` insertion at most 600 ps, skew at most 100 ps in the core domain and 80 ps in each tile
+     - final netlists and SPEF of both levels
+     - ``check-clock-tree-bad``: netlists of the placed levels, with no clock tree and no SPEF.
+   * - ``flat_timing.sh``
+     - ``check-flat-timing``
+     - setup and hold WNS and TNS in both modes at SS and FF, none negative
+     - final netlists and SPEF of both levels
+     - ``check-flat-timing-bad``: the same netlists.
+
+Tile utilization and the channels between tiles are held by the floorplan checks of the two flows (``tile-check-floorplan`` with ``scripts/check_tile_floorplan.tcl``, and ``cluster-check-floorplan`` with ``scripts/check_cluster_floorplan.tcl``), so no script here repeats them.
+
+The inputs default to the latest database of each level that exists, the routed one (``final/6_final.odb``) and else the placed one (``place/3_place.odb``), and to sign-off's own final netlists and parasitics under ``build/signoff/``. Each script names the files that it read. Another file can be given on the make command line, for example ``CHECKS_TILE_ROUTED=build/nfa_tile/cts/4_cts.odb``.
+
+Reset
+-----
+
+The testbench drives the cluster ports idle, with ``m_axis_tready`` high and ``scan_en`` low. Both resets are held low for eight ``apb_clk`` periods. ``apb_rst_n`` is released first and ``core_rst_n`` three core cycles later. The following signals are then sampled on every falling edge of either clock for sixteen ``apb_clk`` periods, and each sample must carry no unknown or floating bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - signals
+   * - cluster ports
+     - ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``
+   * - tile ports, all eight tiles
+     - ``rst_n``, ``sym_valid``, ``sym_first``, ``sym_stall``, ``rpt_valid``, ``rpt_credit``, ``cfg_req``, ``cfg_ack``
+
+Icarus 13 cannot elaborate the array-valued parameter of ``nfa_stream_control``, so yosys elaborates the RTL first (``read_slang``, ``proc``, no optimization) and Icarus simulates the plain Verilog that it writes. The kit's clock gate and reset synchronizer flop take the kit's RVT Verilog models, and the SRAMs take the project's own models. In that form an ``if`` on an unknown condition becomes a multiplexer, which passes an unknown where the RTL would take the ``else`` branch. The check is therefore no more lenient than the RTL.
+
+Scan shift
+----------
+
+The chains are traced in the database from each ``scan_in`` port to its ``scan_out`` port, through buffers and inverters, flop by flop. At the cluster a tile's chain counts with the length and inversions traced in the tile. The ``SDFH`` flops have only QN, so each flop inverts, and the expected polarity at ``scan_out`` is the parity of the flops and inverters on the chain. A chain that does not reach its ``scan_out`` is reported as broken with the place where the trace stopped.
+
+The simulation runs in Icarus on the netlist written from the database, with ``scan_en`` high, both clocks at the shift period of 10 ns and every other input still. Every cell takes the kit's RVT model of the same name, because the kit ships its Verilog in RVT only and the thresholds share their function. Each flop is wrapped with a 10 ps delay on QN, because the kit's models and clock buffers switch in zero time, and a flop could otherwise take its neighbour's new value in the same step. Each chain shifts its own pseudo-random stream for its length plus 128 cycles. A chain passes when every bit leaves ``scan_out`` exactly its traced length later with the traced polarity. The simulation also reports the shortest delay at which the last 32 bits match in either polarity, or ``none``.
+
+At the cluster the top's own chains (32 to 35) and the tile chains must be stitched to the cluster's ``scan_out`` ports, and the check fails until they are.
+
+Threshold share and hold buffers
+--------------------------------
+
+Standard cells are the instances of class ``CORE``, ties included, without well taps, fillers and decaps. SLVT cells are those whose master ends in ``_SL``. The tile and the top are counted on their own, and the flat cluster as the top plus eight times the tile.
+
+``repair_timing`` names each buffer that it inserts for hold ``hold<N>``. Those instances are the hold buffers, and their area is taken against the standard-cell area of the same level. A buffer added for hold under any other name is not counted, so a hold fix of the flow's own must keep that name.
+
+Clock tree and flat timing
+--------------------------
+
+Both scripts read in ``sta`` the final netlists of the tile and the cluster, link the cluster with the tile netlist under each ``u_tile`` instance, and read the cluster's SPEF and each tile's SPEF with ``-path``. They apply the cluster's constraints of the mode with propagated clocks. The tile's own constraints are not read, so its 10% derate of the SRAM cells, whose views are typical only, is applied again. The SEQ Liberty views are read from copies in ``build/checks/`` without the falling-arc condition of the ICG cells, because OpenSTA otherwise passes no rising edge through a clock gate whose SE is held high in shift mode. Without a SPEF the figures are printed but the check fails.
+
+The clock tree check works in functional mode at SS. Its sinks are the clock pins of every ``core_clk`` register and every SRAM in the top and the tiles. The latency of a sink is its late arrival of the rising edge from the ``core_clk`` port, with the constraints' derates. Insertion is the largest latency, and skew is the spread of latencies over the core domain and over the sinks of each tile. It also prints, for each tile, the latency at the first loads inside its ``clk`` pin, for the clock budget.
+
+The flat timing check runs one session for each mode (``func``, ``shift``) and corner (``SS``, ``FF``) and prints setup and hold WNS and TNS in ps for each.
+
+Bad inputs
+----------
+
+The files under ``tests/checks/`` make the inputs of the failing runs in the table: a patch of the RTL, and scripts that copy the latest tile database with one fault. A bad-input target passes only when its check fails with a measured figure, not when the check cannot run. The clock tree and flat timing checks have been seen failing only on placed netlists without a clock tree or SPEF, since no level had been routed when they were written, and neither has yet been seen passing.
