@@ -29,8 +29,8 @@ for file in "${models[@]}" "${kit_models[@]}"; do
     [[ -f $file ]] || fail "missing $file"
 done
 
-rm -rf "$out"
 mkdir -p "$out"
+rm -rf "$out"/{cells,nfa_tile,nfa_cluster,nfa_tile.log,nfa_cluster.log,compile.log,simulation.log,scan_shift.vvp}
 
 # netlists and chains
 openroad_run() {
