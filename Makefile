@@ -9,6 +9,7 @@ all: cluster-place
 
 include flow/nfa_tile/tile.mk
 include flow/nfa_cluster/cluster.mk
+include flow/checks.mk
 
 clean:
 	rm -rf build/*
