@@ -46,7 +46,7 @@ Outputs are judged from the third ``apb_clk`` cycle of the reset that opens ever
 Runs
 ----
 
-Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. Every run has a watchdog of 4 ms of simulated time, and every wait in a program has its own time-out. Every alphabet holds ``a`` (0x61) and its complement (0x9E), so that each bit of every tile's byte takes both values.
+Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. Every run has a watchdog of 4 ms of simulated time, and every wait in a program has its own time-out. Every alphabet holds ``a`` (0x61) and its complement (0x9E), so that each bit of every tile's byte takes both values. The workload's alphabet is ``a`` and the eight symbols that differ from it in one bit, so that a stuck byte or address bit in any tile folds two written match columns onto one.
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +56,10 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - what it covers
      - review findings
    * - ``workload``
-     - All eight tiles, four on each stream, with full beats on both streams and sparse reports from chains, a boolean and a latched counter. Prints ``FIGURE stream_bytes_per_kcycle`` over a steady window of 2,432 bytes a stream and fails below 2,000.
+     - All eight tiles, four on each stream, with full beats on both streams and sparse reports from chains, a boolean and a latched counter, over nine symbols. Prints ``FIGURE stream_bytes_per_kcycle`` over a steady window of 2,432 bytes a stream and fails below 2,000.
      - power activity
    * - ``elements``
-     - All eight tiles. Every counter (pulse and latch, targets 1 to 5, one disabled in four tiles, clear against count on one byte) and every boolean (AND, OR, inverted, empty masks) drives a global line, and a listener state on each line reports. A second round moves each tile to the other stream and selects the other booleans and states of several groups, one that never becomes active and one code above 139. States on the first byte of every flow report. All records are checked at exact byte offsets, including the case of a counter with target 2 on ``c`` and input ``ccc``, which reports on byte 2.
+     - All eight tiles. Every counter (pulse and latch, targets 1 to 5, one disabled in four tiles, clear against count on one byte) and every boolean (AND, OR, inverted, empty masks) drives a global line, and a listener state on each line reports. A second round moves each tile to the other stream, turns every boolean between AND and OR, and selects the other booleans and states of several groups, one that never becomes active and one code above 139. Two more rounds sweep every line over sources in the state groups. States on the first byte of every flow report, and the row's unused states, which are never started or enabled, match every symbol and report, so that a fault in their start or enable logic shows. All records are checked at exact byte offsets, including the case of a counter with target 2 on ``c`` and input ``ccc``, which reports on byte 2.
      - R1
    * - ``reload``
      - A tile disabled in mid-flow, rewritten and enabled for the next flow while another tile stays on the stream. A tile rewritten while its stream is idle in mid-flow, whose requested enable refuses match SRAM and configuration writes and applies only at the next flow. A tile moved from stream 0 to stream 1 with its last records still queued. A tile re-enabled while its stall is high, whose next flow must arrive whole.
@@ -71,7 +71,7 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - All eight tiles reporting under bursty ``m_axis_tready`` with holds past 16 cycles. Then ``m_axis_tready`` held low for 2,000 cycles with one record pending, during which neither stream may take more than 16 bytes after the 40th cycle, and the record's offset is checked on release.
      - R4, R6
    * - ``report_rate``
-     - One state reporting on every byte: stream 0 must take exactly 1,000 bytes per 1,000 cycles and the output carry at least 995 records. Then four rounds in which four tiles stall one stream while the other four follow the other stream: the free stream must keep 1,000 bytes per 1,000 cycles, the stalled one take at most 260 and the output carry at least 500 records. In two rounds every state of the stalled tiles reports on a byte, so that full hit vectors pass through every FIFO entry of every tile.
+     - One state reporting on every byte: stream 0 must take exactly 1,000 bytes per 1,000 cycles and the output carry at least 995 records. Then all eight tiles report on every byte while ``m_axis`` takes one beat every 15 cycles, which never trips the 16-cycle rule: each stream must take at least 56 bytes in 150 cycles, because the 64-entry report queue must be nearly full before a tile stalls. Next every tile reports all 128 states on one byte, which keeps its encoder waiting for queue space for several hundred cycles, and the bytes that follow, which have no hit, must pass at least 300 in 500 cycles, because a tile pushes no empty hit vector. Then four rounds in which four tiles stall one stream while the other four follow the other stream: the free stream must keep 1,000 bytes per 1,000 cycles, the stalled one take at most 260 and the output carry at least 500 records. In two rounds every state of the stalled tiles reports on a byte, so that full hit vectors pass through every FIFO entry of every tile.
      - R5
    * - ``core_reset``
      - Core reset alone in mid-traffic and twice in mid-transfer (one and twelve core cycles into the access phase). Accesses during the reset are refused within two wait states, an access in the first ``apb_clk`` cycle after the release completes either way, beats offered across the release are counted from offset 0, tile control is cleared and the configuration is kept.
@@ -83,10 +83,10 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile read twice. Unmapped addresses, a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
      -
    * - ``flows``
-     - Random rule sets over one row and the element row of each tile, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats, bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows.
+     - Random rule sets over one row and the element row of each tile, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats (also while the flow's last full beat is still being sent), bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows.
      -
 
-The runs take about 300,000 core cycles together, or 38 s on RTL at the 8,000 core cycles per second it simulates at. ``match_ram`` takes 121,000 cycles of that for its 2,048 APB transfers of about 57 core cycles each.
+The runs take about 325,000 core cycles together, or 40 s on RTL at the 8,000 core cycles per second it simulates at. ``match_ram`` takes 121,000 cycles of that for its 2,048 APB transfers of about 57 core cycles each.
 
 Outcomes the bench accepts either way
 -------------------------------------

@@ -303,6 +303,13 @@ class Rules:
         self.patterns.append((states, classes))
         return states
 
+    def fill_row(self, row_base):
+        """States of the row not yet used: never started or enabled, yet matching and reporting."""
+        used = {state for states, _ in self.patterns for state in states}
+        for state in range(row_base, row_base + 16):
+            if state not in used:
+                self.pattern(state, [self.alphabet], start=nm.START_NONE)
+
     def link(self, line, source, target):
         self.config.set_select(line, source)
         self.config.set_global_mask(target, self.config.global_mask(target) | (1 << line))
@@ -358,6 +365,7 @@ def workload_rules(rng, tile):
     rules.config.set_counter(0, 3, enable=1, latch=1)
     rules.pattern(122, [c, e, c])
     rules.link(7, nm.SOURCE_COUNTER + 0, 122)
+    rules.fill_row(row)
     return rules
 
 
@@ -420,6 +428,7 @@ def element_rules(rng, tile):
     rules.pattern(row + 9, [b"a", b"b", b"c"], loops=(1,))
     rules.pattern(row + 12, [b"bc"], start=nm.START_NONE)
     c.set_row_mask(row + 12, 1 << 9)
+    rules.fill_row(row)
 
     # boolean inputs
     inputs = [b"a", b"ab", b"bc", b"c", NOT_A, b"a" + NOT_A, b"b" + NOT_A]
@@ -499,7 +508,7 @@ def build_elements():
         for index, text in enumerate(fixed):
             p.beats(index % 2, text)
             p.beats((index + 1) % 2, text, counts=random_counts(p.rng, len(text), allow_empty=False))
-        for _ in range(4):
+        for _ in range(2):
             for s in range(2):
                 text = background(p.rng, ELEMENT_ALPHABET, p.rng.randint(8, 40))
                 p.beats(s, text, counts=random_counts(p.rng, len(text)))
@@ -747,15 +756,23 @@ def build_report_rate():
             p.ctrl(tile, 1, 0)
     p.settle()
     p.ready(READY_PULSE, 0, 15)
-    p.beats(0, b"b" * 160)
-    p.beats(1, b"b" * 160)
+    p.beats(0, b"b" * 120)
+    p.beats(1, b"b" * 120)
     p.action(ACTION_QUEUE_DEPTH, 150, 56)
+    p.ready(READY_HIGH)
+    p.settle()
+
+    # a full vector blocks every encoder, and bytes with no hit must still pass
+    p.ready(READY_PULSE, 0, 15)
+    p.beats(0, b"a" + b"z" * 399)
+    p.beats(1, b"a" + b"z" * 399)
+    p.action(ACTION_QUEUE_DEPTH, 500, 300)
     p.ready(READY_HIGH)
     p.settle()
 
     # four tiles flood one stream with full hit vectors while the other runs on
     groups = ((0, 1, 2, 3), (4, 5, 6, 7))
-    for flooded_stream, flooded, flood in ((0, 0, b"a" * 8), (1, 1, b"a" * 8), (1, 0, b"b" * 400), (0, 1, b"b" * 400)):
+    for flooded_stream, flooded, flood in ((0, 0, b"a" * 8), (1, 1, b"a" * 8), (1, 0, b"b" * 300), (0, 1, b"b" * 300)):
         free_stream = 1 - flooded_stream
         for tile in range(nm.TILES):
             if p.model.enable[tile]:
@@ -795,8 +812,8 @@ def build_core_reset():
     def traffic_until_reset():
         p.enable(0, 0)
         p.enable(5, 1)
-        p.beats(0, background(p.rng, alpha, 800), cut_tiles=[0, 5])
-        p.beats(1, background(p.rng, alpha, 800), cut_tiles=[0, 5])
+        p.beats(0, background(p.rng, alpha, 600), cut_tiles=[0, 5])
+        p.beats(1, background(p.rng, alpha, 600), cut_tiles=[0, 5])
 
     def after_release():
         p.model.reset_core()
@@ -816,7 +833,7 @@ def build_core_reset():
 
     # reset in mid-traffic
     traffic_until_reset()
-    p.wait_bytes(0, 500)
+    p.wait_bytes(0, 300)
     p.action(ACTION_CORE_RESET, 64, refused)
     after_release()
 
@@ -824,7 +841,7 @@ def build_core_reset():
     for delay, data in ((1, 0x13572468), (12, 0x0BADF00D)):
         old = p.model.configs[6].words[0x21]
         traffic_until_reset()
-        p.wait_bytes(0, p.model.offset[0] - 500)
+        p.wait_bytes(0, p.model.offset[0] - 400)
         p.action(ACTION_CORE_RESET_APB, data, target | (delay << 32))
         after_release()
         p.read_either(target, old, data)

@@ -597,8 +597,9 @@ module nfa_cluster_tb;
         fail($sformatf("stream %0d took %0d bytes while m_axis was held off", s, bytes_taken[s] - early[s]));
   endtask
 
-  // With m_axis taking a beat every few cycles but never held off for 16, the
-  // report queues must fill before any stream stalls.
+  // With m_axis taking a beat every few cycles but never held off for 16, a
+  // stream may stall only once a report queue is nearly full, and bytes with
+  // no hit pass a tile whose encoder waits for the queue.
   task automatic action_queue_depth(longint cycles, longint least);
     longint start = core_cycle;
     longint earlier [2];
@@ -609,8 +610,8 @@ module nfa_cluster_tb;
              bytes_taken[1] - earlier[1], cycles);
     for (int s = 0; s < 2; s++)
       if (bytes_taken[s] - earlier[s] < least)
-        fail($sformatf("stream %0d stalled after %0d bytes with the report queues not full", s,
-                       bytes_taken[s] - earlier[s]));
+        fail($sformatf("stream %0d took %0d bytes in %0d cycles, expected at least %0d", s,
+                       bytes_taken[s] - earlier[s], cycles, least));
   endtask
 
   task automatic assert_core_reset();
