@@ -760,3 +760,5 @@ Sizing
 ``STATES`` is set once, at the first synthesis, to 96, 112 or 128, whichever comes nearest to 26,000 tile cells as placed. Two 64-bit match SRAMs give 128 match columns, and 160 states would need a third match SRAM a tile, which the count of 24 SRAMs excludes. The choice moves capacity, not throughput.
 
 The first synthesis at 128 states (run ``nfa_tile_synth_1``) gives 23,876 standard cells, 5,498 of them flip-flops, and the latest placement (run ``nfa_tile_place_3``) 22,784 before the clock tree and hold repair add to it. 128 therefore comes nearest to 26,000, and ``STATES`` stays at 128. At 112 the configuration, the state logic and the hit FIFO would shrink by about an eighth, leaving the tile near 20,000 cells.
+
+The tile is therefore about 10% under the estimate at the largest ``STATES`` the SRAMs allow, and no logic is added to close the gap. The planned size is corrected to about 23,300 tile cells as placed before the clock tree (run ``nfa_tile_place_4``), about 10,100 top cells (run ``nfa_cluster_place_2``), and about 197,000 cells for the cluster. Clock tree and hold buffers will add to these, and the figures are renewed from the routed runs.
