@@ -74,13 +74,13 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - One state reporting on every byte: stream 0 must take exactly 1,000 bytes per 1,000 cycles and the output carry at least 995 records. Then all eight tiles report on every byte while ``m_axis`` takes one beat every 15 cycles, which never trips the 16-cycle rule: each stream must take at least 56 bytes in 150 cycles, because the 64-entry report queue must be nearly full before a tile stalls. Next every tile reports all 128 states on one byte, which keeps its encoder waiting for queue space for several hundred cycles, and the bytes that follow, which have no hit, must pass at least 300 in 500 cycles, because a tile pushes no empty hit vector. Then four rounds in which four tiles stall one stream while the other four follow the other stream: the free stream must keep 1,000 bytes per 1,000 cycles, the stalled one take at most 260 and the output carry at least 500 records. In two rounds every state of the stalled tiles reports on a byte, so that full hit vectors pass through every FIFO entry of every tile.
      - R5
    * - ``core_reset``
-     - Core reset alone in mid-traffic and twice in mid-transfer (one and twelve core cycles into the access phase). Accesses during the reset are refused within two wait states, an access in the first ``apb_clk`` cycle after the release completes either way, beats offered across the release are counted from offset 0, tile control is cleared and the configuration is kept.
+     - Core reset alone in mid-traffic and twice in mid-transfer (one and twelve core cycles into the access phase). Accesses during the reset are refused with no wait state, an access in the first ``apb_clk`` cycle after the release completes either way, beats offered across the release are counted from offset 0, tile control is cleared and the configuration is kept.
      - R8, R15
    * - ``apb_reset``
      - APB reset alone in the access phase of a write and of a read while both streams run. A read issued in the first cycle after the release must complete normally with its own data. The streams' records are all checked.
      - R8
    * - ``config_errors``
-     - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile read twice. Unmapped addresses, a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
+     - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile read twice. Unmapped addresses (including configuration words 0x6E, 0x6F and 0x74 to 0x77), a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
      -
    * - ``flows``
      - Random rule sets over one row and the element row of each tile, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats (also while the flow's last full beat is still being sent), bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows.
@@ -96,7 +96,6 @@ The interface contract leaves these open, and the bench accepts each outcome it 
 - An access that overlaps the assertion of a core reset, and a write whose outcome is then unknown (the word reads back as the old or the new value).
 - An access in the first three ``apb_clk`` cycles after a core reset, which may be refused (``TILE_STATUS`` reads 0 either way).
 - A write cut off by an APB reset, which may or may not have taken effect.
-- Configuration words 0x6E, 0x6F and 0x74 to 0x77, which no field uses. A write may be refused or not, and a read is either refused or returns 0.
 
 Not covered
 -----------

@@ -900,9 +900,9 @@ def build_config_errors():
         p.write(nm.tile_address(tile, word), p.rng.getrandbits(32))
     for word in words:
         p.read(nm.tile_address(tile, word))
-    for word in (0x6E, 0x77):
-        p.write(nm.tile_address(tile, word), 0xFFFFFFFF)
-        p.read(nm.tile_address(tile, word))
+    for word in (0x6E, 0x6F, 0x74, 0x77):
+        p.write(nm.tile_address(tile, word), 0xFFFFFFFF, expect=False)
+        p.read(nm.tile_address(tile, word), expect=False)
     for word in (0x73, 0x7F):
         p.write(nm.tile_address(tile, word), 0xFFFFFFFF)
         p.read(nm.tile_address(tile, word))

@@ -38,7 +38,7 @@ SOURCE_NONE = 140
 
 
 def word_bits(word):
-    """Bits of a configuration word that hold state, or None if unlisted."""
+    """Bits of a configuration word that hold state, or None if the word is unmapped."""
     if word < WORD_GLOBAL_MASK:
         return 0xFFFFFFFF
     if word < WORD_START:
@@ -331,7 +331,7 @@ class Cluster:
         if word < 0x80:
             bits = word_bits(word)
             if bits is None:
-                return None
+                return False
             config.words[word] = data & bits
             config.written[word] = True
             return True
@@ -374,7 +374,7 @@ class Cluster:
         config = self.configs[tile]
         if word < 0x80:
             if word_bits(word) is None:
-                return None, 0
+                return False, 0
             return True, config.words[word]
         if MATCH_FIRST <= word <= MATCH_LAST:
             if self.enable[tile] or self.applied[tile]:

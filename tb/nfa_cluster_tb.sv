@@ -3,7 +3,7 @@ module nfa_cluster_tb;
   localparam int PROGRAM_LINES = 16384;
   localparam longint RECORD_QUIET = 48;
   localparam int APB_HANG = 400;
-  localparam int IN_RESET_WAITS = 2;
+  localparam int IN_RESET_WAITS = 0;
   localparam int MAX_ERRORS = 8;
   localparam real APB_HALF = 5.0;
   localparam real APB_PHASE = 0.3;
