@@ -229,6 +229,146 @@ if {$scan_flops == 0} {
 }
 puts "scan flops $scan_flops"
 
+# scan chains
+# Chains 32 to 34 hold core_clk flops and chain 35 apb_clk flops, at most
+# 2,600 each, and none ends on a synchronizer's first stage. Tile t chain c
+# runs from scan_in[4t+c] to scan_out[4t+c].
+set chain_limit 2600
+
+# loads reached from a net through buffers and inverters: {pin iterm} or {port bterm}
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {[llength $nets] && $depth < 64} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found [list port $bterm]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && [regexp {^(BUF|HB|INV)} [$master getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } else {
+          lappend found [list pin $iterm]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# clock port behind a pin, through clock buffers and clock gates
+proc scan_clock {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+for {set index 0} {$index < 36} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set end "scan_out\[$index\]"
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_in\[$index\] drives nothing"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  set status ""
+  while {$status eq ""} {
+    set links {}
+    set ended 0
+    foreach load [scan_loads $net] {
+      lassign $load kind object
+      if {$kind eq "port"} {
+        set ended [expr {$ended || [$object getName] eq $end}]
+      } elseif {[[$object getMTerm] getName] eq "SI" || [string match scan_in* [[$object getMTerm] getName]]} {
+        lappend links $object
+      }
+    }
+    if {[llength $links] == 0} {
+      set status [expr {$ended ? "complete" : "it reaches neither a scan input nor $end"}]
+    } elseif {[llength $links] > 1} {
+      set status "it reaches [llength $links] scan inputs"
+    } elseif {$length > $chain_limit} {
+      set status "it runs past $chain_limit flops"
+    } else {
+      set link [lindex $links 0]
+      set inst [$link getInst]
+      if {[[$inst getMaster] isBlock]} {
+        regexp {\[(\d+)\]} [[$link getMTerm] getName] -> tile_chain
+        if {$index >= 32 || [$inst getName] ne "u_tile[expr {$index / 4}]" || $tile_chain != $index % 4} {
+          set status "it enters [$inst getName]/[[$link getMTerm] getName]"
+        } else {
+          set net [[$inst findITerm "scan_out\[$tile_chain\]"] getNet]
+          set last [$inst getName]
+          if {$net eq "NULL"} {
+            set status "[$inst getName]/scan_out\[$tile_chain\] is open"
+          }
+        }
+      } else {
+        incr length
+        dict incr clocks [scan_clock [$inst findITerm CLK]]
+        set last [$inst getName]
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set status "[$inst getName]/QN is open"
+        }
+      }
+    }
+  }
+  if {$status ne "complete"} {
+    fail "scan chain $index is broken after $length flops, $status"
+    continue
+  }
+  if {$index < 32} {
+    if {$length != 0 || $last ne "u_tile[expr {$index / 4}]"} {
+      fail "scan chain $index does not run through u_tile[expr {$index / 4}] chain [expr {$index % 4}] alone"
+    }
+    continue
+  }
+  set wanted [expr {$index < 35 ? "core_clk" : "apb_clk"}]
+  if {[dict keys $clocks] ne [list $wanted]} {
+    fail "scan chain $index holds flops of [join [dict keys $clocks] {, }], not $wanted alone"
+  }
+  if {$length > $chain_limit} {
+    fail "scan chain $index holds $length flops, over $chain_limit"
+  }
+  if {[regexp {(_sync\.meta|_reset\.reset_meta)\$} $last]} {
+    fail "scan chain $index ends on the synchronizer stage $last"
+  }
+  puts "scan chain $index holds $length $wanted flops, last $last"
+}
+
 if {$failures} {
   puts "cluster floorplan: $failures failures"
   exit 1

@@ -69,12 +69,12 @@ lef = "build/nfa_tile/abstract/nfa_tile.lef"
 lib = { slow = "build/nfa_tile/abstract/nfa_tile_slow.lib", typical = "build/nfa_cluster/tile_views/nfa_tile_typical.lib", fast = "build/nfa_tile/abstract/nfa_tile_fast.lib" }
 gds = "build/nfa_tile/final/6_final.gds"
 
-# the flow swaps every flop for its scan twin after synthesis; the top's chains are not stitched yet
+# the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace every flop after synthesis except the reset synchronizers' set and reset flops, which have no scan twin, and the scan ports are rewired when the chains are stitched"
+reason = "scan flops replace every flop after synthesis except the reset synchronizers' set and reset flops, which have no scan twin. After global placement the top's flops are stitched by location into chains 32 to 35, and each tile chain is joined to its own scan output"
 
 # resets
 [[crossing]]

@@ -39,7 +39,8 @@ CLUSTER_FLOORPLAN_INPUTS := $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_TILE)/nfa_til
 	flow/common/scan_swap.tcl flow/nfa_cluster/pre_floorplan.tcl flow/nfa_cluster/floorplan.tcl \
 	flow/nfa_cluster/pdn.tcl
 CLUSTER_PLACE_INPUTS := $(CLUSTER_BUILD)/floorplan/stamp flow/nfa_cluster/port_buffers.tcl \
-	flow/nfa_cluster/release_port_buffers.tcl flow/nfa_cluster/place_report.tcl
+	flow/nfa_cluster/post_global_place.tcl flow/nfa_cluster/release_port_buffers.tcl \
+	flow/nfa_cluster/scan_stitch.tcl flow/nfa_cluster/place_report.tcl
 CLUSTER_TYPICAL_INPUTS := build/nfa_tile/place/3_place.odb constraints/nfa_tile.func.sdc \
 	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_typical.tcl
 

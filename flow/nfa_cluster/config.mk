@@ -65,5 +65,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export DONT_BUFFER_PORTS      = 1
 export PRE_GLOBAL_PLACE_TCL   = $(CLUSTER_ROOT)/flow/nfa_cluster/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/release_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/place_report.tcl
+export SCAN_CHAIN_LIMIT       = 2600
