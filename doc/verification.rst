@@ -88,6 +88,28 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
 
 The runs take about 325,000 core cycles together, or 40 s on RTL at the 8,000 core cycles per second it simulates at. ``match_ram`` takes 121,000 cycles of that for its 2,048 APB transfers of about 57 core cycles each.
 
+Results
+-------
+
+These figures come from ``signoff run signoff/nfa_cluster.toml --only design,bench``, ``--only coverage`` and ``--only mutants`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - bench
+     - all ten runs pass, 37 s together
+   * - ``stream_bytes_per_kcycle``
+     - 2,000
+   * - coverage
+     - 98.8% of lines, 99.1% of branches
+   * - mutants
+     - 26 of 30 drawn over all modules caught, 17 of 20 in control logic
+
+The mutants that survive are a stuck row crosspoint of one state that no rule uses with that bit, a stuck configuration bit in a word of a tile whose configuration is not read back, two clock inversions that only move a configuration write or an APB reset release by half a cycle, and three in control logic (a queue request term, a receive buffer index and a word enable of a word that is not read back).
+
 Outcomes the bench accepts either way
 -------------------------------------
 
@@ -101,10 +123,11 @@ Not covered
 -----------
 
 - The 20-bit record offset wrap and the 48-bit byte counter wrap. No run reaches 2^20 bytes on a stream, so the widening of an offset across a wrap, and the upper bits of both byte counters, are not exercised.
-- Counter targets above 37, so the upper bits of the 12-bit count never toggle.
+- Counter targets above 6, so the upper bits of the 12-bit count never toggle.
 - ``STATES`` other than 128. The bench cannot read the parameter and assumes 128.
 - Scan shift. Only ``scan_en`` low is simulated, and ``scan_out`` is expected to be 0 as the RTL ties it. A netlist with scan chains drives ``scan_out`` from flip-flops, so the gate-level runs need that check revisited once chains are inserted.
 - A ``TILE_CTRL`` write that changes ``STREAM`` and sets ``ENABLE`` at once from the disabled state.
 - The state of a staged match SRAM half across a core reset.
 - A stall that is still high when a requested enable meets a first byte is set up but not observed. The run checks that the next flow's records arrive complete.
 - A fixed phase between ``core_clk`` and ``apb_clk``.
+- Gate-level runs. No netlist had been built when the bench was last run.
