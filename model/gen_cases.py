@@ -11,7 +11,7 @@ import nfa_model as nm  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# A program line is one word for $readmemh: bits 7:0 the operation, 15:8
+# a program line is one word for $readmemh: bits 7:0 the operation, 15:8
 # flags, 47:16 argument A and 127:48 argument B. Beats and expected records
 # are packed tighter, as beat_word and expect_word show.
 OP_HEADER = 0xA5
@@ -32,7 +32,6 @@ OP_END = 0xFF
 # access outcomes
 APB_OK = 0
 APB_ERROR = 1
-APB_EITHER = 2
 APB_ALTERNATIVE = 4
 
 # expect flags
@@ -63,10 +62,9 @@ WINDOW_SHARED_REPORTERS = 2
 
 CUT_NO_FLOOR = 0xFFFF
 
-# Every alphabet holds 'a' and its complement, so that each bit of a tile's
+# every alphabet holds 'a' and its complement, so that each bit of a tile's
 # byte takes both values.
 NOT_A = b"\x9e"
-ALPHABET = b"abcdefg" + NOT_A
 # 'a' and 'a' with each bit flipped, so that a stuck address bit of any tile
 # folds two written columns onto one
 WORKLOAD_ALPHABET = bytes([0x61] + [0x61 ^ (1 << bit) for bit in range(8)])
@@ -107,7 +105,7 @@ class Program:
     # APB
     def write(self, address, data, expect=None):
         outcome = self.model.apb_write(address, data)
-        flags = {True: APB_OK, False: APB_ERROR, None: APB_EITHER}[outcome]
+        flags = APB_OK if outcome else APB_ERROR
         if expect is not None and outcome != expect:
             raise AssertionError("%s: write 0x%05x gives %s" % (self.name, address, outcome))
         self.emit(OP_WRITE, flags, data, address)
@@ -115,7 +113,7 @@ class Program:
 
     def read(self, address, expect=None):
         ok, data = self.model.apb_read(address)
-        flags = {True: APB_OK, False: APB_ERROR, None: APB_EITHER}[ok]
+        flags = APB_OK if ok else APB_ERROR
         if expect is not None and ok != expect:
             raise AssertionError("%s: read 0x%05x gives %s" % (self.name, address, ok))
         self.emit(OP_READ, flags, data, address)
@@ -907,16 +905,16 @@ def build_config_errors():
         p.write(nm.tile_address(tile, word), 0xFFFFFFFF)
         p.read(nm.tile_address(tile, word))
 
-    # two words of every other tile, read twice
+    # two words of every other tile with every bit high, then low
     for other in range(nm.TILES):
         if other == tile:
             continue
-        first, second = nm.tile_address(other, 0x11 + other), nm.tile_address(other, 0x50 + other)
-        p.write(first, p.rng.getrandbits(32))
-        p.write(second, p.rng.getrandbits(32))
-        p.read(first)
-        p.read(second)
-        p.read(first)
+        first, second = nm.tile_address(other, 0x11 + 3 * other), nm.tile_address(other, 0x5B + other)
+        for high, low in ((first, second), (second, first)):
+            p.write(high, 0xFFFFFFFF)
+            p.write(low, 0)
+            p.read(high)
+            p.read(low)
 
     # unmapped addresses
     for address in (nm.tile_address(tile, 0x80), nm.tile_address(tile, 0x3FF), nm.tile_address(0, 0x200),
@@ -999,6 +997,7 @@ def random_rules(rng, alphabet, tile):
     c.set_match(first, set(alphabet))
     c.set_start(first, nm.START_FIRST)
     c.set_report(first)
+    listeners = [state for state in states[:16] if state != first]
     for line in range(nm.GLOBALS):
         roll = rng.random()
         if roll < 0.35:
@@ -1014,6 +1013,21 @@ def random_rules(rng, alphabet, tile):
     for j in range(nm.BOOLEANS):
         mask = sum(1 << i for i in range(16) if rng.random() < 0.25)
         c.set_boolean(j, mask, rng.getrandbits(1), rng.getrandbits(1))
+
+    # two counters that count every byte to a target of 9 to 15, seen on their own lines
+    for k in (tile % 4, (tile + 1) % 4):
+        count_state, clear_state = nm.STATES - 8 + 2 * k, nm.STATES - 7 + 2 * k
+        c.set_match(count_state, set(alphabet))
+        c.set_start(count_state, nm.START_ALL)
+        c.set_match(clear_state, set())
+        c.set_counter(k, rng.randint(9, 15), enable=1, latch=0)
+        c.set_select(k, nm.SOURCE_COUNTER + k)
+        listener = listeners.pop(rng.randrange(len(listeners)))
+        c.set_match(listener, set(alphabet))
+        c.set_start(listener, nm.START_NONE)
+        c.set_row_mask(listener, 0)
+        c.set_global_mask(listener, 1 << k)
+        c.set_report(listener)
     return rules
 
 

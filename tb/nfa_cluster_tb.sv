@@ -424,7 +424,6 @@ module nfa_cluster_tb;
         else if (rdata !== expected) fail($sformatf("read of %h gives %h, expected %h", address, rdata, expected));
       end
       1: if (error !== 1'b1) fail($sformatf("read of %h not refused", address));
-      2: if (error === 1'b0 && rdata !== expected) fail($sformatf("read of %h gives %h, expected %h", address, rdata, expected));
       default: begin
         if (error !== 1'b0) fail($sformatf("read of %h refused", address));
         else if (rdata !== expected && rdata !== alternative)
@@ -597,7 +596,7 @@ module nfa_cluster_tb;
         fail($sformatf("stream %0d took %0d bytes while m_axis was held off", s, bytes_taken[s] - early[s]));
   endtask
 
-  // With m_axis taking a beat every few cycles but never held off for 16, a
+  // with m_axis taking a beat every few cycles but never held off for 16, a
   // stream may stall only once a report queue is nearly full, and bytes with
   // no hit pass a tile whose encoder waits for the queue.
   task automatic action_queue_depth(longint cycles, longint least);
