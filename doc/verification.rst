@@ -80,10 +80,10 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - APB reset alone in the access phase of a write and of a read while both streams run. A read issued in the first cycle after the release must complete normally with its own data. The streams' records are all checked.
      - R8
    * - ``config_errors``
-     - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile read twice. Unmapped addresses (including configuration words 0x6E, 0x6F and 0x74 to 0x77), a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
+     - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile written all ones and all zeros in turn and read back. Unmapped addresses (including configuration words 0x6E, 0x6F and 0x74 to 0x77), a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
      -
    * - ``flows``
-     - Random rule sets over one row and the element row of each tile, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats (also while the flow's last full beat is still being sent), bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows.
+     - Random rule sets over one row and the element row of each tile, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats (also while the flow's last full beat is still being sent), bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows, and two counters of each tile count every byte to a target of 9 to 15, each seen by a listener on its own line.
      -
 
 The runs take about 325,000 core cycles together, or 40 s on RTL at the 8,000 core cycles per second it simulates at. ``match_ram`` takes 121,000 cycles of that for its 2,048 APB transfers of about 57 core cycles each.
@@ -123,7 +123,7 @@ Not covered
 -----------
 
 - The 20-bit record offset wrap and the 48-bit byte counter wrap. No run reaches 2^20 bytes on a stream, so the widening of an offset across a wrap, and the upper bits of both byte counters, are not exercised.
-- Counter targets above 6, so the upper bits of the 12-bit count never toggle.
+- Counter targets above 15, so the upper eight bits of the 12-bit count never toggle.
 - ``STATES`` other than 128. The bench cannot read the parameter and assumes 128.
 - Scan shift. Only ``scan_en`` low is simulated, and ``scan_out`` is expected to be 0 as the RTL ties it. A netlist with scan chains drives ``scan_out`` from flip-flops, so the gate-level runs need that check revisited once chains are inserted.
 - A ``TILE_CTRL`` write that changes ``STREAM`` and sets ``ENABLE`` at once from the disabled state.

@@ -435,11 +435,11 @@ def element_rules(rng, tile):
     rules.pattern(119, [every], start=nm.START_FIRST, report=False)
 
     # counter inputs, with count and clear sharing 'c' on counter 2
-    for k, (count, clear) in enumerate(((b"c", NOT_A), (b"a", b"b"), (b"ac", b"c" + NOT_A), (b"b", b"a"))):
+    for k, (count, clear) in enumerate(((b"c", NOT_A), (b"a", b"b"), (b"abc", b"c" + NOT_A), (b"b", b"a"))):
         rules.pattern(120 + 2 * k, [count], report=False)
         rules.pattern(121 + 2 * k, [clear], report=False)
         enable = 0 if (tile >= 4 and k == tile % 4) else 1
-        c.set_counter(k, (2, 3, 1, 5)[(k + tile) % 4], enable=enable, latch=(k + tile) % 2)
+        c.set_counter(k, (2, 3, 1, 4)[(k + tile) % 4], enable=enable, latch=(k + tile) % 2)
     for j in range(nm.BOOLEANS):
         mask = sum(1 << i for i in rng.sample(range(16), rng.randint(2, 4)))
         if j >= 4 and j % 4 == tile % 4:
@@ -489,7 +489,10 @@ def build_elements():
                 elements = list(range(nm.WORD_COUNTER, nm.WORD_COUNTER + 4)) + list(range(nm.WORD_BOOLEAN, 0x80))
                 p.configure(tile, rules[tile].config, ELEMENT_ALPHABET, extra_words=elements)
             elif phase == 1:
-                # the booleans change between AND and OR
+                # the counters change between pulse and latch, the booleans between AND and OR
+                for k in range(nm.COUNTERS):
+                    word = nm.WORD_COUNTER + k
+                    p.write(nm.tile_address(tile, word), rules[tile].config.words[word] ^ (1 << 17))
                 for j in range(nm.BOOLEANS):
                     word = nm.WORD_BOOLEAN + j
                     mask = rules[tile].config.words[word] & 0xFFFF or 0x0101 << (j % 8)
@@ -984,7 +987,7 @@ def random_rules(rng, alphabet, tile):
     """Random masks over one row and the element row, and a state on every flow's first byte."""
     rules = Rules(rng, alphabet)
     c = rules.config
-    rows = [(tile + rng.randrange(7)) % 7, 7]
+    rows = [(tile + 5) % 7, 7]
     states = [16 * row + j for row in rows for j in range(16)]
     for state in states:
         c.set_match(state, {symbol for symbol in alphabet if rng.random() < 0.4})
