@@ -1,6 +1,6 @@
 # cluster flow targets
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-tile-typical cluster-check-floorplan \
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-tile-typical cluster-tile-views cluster-check-floorplan \
 	cluster-check-floorplan-bad cluster-early
 
 CLUSTER_BUILD   := build/nfa_cluster
@@ -9,6 +9,8 @@ CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/nfa_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/nfa_cluster/base
 CLUSTER_THREADS := 4
 CLUSTER_TILE    := build/nfa_tile/abstract
+CLUSTER_TILE_LATENCY :=
+CLUSTER_TILE_DB := build/nfa_tile/place/3_place.odb
 
 # the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -18,6 +20,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(CLUSTER_WORK) \
 	TILE_ABSTRACT=$(CURDIR)/$(CLUSTER_TILE) \
 	NUM_CORES=$(CLUSTER_THREADS) \
+	CLUSTER_TILE_LATENCY=$(CLUSTER_TILE_LATENCY) \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 
 CLUSTER_OPENROAD = openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
@@ -25,6 +28,7 @@ CLUSTER_OPENROAD = openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exi
 # a stage is redone when the content of its inputs or these settings change
 CLUSTER_SETTINGS = $(CLUSTER_DONT_USE) threads $(CLUSTER_THREADS) $(shell yosys -V) $(shell openroad -version)
 CLUSTER_STAMP = STAMP_SETTINGS='$(CLUSTER_SETTINGS)' flow/common/stamp.sh
+CLUSTER_CTS_STAMP = STAMP_SETTINGS='$(CLUSTER_SETTINGS) tile latency $(CLUSTER_TILE_LATENCY)' flow/common/stamp.sh
 
 # each stage holds the build folder's lock, so that two checkouts never run a stage at once
 CLUSTER_LOCK = mkdir -p $(CLUSTER_BUILD); exec 9>$(CLUSTER_BUILD)/lock; flock 9
@@ -41,8 +45,11 @@ CLUSTER_FLOORPLAN_INPUTS := $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_TILE)/nfa_til
 CLUSTER_PLACE_INPUTS := $(CLUSTER_BUILD)/floorplan/stamp flow/nfa_cluster/port_buffers.tcl \
 	flow/nfa_cluster/post_global_place.tcl flow/nfa_cluster/release_port_buffers.tcl \
 	flow/nfa_cluster/scan_stitch.tcl flow/nfa_cluster/place_report.tcl
+CLUSTER_CTS_INPUTS := $(CLUSTER_BUILD)/place/stamp flow/nfa_cluster/pre_cts.tcl flow/nfa_cluster/post_cts.tcl
 CLUSTER_TYPICAL_INPUTS := build/nfa_tile/place/3_place.odb constraints/nfa_tile.func.sdc \
-	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_typical.tcl
+	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_view.tcl
+CLUSTER_VIEW_INPUTS := $(CLUSTER_TILE_DB) constraints/nfa_tile.func.sdc \
+	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_view.tcl
 
 cluster-synth: tile-abstract
 	@$(CLUSTER_LOCK); \
@@ -88,6 +95,21 @@ cluster-place: cluster-floorplan
 		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/place/stamp $(CLUSTER_PLACE_INPUTS); \
 	fi
 
+# the spine's tree, the tile tree balanced to it, and setup and hold repaired at both corners
+cluster-cts: cluster-place
+	@$(CLUSTER_LOCK); \
+	if $(CLUSTER_CTS_STAMP) check $(CLUSTER_BUILD)/cts/stamp $(CLUSTER_BUILD)/cts/4_cts.odb $(CLUSTER_CTS_INPUTS); then \
+		echo "cluster-cts: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(CLUSTER_BUILD)/cts/stamp $(CLUSTER_BUILD)/cts/4_cts.odb; \
+		mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_BUILD)/cts; \
+		cp $(CLUSTER_BUILD)/place/3_place.odb $(CLUSTER_BUILD)/place/3_place.sdc $(CLUSTER_RESULTS)/; \
+		$(CLUSTER_ORFS) do-cts; \
+		cp $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_BUILD)/cts/; \
+		$(CLUSTER_CTS_STAMP) write $(CLUSTER_BUILD)/cts/stamp $(CLUSTER_CTS_INPUTS); \
+	fi
+
 # the tile's typical view, which sign-off needs beside the tile flow's slow and fast ones
 cluster-tile-typical: tile-abstract
 	@$(CLUSTER_LOCK); \
@@ -97,9 +119,27 @@ cluster-tile-typical: tile-abstract
 		set -eo pipefail; \
 		rm -f $(CLUSTER_BUILD)/tile_views/stamp; \
 		mkdir -p $(CLUSTER_BUILD)/tile_views; \
-		TILE_DB=build/nfa_tile/place/3_place.odb CLUSTER_OUT=$(CLUSTER_BUILD)/tile_views \
-			$(CLUSTER_OPENROAD) flow/nfa_cluster/tile_typical.tcl 2>&1 | tee $(CLUSTER_BUILD)/tile_views/typical.log; \
+		TILE_DB=build/nfa_tile/place/3_place.odb TILE_CORNER=typical CLUSTER_OUT=$(CLUSTER_BUILD)/tile_views \
+			$(CLUSTER_OPENROAD) flow/nfa_cluster/tile_view.tcl 2>&1 | tee $(CLUSTER_BUILD)/tile_views/typical.log; \
 		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/tile_views/stamp $(CLUSTER_TYPICAL_INPUTS); \
+	fi
+
+# Every view and the LEF of a tile database with a built tree (CLUSTER_TILE_DB), so
+# that the cluster's tree can be balanced before the tile flow writes its routed
+# views. Use them with CLUSTER_TILE=$(CLUSTER_BUILD)/tile_cts.
+cluster-tile-views:
+	@$(CLUSTER_LOCK); \
+	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/tile_cts/stamp $(CLUSTER_BUILD)/tile_cts/nfa_tile_fast.lib $(CLUSTER_VIEW_INPUTS); then \
+		echo "cluster-tile-views: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(CLUSTER_BUILD)/tile_cts/stamp; \
+		mkdir -p $(CLUSTER_BUILD)/tile_cts; \
+		for corner in slow typical fast; do \
+			TILE_DB=$(CLUSTER_TILE_DB) TILE_CORNER=$$corner CLUSTER_OUT=$(CLUSTER_BUILD)/tile_cts \
+				TILE_LEF=$$([ $$corner = slow ] && echo 1) $(CLUSTER_OPENROAD) flow/nfa_cluster/tile_view.tcl 2>&1 | tee $(CLUSTER_BUILD)/tile_cts/$$corner.log; \
+		done; \
+		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/tile_cts/stamp $(CLUSTER_VIEW_INPUTS); \
 	fi
 
 cluster-check-floorplan: cluster-place

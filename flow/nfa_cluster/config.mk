@@ -68,3 +68,20 @@ export PRE_GLOBAL_PLACE_TCL   = $(CLUSTER_ROOT)/flow/nfa_cluster/port_buffers.tc
 export POST_GLOBAL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/place_report.tcl
 export SCAN_CHAIN_LIMIT       = 2600
+
+# timing repair
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 10
+
+# clock tree
+# The spine's tree is built from core_clk with LVT buffers, and the hooks feed
+# the tile clock pins from an H-tree of their own, balanced against the spine
+# flops with the latency of the tile's view (CLUSTER_TILE_LATENCY in ps, where
+# set, stands in for a view without a built tree). The constraints are read
+# again once the tree is built, so that the port budgets count from its mean.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLUSTER_SDC  = $(CLUSTER_ROOT)/constraints/nfa_cluster.func.sdc
+export PRE_CTS_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/pre_cts.tcl
+export POST_CTS_TCL = $(CLUSTER_ROOT)/flow/nfa_cluster/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLUSTER_TILE_LATENCY

@@ -1,18 +1,31 @@
-# The tile flow writes its views at the slow and fast corners only, and sign-off
-# reads the cluster at the typical corner too, so the typical view is written
-# here from the placed tile in the same way.
+# The cluster writes the tile's views itself where the tile flow has none for
+# a corner or a stage: the typical view, which sign-off reads beside the slow
+# and fast ones, and a full set from a tile database with a built tree. One
+# corner a session, and no port driver, as in the tile flow's own views.
 set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(TILE_CORNER)
 
 read_db $::env(TILE_DB)
 source $platform/liberty_suppressions.tcl
 source flow/common/asap7_libs.tcl
-foreach lib [asap7_libs TT] {
+foreach lib [asap7_libs [dict get {slow SS typical TT fast FF} $corner]] {
   read_liberty $lib
 }
 
+# a database with a built tree is timed with its clocks propagated
+set ::clock_tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
 set ::nfa_tile_view 1
 read_sdc constraints/nfa_tile.func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name nfa_tile_typical -cell_name nfa_tile $::env(CLUSTER_OUT)/nfa_tile_typical.lib
+write_timing_model -library_name nfa_tile_$corner -cell_name nfa_tile $::env(CLUSTER_OUT)/nfa_tile_$corner.lib
+if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(CLUSTER_OUT)/nfa_tile.lef
+}
