@@ -59,7 +59,7 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - All eight tiles, four on each stream, with full beats on both streams and sparse reports from chains, a boolean and a latched counter, over nine symbols. Prints ``FIGURE stream_bytes_per_kcycle`` over a steady window of 2,432 bytes a stream and fails below 2,000.
      - power activity
    * - ``elements``
-     - All eight tiles. Every counter (pulse and latch, targets 1 to 5, one disabled in four tiles, clear against count on one byte) and every boolean (AND, OR, inverted, empty masks) drives a global line, and a listener state on each line reports. A second round moves each tile to the other stream, turns every boolean between AND and OR, and selects the other booleans and states of several groups, one that never becomes active and one code above 139. Two more rounds sweep every line over sources in the state groups. States on the first byte of every flow report, and the row's unused states, which are never started or enabled, match every symbol and report, so that a fault in their start or enable logic shows. All records are checked at exact byte offsets, including the case of a counter with target 2 on ``c`` and input ``ccc``, which reports on byte 2.
+     - All eight tiles. Every counter (pulse and latch, targets 1 to 4, one disabled in four tiles, clear against count on one byte) and every boolean (AND, OR, inverted, empty masks) drives a global line, and a listener state on each line reports. A second round moves each tile to the other stream, turns every counter between pulse and latch and every boolean between AND and OR, and selects the other booleans and states of several groups, one that never becomes active and one code above 139. Two more rounds sweep every line over sources in the state groups. States on the first byte of every flow report, and the row's unused states, which are never started or enabled, match every symbol and report, so that a fault in their start or enable logic shows. All records are checked at exact byte offsets, including the case of a counter with target 2 on ``c`` and input ``ccc``, which reports on byte 2.
      - R1
    * - ``reload``
      - A tile disabled in mid-flow, rewritten and enabled for the next flow while another tile stays on the stream. A tile rewritten while its stream is idle in mid-flow, whose requested enable refuses match SRAM and configuration writes and applies only at the next flow. A tile moved from stream 0 to stream 1 with its last records still queued. A tile re-enabled while its stall is high, whose next flow must arrive whole.
@@ -83,15 +83,15 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile written all ones and all zeros in turn and read back. Unmapped addresses (including configuration words 0x6E, 0x6F and 0x74 to 0x77), a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
      -
    * - ``flows``
-     - Random rule sets over one row and the element row of each tile, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats (also while the flow's last full beat is still being sent), bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows, and two counters of each tile count every byte to a target of 9 to 15, each seen by a listener on its own line.
+     - Random rule sets over the element row and one other row of each tile, chosen apart from the rows that the workload and elements use, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats (also while the flow's last full beat is still being sent), bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows, and two counters of each tile count every byte to a target of 9 to 15, each seen by a listener on its own line.
      -
 
-The runs take about 325,000 core cycles together, or 40 s on RTL at the 8,000 core cycles per second it simulates at. ``match_ram`` takes 121,000 cycles of that for its 2,048 APB transfers of about 57 core cycles each.
+The runs take about 331,000 core cycles together. ``match_ram`` takes 121,000 cycles of that for its 2,048 APB transfers of about 57 core cycles each.
 
 Results
 -------
 
-These figures come from ``signoff run signoff/nfa_cluster.toml --only design,bench``, ``--only coverage`` and ``--only mutants`` on the RTL.
+These figures come from ``signoff run signoff/nfa_cluster.toml --only design,bench,coverage``, from ``--only mutants`` on both ``signoff/nfa_cluster.toml`` and ``signoff/nfa_tile.toml``, all on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -100,15 +100,17 @@ These figures come from ``signoff run signoff/nfa_cluster.toml --only design,ben
    * - check
      - result
    * - bench
-     - all ten runs pass, 37 s together
+     - all ten runs pass, 331,000 core cycles and 30 s together
    * - ``stream_bytes_per_kcycle``
      - 2,000
    * - coverage
      - 98.8% of lines, 99.1% of branches
-   * - mutants
-     - 26 of 30 drawn over all modules caught, 17 of 20 in control logic
+   * - mutants, cluster
+     - 27 of 30 drawn over all modules caught, 17 of 20 in control logic
+   * - mutants, tile
+     - 27 of 30 drawn over all modules caught, and the control draw passes
 
-The mutants that survive are a stuck row crosspoint of one state that no rule uses with that bit, a stuck configuration bit in a word of a tile whose configuration is not read back, two clock inversions that only move a configuration write or an APB reset release by half a cycle, and three in control logic (a queue request term, a receive buffer index and a word enable of a word that is not read back).
+The cluster's surviving mutants are a stuck row crosspoint of one state that no rule uses with that bit, two clock inversions that only move a configuration write or an APB reset release by half a cycle, and three in control logic (a queue request term, a receive buffer index, and the enable of a configuration word that no run reads back in that tile). The tile's are a word enable term that only match SRAM accesses could reach and no match address selects, and two crosspoints (a row bit and a global line) of states that no rule uses with them.
 
 Outcomes the bench accepts either way
 -------------------------------------
