@@ -103,7 +103,7 @@ Port delays are counted from the mean arrival of ``core_clk`` at the cluster's p
    * - ``scan_out[35:0]``
      - out
      -
-     - scan chain outputs, tied low in the RTL
+     - scan chain outputs. Tied low in the RTL, they carry the last flop of each chain once the chains are stitched, so their value in functional mode is not defined.
 
 The reset ports are asynchronous. Their paths into the reset synchronizers are bounded at one ``core_clk`` period (1,250 ps) from the port, with no hold check. On assertion, ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata`` and ``apb_pready`` are forced low from the synchronizers' asynchronous stage, within that same bound and with no clock edge needed. Scan ports carry 250 ps budgets in functional mode and 2,500 ps in shift mode, against the 10 ns test clock.
 
@@ -112,7 +112,7 @@ Chains 0 to 31 are the tile chains, tile ``t`` chain ``c`` at index ``4t+c``. Ch
 Streams
 -------
 
-A beat carries the bytes that ``tkeep`` marks, which must be contiguous from byte 0. A beat with ``tkeep`` zero carries no byte. Other ``tkeep`` patterns are not supported. ``tlast`` marks the end of a flow, so the next byte of that stream starts a new flow. The first byte after a core reset also starts a flow. All automaton state of a tile restarts at the first byte of every flow, so flows are independent.
+A beat carries the bytes that ``tkeep`` marks, which must be contiguous from byte 0. A beat with ``tkeep`` zero carries no byte, and its ``tlast`` still ends the flow. Other ``tkeep`` patterns are not supported. ``tlast`` marks the end of a flow, so the next byte of that stream starts a new flow. The first byte after a core reset also starts a flow. All automaton state of a tile restarts at the first byte of every flow, so flows are independent.
 
 Each stream is serialized to one byte a cycle, with no gap between beats. The offset of a byte is its position in its stream since the core reset, counted over every byte whether or not a tile follows the stream. It is kept to 48 bits and wraps after 2^48 bytes, about 98 hours at 800 MHz.
 
@@ -145,7 +145,7 @@ Report beat
 
 ``m_axis_tdata`` is 0 in every cycle in which ``m_axis_tvalid`` is low.
 
-A state with its report bit set reports on every byte for which it becomes active. Within a tile, records leave in byte order, and lowest state first within a byte. Records of different tiles are merged round-robin, and their order relative to each other is free.
+A state with its report bit set reports on every byte after which it is active, whether or not it was active before. Within a tile, records leave in byte order, and lowest state first within a byte. Records of different tiles are merged round-robin, and their order relative to each other is free.
 
 The offset is widened from the record's low 20 bits by the stream's 48-bit byte counter at the moment the beat is formed. This is exact while a record is less than 2^19 bytes old, which the third stall rule above guarantees (see Report age in the plan).
 
@@ -172,7 +172,7 @@ An access to an address that is not listed, or that the rules below refuse, comp
      - read, write
    * - ``0x10020``
      - ``TILE_STATUS``
-     - read only
+     - read only. A write is refused.
 
 Configuration words 0x6E, 0x6F and 0x74 to 0x77, and words that name only states at or above ``STATES``, are unmapped. A word that names some states below ``STATES`` is mapped, and its bits for the others read 0. All four match SRAM half words of every symbol are mapped for any ``STATES``, because half 1 completes the word.
 
@@ -192,7 +192,7 @@ Configuration words 0x6E, 0x6F and 0x74 to 0x77, and words that name only states
    * - 1
      - ``STREAM``
      - 0
-     - stream the tile follows. A write that changes it is refused unless ``ENABLE`` is clear and applied clear.
+     - stream the tile follows. A write that changes it is refused unless ``ENABLE`` and the applied enable are both clear before the write. From that state one write may change ``STREAM`` and set ``ENABLE`` together.
 
 ``TILE_STATUS``
 

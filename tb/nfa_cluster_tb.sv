@@ -280,7 +280,6 @@ module nfa_cluster_tb;
     taken[1] = presenting[1] && tready[1] === 1'b1;
 
     if (core_checks) begin
-      if (core_sample.scan_out !== '0) fail($sformatf("scan_out is %h", core_sample.scan_out));
       if (!core_rst_n && tready !== 2'b00) fail("tready high while core_rst_n is low");
       if (!core_rst_n && tvalid !== 1'b0) fail("m_axis_tvalid high while core_rst_n is low");
       if (tvalid === 1'b0 && tdata !== '0) fail($sformatf("m_axis_tdata %h without tvalid", tdata));
