@@ -38,8 +38,6 @@ Inputs change on the falling edge of their clock and outputs are sampled by cloc
      - low while ``apb_rst_n`` is low
    * - ``apb_prdata``
      - 0 except in the cycle in which a read completes without error
-   * - ``scan_out``
-     - 0
 
 Outputs are judged from the third ``apb_clk`` cycle of the reset that opens every run, so that netlists starting from random or all-ones state are not judged before the reset has acted. Bytes that ``tkeep`` leaves out, and ``tdata``, ``tkeep`` and ``tlast`` while ``tvalid`` is low, carry noise. ``scan_in`` carries noise with ``scan_en`` low.
 
@@ -127,7 +125,7 @@ Not covered
 - The 20-bit record offset wrap and the 48-bit byte counter wrap. No run reaches 2^20 bytes on a stream, so the widening of an offset across a wrap, and the upper bits of both byte counters, are not exercised.
 - Counter targets above 15, so the upper eight bits of the 12-bit count never toggle.
 - ``STATES`` other than 128. The bench cannot read the parameter and assumes 128.
-- Scan shift. Only ``scan_en`` low is simulated, and ``scan_out`` is expected to be 0 as the RTL ties it. A netlist with scan chains drives ``scan_out`` from flip-flops, so the gate-level runs need that check revisited once chains are inserted.
+- Scan shift, and ``scan_out``. Only ``scan_en`` low is simulated, and ``scan_out`` is not checked, because a stitched netlist drives it from the last flop of each chain. The chains are shifted by the project's own scan check instead. The RTL's tie-low of ``scan_out`` is therefore seen by no run.
 - A ``TILE_CTRL`` write that changes ``STREAM`` and sets ``ENABLE`` at once from the disabled state.
 - The state of a staged match SRAM half across a core reset.
 - A stall that is still high when a requested enable meets a first byte is set up but not observed. The run checks that the next flow's records arrive complete.
