@@ -209,6 +209,21 @@ foreach name {VDD VSS} {
   result [expr {[dict keys $layers] eq "M5"}] "$name pins on M5 only ($layers)"
 }
 
+# supply pins
+# the pins are the cluster's via landing areas, 1.6 um of strap each, never whole straps
+foreach name {VDD VSS} {
+  set tallest 0
+  set count 0
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set tallest [expr {max($tallest, [$shape getDY])}]
+      incr count
+    }
+  }
+  result [expr {$count > 0 && [um $tallest] <= 1.6}] \
+    [format "%s pins are %d landing areas, the tallest %.2f um" $name $count [um $tallest]]
+}
+
 # scan
 # every register a scan flop, every SE on scan_en, and each chain from scan_in to scan_out
 proc loads {net} {

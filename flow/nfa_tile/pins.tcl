@@ -5,27 +5,52 @@ set layer [[ord::get_db_tech] findLayer M5]
 set pitch 0.192
 set strap_clearance 0.072
 
-# supply pins on M5 only
+# supply pins at the cluster's via landings
+# The cluster drops stacked vias onto the M5 straps only where its 1.6 um M8 straps
+# cross them, so the supply pins are those areas and the tile's own drop analysis
+# counts the straps between them. The M8 straps repeat every 10.8 um, one 1.6 um
+# either side of the spine's middle, which lies 7.02 um beyond the south edge. The
+# lower row of tiles is mirrored, which swaps the two rails, so each rail takes both
+# bands and a placed tile is fed on half of its pins.
+set landing_pitch 10.8
+set landing_width 1.6
+set spine_middle -7.02
+set bands {}
+foreach offset {-1.6 1.6} {
+  set centre [expr {fmod($spine_middle + $offset, $landing_pitch)}]
+  if {$centre < 0} {
+    set centre [expr {$centre + $landing_pitch}]
+  }
+  for {set y $centre} {$y + $landing_width / 2 <= [$die yMax] / double($dbu)} {set y [expr {$y + $landing_pitch}]} {
+    lappend bands [list [expr {round(($y - $landing_width / 2) * $dbu)}] [expr {round(($y + $landing_width / 2) * $dbu)}]]
+  }
+}
+set bands [lsort -integer -index 0 $bands]
+
 # the rails reach the west and east die edges and pdngen makes pins of their ends,
-# which the cluster never connects, so each supply pin is rebuilt from its M5 shapes
+# which the cluster never connects, so every pin is dropped and rebuilt on the straps
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     continue
   }
-  set shapes {}
+  set straps {}
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
-      if {[$shape getTechLayer] eq $layer} {
-        lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape getTechLayer] eq $layer && [$shape yMin] <= [$die yMin] && [$shape yMax] >= [$die yMax]} {
+        lappend straps [list [$shape xMin] [$shape xMax]]
       }
     }
     odb::dbBPin_destroy $bpin
   }
-  foreach shape $shapes {
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer {*}$shape
-    $bpin setPlacementStatus FIRM
+  foreach strap [lsort -unique $straps] {
+    lassign $strap low high
+    foreach band $bands {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer $low [lindex $band 0] $high [lindex $band 1]
+      $bpin setPlacementStatus FIRM
+    }
   }
+  utl::info FLW 922 "[$bterm getName]: [llength [$bterm getBPins]] pins on [llength [lsort -unique $straps]] M5 straps"
 }
 
 # free M5 tracks on the south edge, clear of the straps
