@@ -59,3 +59,26 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_ROOT)/flow/nfa_tile/detail_place.tcl
 export SCAN_CHAINS      = 4
 export SCAN_CHAIN_LIMIT = 2600
+
+# corners
+# placement and every later repair time the slow and the fast corner together,
+# each with the SRAMs' typical view. hold is repaired to 10 ps, because hold inside
+# a tile reads a few ps worse in the flat cluster than alone.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 10
+
+# clock tree
+# The tree uses LVT buffers only. The tree builder's dummy loads are left out,
+# because they took 415 cells for no gain in skew. The hooks hang the SRAM clock
+# pins on the register tree, order the scan chains by clock leaf, read the
+# constraints again once the tree is built, so that the port budgets count from
+# its mean arrival, and buffer the match SRAM address for hold.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export TILE_SDC     = $(TILE_ROOT)/constraints/nfa_tile.func.sdc
+export PRE_CTS_TCL  = $(TILE_ROOT)/flow/nfa_tile/pre_cts.tcl
+export POST_CTS_TCL = $(TILE_ROOT)/flow/nfa_tile/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,6 +1,6 @@
 # tile flow targets
 
-.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check-floorplan tile-check-floorplan-bad tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-check-floorplan tile-check-floorplan-bad tile-early
 
 TILE_BUILD   := build/nfa_tile
 TILE_WORK    := $(CURDIR)/$(TILE_BUILD)
@@ -29,6 +29,8 @@ TILE_FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/stamp flow/common/scan_swap.tcl \
 	flow/nfa_tile/macros.tcl flow/nfa_tile/pdn.tcl flow/nfa_tile/pins.tcl
 TILE_PLACE_INPUTS := $(TILE_BUILD)/floorplan/stamp flow/common/scan_stitch.tcl \
 	flow/nfa_tile/detail_place.tcl flow/nfa_tile/place_checks.tcl flow/common/asap7_libs.tcl
+TILE_CTS_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/pre_cts.tcl flow/nfa_tile/post_cts.tcl \
+	flow/nfa_tile/clock_arrival.tcl flow/nfa_tile/scan_order.tcl flow/nfa_tile/symbol_hold.tcl flow/nfa_tile/clock_checks.tcl
 TILE_ABSTRACT_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/abstract.tcl flow/common/asap7_libs.tcl
 
 # each stage holds the build folder's lock, so that two checkouts never run a stage at once
@@ -78,6 +80,23 @@ tile-place: tile-floorplan
 			$(TILE_OPENROAD) flow/nfa_tile/place_checks.tcl 2>&1 | tee $(TILE_BUILD)/place/checks.log; \
 		cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place.sdc $(TILE_BUILD)/place/; \
 		$(TILE_STAMP) write $(TILE_BUILD)/place/stamp $(TILE_PLACE_INPUTS); \
+	fi
+
+# the tree is kept only once every flop and SRAM clock pin is on it within the tile's budget
+tile-cts: tile-place
+	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
+	if $(TILE_STAMP) check $(TILE_BUILD)/cts/stamp $(TILE_BUILD)/cts/4_cts.odb $(TILE_CTS_INPUTS); then \
+		echo "tile-cts: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(TILE_BUILD)/cts/stamp $(TILE_BUILD)/cts/4_cts.odb; \
+		mkdir -p $(TILE_RESULTS) $(TILE_BUILD)/cts; \
+		cp $(TILE_BUILD)/place/3_place.odb $(TILE_BUILD)/place/3_place.sdc $(TILE_RESULTS)/; \
+		$(TILE_ORFS) do-cts; \
+		TILE_DB=$(TILE_RESULTS)/4_cts.odb TILE_REPORT=$(TILE_BUILD)/cts/timing.rpt \
+			$(TILE_OPENROAD) flow/nfa_tile/clock_checks.tcl 2>&1 | tee $(TILE_BUILD)/cts/checks.log; \
+		cp $(TILE_RESULTS)/4_cts.odb $(TILE_RESULTS)/4_cts.sdc $(TILE_BUILD)/cts/; \
+		$(TILE_STAMP) write $(TILE_BUILD)/cts/stamp $(TILE_CTS_INPUTS); \
 	fi
 
 # one session per corner, so that neither view takes the other's clock-to-output
