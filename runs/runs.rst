@@ -114,3 +114,27 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      - 1,662
      - 10,087
+   * - :doc:`nfa_tile_cts_1`
+     - 2026-12-20
+     - 7cd5c1e draft
+     - nfa_tile
+     - clock tree (checks failed)
+     -
+     -
+     - -82.4
+     -
+     -
+     -
+     -
+   * - :doc:`nfa_tile_cts_2`
+     - 2026-12-20
+     - 7cd5c1e draft
+     - nfa_tile
+     - clock tree (checks failed)
+     - 0 (+44.7)
+     - 0
+     - -53.5
+     -
+     -
+     - 5,497
+     - 25,229
