@@ -56,6 +56,24 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {$aspect > 0.95 && $aspect < 1.05}] \
   [format "tile %.3f x %.3f um, near square" [um [$die dx]] [um [$die dy]]]
 
+# SRAM pins
+# each SRAM stands less than one M4 pitch above the core's south edge, so that every
+# pin lies on an M4 track, the only way in past the SRAM's obstruction
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_pitch
+foreach inst [concat $match_srams $report_srams] {
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch} {
+      incr off
+    }
+  }
+  result [expr {$off == 0}] "[$inst getName] pins on M4 tracks ($off off)"
+}
+
 # match SRAMs
 # one flush against each of the west and east edges, on the core's south edge, with the data
 # pins on the side toward the array and the address pins in the half toward the south
@@ -68,7 +86,7 @@ foreach inst $match_srams {
   set east [expr {[$box xMax] == [$die xMax]}]
   result [expr {$west || $east}] "$name flush with the west or east edge"
   lappend sides [expr {$west ? "west" : ($east ? "east" : "neither")}]
-  result [expr {[$box yMin] == [$core yMin]}] "$name on the south edge of the core"
+  result [expr {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $m4_pitch}] "$name on the south edge of the core"
   set inner_edge [expr {$west ? [$box xMax] : [$box xMin]}]
   set facing 1
   set address_y 0
@@ -102,7 +120,7 @@ foreach bterm [$block getBTerms] {
 }
 foreach inst $report_srams {
   set box [$inst getBBox]
-  result [expr {[$box yMin] == [$core yMin]}] "[$inst getName] on the south edge of the core"
+  result [expr {[$box yMin] >= [$core yMin] && [$box yMin] - [$core yMin] < $m4_pitch}] "[$inst getName] on the south edge of the core"
   set far 0
   foreach x $report_pins {
     set far [expr {max($far, abs($x - [$box xMin]))}]
