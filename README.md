@@ -4,29 +4,33 @@ Ashlar-NFA is an eight-tile NFA pattern-matching cluster for a security offload 
 
 ![placed tile](doc/images/tile_placed.png)
 
-The placed tile (run `nfa_tile_place_4`): match SRAMs flush with the west and east edges, the report SRAM at the spine (south) edge.
+The placed tile (run `nfa_tile_place_4`, rendered by `scripts/layout_image.py`): match SRAMs flush with the west and east edges, the report SRAM at the spine (south) edge.
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: both levels are placed at full size with every unit and all 24 SRAMs, and placed timing at the slow corner meets the period. Clock trees, routing, GDS and the full sign-off run are the next piece of work.
+The design is not signed off. The trial netlist is complete: both levels are placed at full size with every unit and all 24 SRAMs, and placed timing at the slow corner meets the period. The first full pass has begun: scan chains are stitched at both levels, and both clock trees are built and meet their budgets on placement parasitics. Routing, GDS, the hand-off views and the full sign-off run are open.
 
-| target | bar | measured | run, commit |
+| target | bar | measured | run |
 |---|---|---|---|
-| period, slow corner, 5% OCV, 38 ps uncertainty | 1.25 ns | tile worst slack +97.6 ps, cluster +93.9 ps (placed, ideal clocks) | `nfa_tile_place_4`, `nfa_cluster_place_2` |
+| period, slow corner, 5% OCV, 38 ps uncertainty | 1.25 ns | placed, ideal clocks: tile worst slack +97.6 ps, cluster +93.9 ps. After the trees: tile -0.3 ps (on `sym_byte`), cluster +39.3 ps | `nfa_tile_place_4`, `nfa_cluster_place_2`, `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
+| hold, fast corner | met | tile -3.7 ps (on `sym_byte`), cluster +5.0 ps, placement parasitics | `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
 | throughput | 2,000 bytes per 1,000 cycles | 2,000 | bench `test=workload` |
-| tile cells as placed | about 26,000 | 23,298 | `nfa_tile_place_4` |
+| tile cells as placed | about 26,000 | 23,298 placed, 25,229 with the tree and hold buffers | `nfa_tile_place_4`, `nfa_tile_cts_2` |
 | top cells as placed | about 10,000 | 10,087 | `nfa_cluster_place_2` |
-| cluster cells as placed | about 218,000 | about 196,500 (8 x 23,298 + 10,087) | both |
+| cluster cells as placed | about 218,000 | about 196,500 placed (8 x 23,298 + 10,087) | both |
 | SRAMs | 24 | 24 | both |
-| tile utilization | 56% | 56.6% | `nfa_tile_place_4` |
+| tile utilization | 56% | 56.6% placed, 59.1% with the tree | `nfa_tile_place_4`, `nfa_tile_cts_2` |
 | channels between tiles | at most 10 um | 2.016 um | `nfa_cluster_place_2` |
 | SLVT cells | at most 25% | tile 8.1%, top 7.0% | both |
-| clock insertion | at most 600 ps | not built yet | |
-| skew | 100 ps core domain, 80 ps in a tile | not built yet | |
-| hold buffers | under 8% of cell area | not built yet | |
+| clock insertion, cluster port to any sink | at most 600 ps | estimate about 500 ps (tile pins 202 ps, spine flops 429 to 501 ps, tile flops about 455 ps), placement parasitics | `nfa_cluster_cts_2` |
+| skew | 100 ps core domain, 80 ps in a tile | tile 52.6 ps with its SRAM clock pins; core domain estimate 77 ps | `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
+| hold buffers | under 8% of cell area | tile 67 um2 of 5,497 um2 (1.2%); top 471 buffers | `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
 | static IR drop | 1.0% tile, 2.0% top | not run yet | |
+| bench, coverage, mutants | pass | 10 runs pass; 98.8% lines, 99.1% branches; mutants 27 of 30 and 17 of 20 | `signoff run --only design,bench,coverage,mutants` |
 
-Figures come from the runs named, recorded in `runs/`. The SRAMs have typical-only views, so every timing figure that rests on them is an estimate.
+Figures come from the runs named, recorded in `runs/`, on commits up to the one that added them there. The SRAMs have typical-only views, and the cluster's tree was balanced against an unfinished tile tree, so every clock and timing figure above is an estimate until both levels are routed. Global routing of the cluster showed the clock nets moving 38 to 176 ps later than on placement parasitics (`nfa_cluster_route_1`), and the tile's first detailed route stopped on unreachable SRAM pins (`nfa_tile_route_1`). Both causes are found and their fixes are in the flow; the runs that prove them are open.
+
+Open items, with their figures, stand in `runs/` and `doc/verification.rst`. The sign-off command has not yet been run in full on either level.
 
 ## Build and test
 
@@ -38,8 +42,10 @@ It runs the sign-off command's lock, design, bench and mutant checks on both lev
 
 Stages, each redone only when the content of its inputs changes:
 
-    make tile-synth tile-floorplan tile-place tile-abstract
-    make cluster-synth cluster-floorplan cluster-place
+    make tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-route tile-views
+    make cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route
+    make checks      # the project's own checks (doc/checks.rst)
+    make signoff     # every level to GDS, the sign-off command on each, and the own checks
 
 `build/` holds every result and is never committed.
 
