@@ -93,4 +93,4 @@ The flat timing check runs one session for each mode (``func``, ``shift``) and c
 Bad inputs
 ----------
 
-The files under ``tests/checks/`` make the inputs of the failing runs in the table: a patch of the RTL, and scripts that copy the latest tile database with one fault. A bad-input target passes only when its check fails with a measured figure, not when the check cannot run. The clock tree and flat timing checks have been seen failing only on placed netlists without a clock tree or SPEF, since no level had been routed when they were written, and neither has yet been seen passing.
+The files under ``tests/cases/checks/`` make the inputs of the failing runs in the table: a patch of the RTL, and scripts that copy the latest tile database with one fault. A bad-input target passes only when its check fails with a measured figure, not when the check cannot run. The clock tree and flat timing checks have been seen failing only on placed netlists without a clock tree or SPEF, since no level had been routed when they were written, and neither has yet been seen passing.

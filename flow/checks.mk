@@ -68,7 +68,7 @@ check-x-reset-bad:
 	rm -rf $(CHECKS_BUILD)/bad/x_reset
 	mkdir -p $(CHECKS_BUILD)/bad/x_reset/source
 	cp -r rtl designs $(CHECKS_BUILD)/bad/x_reset/source/
-	patch -p1 --fuzz=0 -d $(CHECKS_BUILD)/bad/x_reset/source <tests/checks/x_reset_rx_count.patch
+	patch -p1 --fuzz=0 -d $(CHECKS_BUILD)/bad/x_reset/source <tests/cases/checks/x_reset_rx_count.patch
 	if scripts/x_reset.sh $(CHECKS_BUILD)/bad/x_reset/source $(CHECKS_BUILD)/bad/x_reset/run \
 		>$(CHECKS_BUILD)/bad/x_reset/check.log 2>&1; then \
 		echo "x_reset passed a receive buffer count without reset"; exit 1; \
@@ -82,7 +82,7 @@ check-scan-shift-bad:
 	mkdir -p $(CHECKS_BUILD)/bad
 	for case in cut_scan_input tie_scan_enable; do \
 		BAD_SOURCE=$(CHECKS_TILE_DB) BAD_OUT=$(CHECKS_BUILD)/bad/$$case.odb \
-			$(CHECKS_OPENROAD) tests/checks/$$case.tcl || exit 1; \
+			$(CHECKS_OPENROAD) tests/cases/checks/$$case.tcl || exit 1; \
 		if TILE_DB=$(CHECKS_BUILD)/bad/$$case.odb scripts/scan_shift.sh nfa_tile $(CHECKS_BUILD)/bad/$$case \
 			>$(CHECKS_BUILD)/bad/$$case.log 2>&1; then \
 			echo "scan_shift passed $$case"; exit 1; \
@@ -94,7 +94,7 @@ check-scan-shift-bad:
 check-vt-share-bad:
 	mkdir -p $(CHECKS_BUILD)/bad
 	BAD_SOURCE=$(CHECKS_TILE_DB) BAD_OUT=$(CHECKS_BUILD)/bad/swap_to_slvt.odb \
-		$(CHECKS_OPENROAD) tests/checks/swap_to_slvt.tcl
+		$(CHECKS_OPENROAD) tests/cases/checks/swap_to_slvt.tcl
 	if TILE_DB=$(CHECKS_BUILD)/bad/swap_to_slvt.odb $(CHECKS_OPENROAD) scripts/vt_share.tcl \
 		>$(CHECKS_BUILD)/bad/vt_share.log 2>&1; then \
 		echo "vt_share passed a tile with a third of its cells SLVT"; exit 1; \
@@ -106,7 +106,7 @@ check-vt-share-bad:
 check-hold-buffers-bad:
 	mkdir -p $(CHECKS_BUILD)/bad
 	BAD_SOURCE=$(CHECKS_TILE_DB) BAD_OUT=$(CHECKS_BUILD)/bad/add_hold_buffers.odb \
-		$(CHECKS_OPENROAD) tests/checks/add_hold_buffers.tcl
+		$(CHECKS_OPENROAD) tests/cases/checks/add_hold_buffers.tcl
 	if TILE_DB=$(CHECKS_BUILD)/bad/add_hold_buffers.odb $(CHECKS_OPENROAD) scripts/hold_buffers.tcl \
 		>$(CHECKS_BUILD)/bad/hold_buffers.log 2>&1; then \
 		echo "hold_buffers passed a buffer in front of every flop"; exit 1; \
@@ -120,11 +120,11 @@ CHECKS_BAD_FLAT = TILE_NETLIST=$(CHECKS_BUILD)/bad/nfa_tile.v CLUSTER_NETLIST=$(
 
 $(CHECKS_BUILD)/bad/nfa_tile.v: $(CHECKS_TILE_DB)
 	mkdir -p $(CHECKS_BUILD)/bad
-	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECKS_OPENROAD) tests/checks/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECKS_OPENROAD) tests/cases/checks/write_netlist.tcl
 
 $(CHECKS_BUILD)/bad/nfa_cluster.v: $(CHECKS_CLUSTER_DB)
 	mkdir -p $(CHECKS_BUILD)/bad
-	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECKS_OPENROAD) tests/checks/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(CHECKS_OPENROAD) tests/cases/checks/write_netlist.tcl
 
 check-clock-tree-bad: $(CHECKS_BUILD)/bad/nfa_tile.v $(CHECKS_BUILD)/bad/nfa_cluster.v
 	if $(CHECKS_BAD_FLAT) LIBERTY_OUT=$(CHECKS_BUILD)/bad/liberty $(CHECKS_STA) scripts/clock_tree.tcl \
