@@ -23,7 +23,66 @@ proc ::tile_flop_mean {block stage} {
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
   return $mean
 }
-set flop_mean [tile_flop_mean $block "tree"]
+tile_flop_mean $block "tree"
+
+# early clock gates
+# The tree builder balances the gated branches coarsely, and the shallow trees of
+# the smallest configuration words land up to 62 ps before the latest flops. Every
+# clock gate whose earliest flop lies more than 50 ps before the latest one gets a
+# BUFx8 after it, and the check runs once more.
+proc ::tile_gate_flops {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend pins {*}[tile_gate_flops [[[$iterm getInst] findITerm Y] getNet]]
+    } elseif {[string match SDFH* [$master getName]]} {
+      lappend pins [tile_pin_name $iterm]
+    }
+  }
+  return $pins
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  set latest 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set latest [expr {max($latest, [tile_clock_arrival [tile_pin_name [$inst findITerm CLK]] slow])}]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm GCLK] getNet]
+      set earliest ""
+      foreach pin [tile_gate_flops $net] {
+        set arrival [tile_clock_arrival $pin slow]
+        if {$earliest eq "" || $arrival < $earliest} {
+          set earliest $arrival
+        }
+      }
+      if {$earliest ne ""} {
+        lappend gates [list [$net getName] $earliest]
+      }
+    }
+  }
+  set delayed 0
+  foreach gate $gates {
+    lassign $gate name earliest
+    if {$earliest < $latest - 50.0} {
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $name -buffer_name clock_delay -net_name clock_delay
+      incr delayed
+    }
+  }
+  if {!$delayed} {
+    break
+  }
+  utl::info FLW 957 "$delayed clock gates delayed by a BUFx8"
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+set flop_mean [tile_flop_mean $block "with the early gates delayed"]
 
 # ungated tree
 # every net reached from clk through tree buffers alone, with the place and
