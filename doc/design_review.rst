@@ -59,27 +59,27 @@ Findings
      - serious
      - Tile flip-flops using the full 80 ps window with SRAM clock pins 60 ps earlier give 140 ps of spread in the tile and in the domain, for no setup gain.
      - SRAM clock pins on the register tree within 20 ps of the flip-flop mean, flip-flops within 60 ps. SRAM input hold met with buffers.
-     - Flat clock script over flip-flops and SRAM clock pins. Not yet run.
+     - Tile clock tree run ``nfa_tile_cts_3``: SRAM clock pins 5 to 8 ps from the flop mean, flops within 52.6 ps (placement parasitics). The flat clock script (``make check-clock-tree``) needs routed parasitics of both levels and has not yet run.
    * - R10
      - moderate
      - A tile tree of about 5,500 flip-flops behind about 130 clock gates takes about 286 ps in RVT and 226 ps in LVT, against 200 ps.
      - Tile budget 250 ps with LVT clock cells. Spine flip-flops balanced to about 500 ps.
-     - Tile clock tree run. Not yet run.
+     - Tile clock tree run ``nfa_tile_cts_3``: flop mean 271.9 ps from the tile pin with LVT clock cells, 22 ps over the tile's 250 ps, which the cluster's run ``nfa_cluster_cts_2`` absorbs (tile pins at 202 ps, estimate about 500 ps to every sink).
    * - R11
      - moderate
      - A 20 um spine is 16% full while about 380 wires cross it.
      - Height set by the routing cut, first cut 52 rows (14.04 um). The RTL's cut is 470 wires (plan, Spine and channels).
-     - Cluster global route with no overflow. Not yet run.
+     - Cluster global route ``nfa_cluster_route_1``: no overflow at 14.04 um after the grid's via stacks were thinned. Detailed routing not yet run.
    * - R12
      - moderate
      - Tile pins on M4 on a horizontal edge, and north and south cluster ports on M6. Both layers are horizontal in the kit.
      - Tile pins on M5, north and south ports on M7, APB ports on M6.
-     - Tile floorplan check in CI (``make tile-check-floorplan``), passed in run ``nfa_tile_place_3``. The cluster's check (``make cluster-check-floorplan``) is not yet in CI and has no recorded run.
+     - Both floorplan checks in CI (``make tile-check-floorplan``, ``make cluster-check-floorplan``), each seen to fail on its bad input, and passing on the placed databases of runs ``nfa_tile_place_4`` and ``nfa_cluster_place_2``.
    * - R13
      - moderate
      - A tile fed over its whole M5 straps reads about 0.2% drop, and the drop along the straps between the top's vias is counted at neither level. The top's 2% holds only with a bump of each rail within about 65 um.
      - Tile supply pins are the via landing areas. Bumps of each rail within about 50 um.
-     - Sign-off ``ir`` at both levels, the cluster fed at the bumps of the plan (Power). Not yet run.
+     - Tile supply pins placed at the cluster's via landings (commit 4393821). Sign-off ``ir`` at both levels, the cluster fed at the bumps of the plan (Power), not yet run.
    * - R14
      - moderate
      - A 140:1 global select as a tree of 2:1 multiplexers is about eight levels, 1,250 to 1,290 ps of loop at the slow corner.
