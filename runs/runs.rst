@@ -138,3 +138,75 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      - 5,497
      - 25,229
+   * - :doc:`nfa_tile_cts_3`
+     - 2026-12-20
+     - 7cd5c1e
+     - nfa_tile
+     - clock tree, setup and hold repair
+     - -0.3
+     - -0.3
+     - -3.7 (fast)
+     -
+     -
+     - 5,497
+     -
+   * - :doc:`nfa_tile_cts_4`
+     - 2026-12-20
+     - b57e0a6 draft
+     - nfa_tile
+     - clock tree (flop spread fixed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`nfa_tile_route_1`
+     - 2026-12-20
+     - 7cd5c1e draft
+     - nfa_tile
+     - detailed route, stopped (SRAM pin access)
+     - -17.7 (global route)
+     -
+     -
+     - 0
+     -
+     -
+     -
+   * - :doc:`nfa_cluster_cts_1`
+     - 2026-12-20
+     - 0df9018 draft
+     - nfa_cluster
+     - clock tree on the placed tile abstract
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`nfa_cluster_cts_2`
+     - 2026-12-20
+     - 88e866a draft
+     - nfa_cluster
+     - clock tree, setup and hold repair
+     - 0 (+39.3)
+     - 0
+     - +5.0 (fast)
+     -
+     -
+     -
+     -
+   * - :doc:`nfa_cluster_route_1`
+     - 2026-12-20
+     - 88e866a draft
+     - nfa_cluster
+     - global route, stopped (clock nets)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
