@@ -28,7 +28,7 @@ The design is not signed off. The trial netlist is complete: both levels are pla
 | static IR drop | 1.0% tile, 2.0% top | not run yet | |
 | bench, coverage, mutants | pass | 10 runs pass; 98.8% lines, 99.1% branches; mutants 27 of 30 and 17 of 20 | `signoff run --only design,bench,coverage,mutants` |
 
-Figures come from the runs named, recorded in `runs/`, on commits up to the one that added them there. The SRAMs have typical-only views, and the cluster's tree was balanced against an unfinished tile tree, so every clock and timing figure above is an estimate until both levels are routed. Global routing of the cluster showed the clock nets moving 38 to 176 ps later than on placement parasitics (`nfa_cluster_route_1`), and the tile's first detailed route stopped on unreachable SRAM pins (`nfa_tile_route_1`). Both causes are found and their fixes are in the flow; the runs that prove them are open.
+Figures come from the runs named, recorded in `runs/`. The placed figures rebuild from commit b57e0a6 with `make tile-place cluster-place`, which CI ran clean at 94b07a8. Runs marked draft in `runs/runs.rst` (the clock trees and routes after `nfa_tile_cts_3`) used flow changes that are not all committed yet, so their figures are the record of those runs and do not yet rebuild from this checkout. The SRAMs have typical-only views, and the cluster's tree was balanced against an unfinished tile tree, so every clock and timing figure above is an estimate until both levels are routed. Global routing of the cluster showed the clock nets moving 38 to 176 ps later than on placement parasitics (`nfa_cluster_route_1`), and the tile's first detailed route stopped on unreachable SRAM pins (`nfa_tile_route_1`). Both causes are found and their fixes are in the flow; the runs that prove them are open.
 
 Open items, with their figures, stand in `runs/` and `doc/verification.rst`. The sign-off command has not yet been run in full on either level.
 
