@@ -45,7 +45,8 @@ CLUSTER_FLOORPLAN_INPUTS := $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_TILE)/nfa_til
 CLUSTER_PLACE_INPUTS := $(CLUSTER_BUILD)/floorplan/stamp flow/nfa_cluster/port_buffers.tcl \
 	flow/nfa_cluster/post_global_place.tcl flow/nfa_cluster/release_port_buffers.tcl \
 	flow/nfa_cluster/scan_stitch.tcl flow/nfa_cluster/place_report.tcl
-CLUSTER_CTS_INPUTS := $(CLUSTER_BUILD)/place/stamp flow/nfa_cluster/pre_cts.tcl flow/nfa_cluster/post_cts.tcl
+CLUSTER_CTS_INPUTS := $(CLUSTER_BUILD)/place/stamp flow/nfa_cluster/pre_cts.tcl flow/nfa_cluster/post_cts.tcl \
+	flow/nfa_cluster/clock_balance.tcl flow/nfa_cluster/timing_report.tcl
 CLUSTER_TYPICAL_INPUTS := build/nfa_tile/place/3_place.odb constraints/nfa_tile.func.sdc \
 	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_view.tcl
 CLUSTER_VIEW_INPUTS := $(CLUSTER_TILE_DB) constraints/nfa_tile.func.sdc \
@@ -106,7 +107,7 @@ cluster-cts: cluster-place
 		mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_BUILD)/cts; \
 		cp $(CLUSTER_BUILD)/place/3_place.odb $(CLUSTER_BUILD)/place/3_place.sdc $(CLUSTER_RESULTS)/; \
 		$(CLUSTER_ORFS) do-cts; \
-		cp $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_BUILD)/cts/; \
+		cp $(CLUSTER_RESULTS)/4_cts.odb $(CLUSTER_RESULTS)/4_cts.sdc $(CLUSTER_REPORTS)/4_cluster_timing.rpt $(CLUSTER_BUILD)/cts/; \
 		$(CLUSTER_CTS_STAMP) write $(CLUSTER_BUILD)/cts/stamp $(CLUSTER_CTS_INPUTS); \
 	fi
 

@@ -79,7 +79,16 @@ export SETUP_SLACK_MARGIN = 10
 # flops with the latency of the tile's view (CLUSTER_TILE_LATENCY in ps, where
 # set, stands in for a view without a built tree). The constraints are read
 # again once the tree is built, so that the port budgets count from its mean.
+# The tree builder gathered the 59 clock gates into groups of four up to 194 um
+# across, on one leaf net each, and long clock nets came out of the crowded
+# middle of the spine up to 100 ps slower once routed. Groups are held to
+# 40 um, the levels kept alike, buffers set at most 40 um apart, and the
+# double spacing of the upper nets dropped, as the router was already
+# dropping it on congested nets (GRT-0273).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+                      -distance_between_buffers 40 -buf_list "$(CTS_BUF_LIST)" \
+                      -macro_clustering_size 4 -macro_clustering_max_diameter 40
 export CLUSTER_SDC  = $(CLUSTER_ROOT)/constraints/nfa_cluster.func.sdc
 export PRE_CTS_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(CLUSTER_ROOT)/flow/nfa_cluster/post_cts.tcl

@@ -44,11 +44,17 @@ add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M5}
 
 # The stock via arrays between M6 and M7, and between M8 and M9, are closer
-# than the DRC deck allows, so their cut pitch is set here.
-add_pdn_connect -grid cluster -layers {M5 M8} -cut_pitch 0.078
+# than the DRC deck allows, so their cut pitch is set here. A stack filling
+# the whole width of an M8 strap would close every M6 track under that strap
+# along the spine, where the routing cut is tightest, so the spine's stacks
+# take two rows of cuts. The spine's own logic draws about 2 mW.
+add_pdn_connect -grid cluster -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
-# each tile's M5 supply pins take stacked vias from the M8 straps crossing them
+# Each tile's M5 supply pins take stacked vias from the M8 straps crossing
+# them. Full stacks would close M6 under a third of every tile, which the
+# top's wires need near the middle of the spine, so these take four rows of
+# cuts. A tile draws about 12 mA over some 160 stacks of each rail.
 define_pdn_grid -name tiles -macro -cells nfa_tile -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 4

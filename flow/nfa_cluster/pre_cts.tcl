@@ -1,6 +1,6 @@
 # clock wires
-# the spine's tree runs on M4 and M5, far below the platform's clock wire
-# estimate (51 ohm/um), so the tree is built and timed against M5
+# the spine's tree runs on M4 and M5, well below the platform's clock wire
+# estimate (51 ohm/um), so the tree is built against M5
 set_wire_rc -clock -layer M5
 
 # tile clock pins
