@@ -2,6 +2,11 @@ include = "signoff/nfa_cluster.limits.toml"
 design = "designs/nfa_cluster.json"
 patience = 4
 
+# the tile's views; -D tile=... points at another set, such as a snapshot of a placed abstract
+[vars]
+tile = "build/nfa_tile/abstract"
+tile_typical = "build/nfa_cluster/tile_views/nfa_tile_typical.lib"
+
 [files]
 synth = "build/nfa_cluster/synth/1_2_yosys.v"
 odb = "build/nfa_cluster/final/6_final.odb"
@@ -65,8 +70,8 @@ output_ns = [0.0, 4.5]
 # typical view comes from the cluster flow (make cluster-tile-typical)
 [[macro]]
 name = "nfa_tile"
-lef = "build/nfa_tile/abstract/nfa_tile.lef"
-lib = { slow = "build/nfa_tile/abstract/nfa_tile_slow.lib", typical = "build/nfa_cluster/tile_views/nfa_tile_typical.lib", fast = "build/nfa_tile/abstract/nfa_tile_fast.lib" }
+lef = "$tile/nfa_tile.lef"
+lib = { slow = "$tile/nfa_tile_slow.lib", typical = "$tile_typical", fast = "$tile/nfa_tile_fast.lib" }
 gds = "build/nfa_tile/final/6_final.gds"
 
 # the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement
@@ -75,6 +80,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace every flop after synthesis except the reset synchronizers' set and reset flops, which have no scan twin. After global placement the top's flops are stitched by location into chains 32 to 35, and each tile chain is joined to its own scan output"
+
+# IR drop is fed at the bump plan's positions, four rows of seven bumps a rail,
+# each on the centre of an M9 strap of its rail
+[power]
+sources.VDD = [
+  ["M9", 13.6, 25.92], ["M9", 67.6, 25.92], ["M9", 121.6, 25.92], ["M9", 175.6, 25.92], ["M9", 229.6, 25.92], ["M9", 283.6, 25.92], ["M9", 348.4, 25.92],
+  ["M9", 13.6, 77.76], ["M9", 67.6, 77.76], ["M9", 121.6, 77.76], ["M9", 175.6, 77.76], ["M9", 229.6, 77.76], ["M9", 283.6, 77.76], ["M9", 348.4, 77.76],
+  ["M9", 13.6, 129.60], ["M9", 67.6, 129.60], ["M9", 121.6, 129.60], ["M9", 175.6, 129.60], ["M9", 229.6, 129.60], ["M9", 283.6, 129.60], ["M9", 348.4, 129.60],
+  ["M9", 13.6, 181.44], ["M9", 67.6, 181.44], ["M9", 121.6, 181.44], ["M9", 175.6, 181.44], ["M9", 229.6, 181.44], ["M9", 283.6, 181.44], ["M9", 348.4, 181.44],
+]
+sources.VSS = [
+  ["M9", 40.6, 25.92], ["M9", 94.6, 25.92], ["M9", 148.6, 25.92], ["M9", 202.6, 25.92], ["M9", 256.6, 25.92], ["M9", 310.6, 25.92], ["M9", 375.4, 25.92],
+  ["M9", 40.6, 77.76], ["M9", 94.6, 77.76], ["M9", 148.6, 77.76], ["M9", 202.6, 77.76], ["M9", 256.6, 77.76], ["M9", 310.6, 77.76], ["M9", 375.4, 77.76],
+  ["M9", 40.6, 129.60], ["M9", 94.6, 129.60], ["M9", 148.6, 129.60], ["M9", 202.6, 129.60], ["M9", 256.6, 129.60], ["M9", 310.6, 129.60], ["M9", 375.4, 129.60],
+  ["M9", 40.6, 181.44], ["M9", 94.6, 181.44], ["M9", 148.6, 181.44], ["M9", 202.6, 181.44], ["M9", 256.6, 181.44], ["M9", 310.6, 181.44], ["M9", 375.4, 181.44],
+]
 
 # resets
 [[crossing]]
