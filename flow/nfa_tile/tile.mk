@@ -1,6 +1,6 @@
 # tile flow targets
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-abstract tile-check-floorplan tile-check-floorplan-bad tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-views tile-abstract tile-picture tile-check-floorplan tile-check-floorplan-bad tile-early
 
 TILE_BUILD   := build/nfa_tile
 TILE_WORK    := $(CURDIR)/$(TILE_BUILD)
@@ -31,7 +31,8 @@ TILE_PLACE_INPUTS := $(TILE_BUILD)/floorplan/stamp flow/common/scan_stitch.tcl \
 	flow/nfa_tile/detail_place.tcl flow/nfa_tile/place_checks.tcl flow/common/asap7_libs.tcl
 TILE_CTS_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/pre_cts.tcl flow/nfa_tile/post_cts.tcl \
 	flow/nfa_tile/clock_arrival.tcl flow/nfa_tile/scan_order.tcl flow/nfa_tile/symbol_hold.tcl flow/nfa_tile/clock_checks.tcl
-TILE_ABSTRACT_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/abstract.tcl flow/common/asap7_libs.tcl
+TILE_ROUTE_INPUTS := $(TILE_BUILD)/cts/stamp flow/nfa_tile/clock_checks.tcl
+TILE_VIEWS_INPUTS := $(TILE_BUILD)/final/stamp flow/nfa_tile/views.tcl flow/common/asap7_libs.tcl
 
 # each stage holds the build folder's lock, so that two checkouts never run a stage at once
 tile-synth:
@@ -99,21 +100,50 @@ tile-cts: tile-place
 		$(TILE_STAMP) write $(TILE_BUILD)/cts/stamp $(TILE_CTS_INPUTS); \
 	fi
 
-# one session per corner, so that neither view takes the other's clock-to-output
-tile-abstract: tile-place
+# Global routing stops the stage on any overflow, so detailed routing never
+# starts on a congested tile. The final checks time the extracted tile at both corners.
+tile-route: tile-cts
 	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
-	if $(TILE_STAMP) check $(TILE_BUILD)/abstract/stamp $(TILE_BUILD)/abstract/nfa_tile_fast.lib $(TILE_ABSTRACT_INPUTS); then \
-		echo "tile-abstract: up to date"; \
+	if $(TILE_STAMP) check $(TILE_BUILD)/final/stamp $(TILE_BUILD)/final/6_final.gds $(TILE_ROUTE_INPUTS); then \
+		echo "tile-route: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(TILE_BUILD)/final/stamp $(TILE_BUILD)/final/6_final.*; \
+		mkdir -p $(TILE_RESULTS) $(TILE_BUILD)/final; \
+		cp $(TILE_BUILD)/cts/4_cts.odb $(TILE_BUILD)/cts/4_cts.sdc $(TILE_RESULTS)/; \
+		$(TILE_ORFS) do-5_1_grt; \
+		$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+		$(TILE_ORFS) do-finish do-gds; \
+		TILE_DB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_REPORT=$(TILE_BUILD)/final/timing.rpt \
+			$(TILE_OPENROAD) flow/nfa_tile/clock_checks.tcl 2>&1 | tee $(TILE_BUILD)/final/checks.log; \
+		for suffix in odb gds v sdc spef; do cp $(TILE_RESULTS)/6_final.$$suffix $(TILE_BUILD)/final/; done; \
+		$(TILE_STAMP) write $(TILE_BUILD)/final/stamp $(TILE_ROUTE_INPUTS); \
+	fi
+
+# The routed tile's abstract and timing views, one session a corner so that no view
+# takes another corner's clock-to-output. They stand where the cluster flow reads them.
+tile-views: tile-route
+	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
+	if $(TILE_STAMP) check $(TILE_BUILD)/abstract/stamp $(TILE_BUILD)/abstract/nfa_tile_fast.lib $(TILE_VIEWS_INPUTS); then \
+		echo "tile-views: up to date"; \
 	else \
 		set -eo pipefail; \
 		rm -f $(TILE_BUILD)/abstract/stamp; \
 		mkdir -p $(TILE_BUILD)/abstract; \
-		for corner in slow fast; do \
-			TILE_DB=$(TILE_BUILD)/place/3_place.odb TILE_CORNER=$$corner TILE_OUT=$(TILE_BUILD)/abstract \
-				$(TILE_OPENROAD) flow/nfa_tile/abstract.tcl 2>&1 | tee $(TILE_BUILD)/abstract/$$corner.log; \
+		for corner in slow typical fast; do \
+			TILE_DB=$(TILE_BUILD)/final/6_final.odb TILE_SPEF=$(TILE_BUILD)/final/6_final.spef \
+			TILE_CORNER=$$corner TILE_OUT=$(TILE_BUILD)/abstract \
+				$(TILE_OPENROAD) flow/nfa_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/abstract/$$corner.log; \
 		done; \
-		$(TILE_STAMP) write $(TILE_BUILD)/abstract/stamp $(TILE_ABSTRACT_INPUTS); \
+		$(TILE_STAMP) write $(TILE_BUILD)/abstract/stamp $(TILE_VIEWS_INPUTS); \
 	fi
+
+# the cluster flow reads the routed tile's views from build/nfa_tile/abstract
+tile-abstract: tile-views
+
+# the layout picture in the documents
+tile-picture: tile-route
+	$(PYTHON_EXE) flow/nfa_tile/picture.py $(TILE_BUILD)/final/6_final.gds doc/images/nfa_tile.png
 
 tile-check-floorplan: tile-place
 	TILE_DB=$(TILE_BUILD)/place/3_place.odb $(TILE_OPENROAD) scripts/check_tile_floorplan.tcl

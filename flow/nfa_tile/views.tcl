@@ -1,9 +1,10 @@
-# one corner a session, because a second corner loaded beside it would give this view its
-# clock-to-output, and no port driver, because write_timing_model would add its delay to every arc
+# One corner a session, because a second corner loaded beside it would give this
+# view its clock-to-output. The constraints are read with no port driver, because
+# write_timing_model would add its delay to every arc.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(TILE_CORNER)
-set suffix [dict get {slow SS fast FF} $corner]
+set suffix [dict get {slow SS typical TT fast FF} $corner]
 
 read_db $::env(TILE_DB)
 source $platform/liberty_suppressions.tcl
@@ -13,9 +14,9 @@ foreach lib [asap7_libs $suffix] {
 }
 
 set ::nfa_tile_view 1
+set ::clock_tree_built 1
 read_sdc constraints/nfa_tile.func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(TILE_SPEF)
 
 write_timing_model -library_name nfa_tile_$corner -cell_name nfa_tile $::env(TILE_OUT)/nfa_tile_$corner.lib
 if {$corner eq "slow"} {
