@@ -210,3 +210,63 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      -
      -
+   * - :doc:`nfa_tile_cts_3`
+     - 2026-12-20
+     - 7cd5c1e draft
+     - nfa_tile
+     - clock tree
+     - -0.3
+     - -0.3
+     - -3.7
+     -
+     -
+     - 5,497
+     - 25,218
+   * - :doc:`nfa_tile_route_1`
+     - 2026-12-20
+     - 11322ca draft
+     - nfa_tile
+     - global route (detailed route failed)
+     - -17.7
+     -
+     -
+     - 0
+     -
+     - 5,510
+     -
+   * - :doc:`nfa_tile_cts_4`
+     - 2026-12-20
+     - b57e0a6 draft
+     - nfa_tile
+     - clock tree
+     - 0 (+6.4)
+     - 0
+     - -3.0
+     -
+     -
+     - 5,506
+     - 25,317
+   * - :doc:`nfa_tile_route_2`
+     - 2026-12-20
+     - 11322ca draft
+     - nfa_tile
+     - routed, GDS
+     - 0 (+9.8)
+     - 0
+     - -8.0
+     - 0
+     - 0
+     - 5,506
+     - 25,331
+   * - :doc:`nfa_tile_signoff_1`
+     - 2026-12-20
+     - 11322ca
+     - nfa_tile
+     - sign-off (failed)
+     - 0 (+3.8)
+     - 0
+     - -5.2
+     -
+     - 0
+     -
+     -
