@@ -232,7 +232,7 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      - 0
      -
-     - 5,510
+     - 5,502
      -
    * - :doc:`nfa_tile_cts_4`
      - 2026-12-20
