@@ -76,6 +76,17 @@ foreach corner {slow fast} {
   }
   puts [format "FIGURE %s insertion %.1f ps, skew with the SRAMs %.1f ps" $corner $latest [expr {$latest - $earliest}]]
 
+  # the constraints' driving cell on clk takes the first part of every arrival
+  set root ""
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set arrival [tile_clock_arrival [tile_pin_name $iterm] $corner]
+    if {$arrival ne "" && ($root eq "" || $arrival < $root)} {
+      set root $arrival
+    }
+  }
+  puts [format "FIGURE %s clk reaches the tree at %.1f ps, flop mean %.1f ps and insertion %.1f ps after that" \
+    $corner $root [expr {$mean - $root}] [expr {$latest - $root}]]
+
   # budgets of the tile's tree, judged at the slow corner
   if {$corner eq "slow"} {
     set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]

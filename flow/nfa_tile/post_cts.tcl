@@ -71,7 +71,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   foreach gate $gates {
     lassign $gate name earliest
     if {$earliest < $latest - 50.0} {
-      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $name -buffer_name clock_delay -net_name clock_delay
+      insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $name -buffer_name gate_delay -net_name gate_delayed
       incr delayed
     }
   }

@@ -1,5 +1,5 @@
 # sym_byte runs from the spine's byte register straight to the address pins of both
-# match SRAMs, with 950 ps outside and a minimum of 0 ps, into a 55 ps hold. The
+# match SRAMs, with 200 ps outside and a minimum of 0 ps, into a 55 ps hold. The
 # hold buffers that the resizer picks (RVT BUFx2) cost about twice their fast delay
 # at the slow corner, which this path has no room for. So each bit gets a trunk
 # buffer at its pin and a branch buffer at each SRAM, and the hold is then met with
@@ -141,6 +141,8 @@ foreach {load cells} $delays {
     [llength $cells] [symbol_slack $load min] [symbol_slack $load max]]
 }
 
+# supplies are joined before the cells are held, since global_connect leaves held cells alone
+global_connect
 foreach inst $created {
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
