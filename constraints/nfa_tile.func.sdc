@@ -45,9 +45,11 @@ set_output_delay {*}$outside -max 200 $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
 # match SRAM address
-# sym_byte runs from the spine's byte register to both SRAM address pins with no tile flop between.
-# the tile keeps the uncertainty, the derated SRAM setup (55 ps) and about 200 ps for wire and
-# the hold buffers that the SRAM's 50 ps hold needs, which leaves 950 ps to the spine.
+# sym_byte runs from the spine's byte register, a flop next to the pins like the others, to
+# both SRAM address pins with no tile flop between, so it keeps the same 200 ps outside. The
+# inside carries the uncertainty, the derated SRAM setup (55 ps), the wire to both SRAMs and
+# the hold buffers that the SRAM's 50 ps hold needs. (950 ps outside, the earlier budget, left
+# those buffers 262 ps at the slow corner, and hold missed by 5.2 ps in nfa_tile_signoff_1.)
 set symbol [get_ports {sym_byte[*]}]
-set_input_delay {*}$outside -max 950 $symbol
+set_input_delay {*}$outside -max 200 $symbol
 set_input_delay {*}$outside -min 0 $symbol

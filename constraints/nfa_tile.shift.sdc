@@ -34,7 +34,7 @@ set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max 200 $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 set symbol [get_ports {sym_byte[*]}]
-set_input_delay {*}$outside -max 950 $symbol
+set_input_delay {*}$outside -max 200 $symbol
 set_input_delay {*}$outside -min 0 $symbol
 
 # scan chains

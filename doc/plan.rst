@@ -457,11 +457,11 @@ Every tile port except ``sym_byte`` runs between a flip-flop next to the boundar
      - 1,012 ps
      - 0 ps
    * - ``sym_byte``
-     - 950 ps
-     - 262 ps
+     - 200 ps
+     - 1,012 ps
      - 0 ps
 
-Inside is the period less the outside delay and the 38 ps setup uncertainty. Because ``sym_byte`` runs from the spine's byte register straight to the address pins of both match SRAMs, the inside of the tile carries the SRAM's 55 ps setup, the wire to both SRAMs and the buffers that the SRAM's hold needs.
+Inside is the period less the outside delay and the 38 ps setup uncertainty. ``sym_byte`` also starts at a flip-flop next to the boundary, the spine's byte register, but runs straight to the address pins of both match SRAMs, so the inside of the tile carries the SRAM's 55 ps setup, the wire to both SRAMs and the buffers that the SRAM's hold needs. An earlier budget kept 950 ps outside for it, which left those buffers 262 ps at the slow corner: in run ``nfa_tile_signoff_1`` hold then missed by 5.2 ps with setup at +3.8 ps, and the budget now follows the spine's own need.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~

@@ -50,6 +50,7 @@ export MACRO_ROWS_HALO_Y  = 2
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(TILE_ROOT)/flow/nfa_tile/pre_global_route.tcl
 
 # placement
 export PLACE_DENSITY      = 0.62
@@ -69,6 +70,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 10
+
+# electrical repair
+# slew and capacitance are repaired to 20% under Liberty's limits, because the
+# detailed routes of a long net load it more than the global route estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # clock tree
 # The tree uses LVT buffers only. The tree builder's dummy loads are left out,
