@@ -107,6 +107,8 @@ module nfa_apb_slave (
             state <= IDLE;
           end
         end
+        // the unused code, held only before the first reset edge, returns to idle
+        default: state <= IDLE;
       endcase
     end
   end

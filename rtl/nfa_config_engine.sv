@@ -210,6 +210,8 @@ module nfa_config_engine (
             state <= DRAIN;
           end
         end
+        // an unused code, held only before the first reset edge, returns to the reset state
+        default: state <= DRAIN;
       endcase
 
       // An APB reset clears the request three apb_clk edges after it asserts,
