@@ -2,10 +2,11 @@ include = "signoff/nfa_cluster.limits.toml"
 design = "designs/nfa_cluster.json"
 patience = 4
 
-# the tile's views; -D tile=... points at another set, such as a snapshot of a placed abstract
+# the routed tile's views and layout; -D tile=... and -D tile_gds=... point at
+# another set, such as a snapshot taken while the tile flow runs again
 [vars]
 tile = "build/nfa_tile/abstract"
-tile_typical = "build/nfa_cluster/tile_views/nfa_tile_typical.lib"
+tile_gds = "build/nfa_tile/final/6_final.gds"
 
 [files]
 synth = "build/nfa_cluster/synth/1_2_yosys.v"
@@ -66,13 +67,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# the hardened tile, as its placed abstract until the tile is routed; the
-# typical view comes from the cluster flow (make cluster-tile-typical)
+# the hardened tile
 [[macro]]
 name = "nfa_tile"
 lef = "$tile/nfa_tile.lef"
-lib = { slow = "$tile/nfa_tile_slow.lib", typical = "$tile_typical", fast = "$tile/nfa_tile_fast.lib" }
-gds = "build/nfa_tile/final/6_final.gds"
+lib = { slow = "$tile/nfa_tile_slow.lib", typical = "$tile/nfa_tile_typical.lib", fast = "$tile/nfa_tile_fast.lib" }
+gds = "$tile_gds"
 
 # the flow swaps every flop for its scan twin after synthesis and stitches the chains after global placement
 [[inserted]]

@@ -23,12 +23,12 @@ proc ::cluster_span {values} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# middle of the tile's flops behind its clk pin, from the slow view unless
-# CLUSTER_TILE_LATENCY stands in for it
-proc ::cluster_tile_middle {} {
+# earliest and latest of the tile's flops behind its clk pin, from the slow
+# view unless CLUSTER_TILE_LATENCY stands in for both
+proc ::cluster_tile_span {} {
   if {[info exists ::env(CLUSTER_TILE_LATENCY)] && $::env(CLUSTER_TILE_LATENCY) ne ""} {
     utl::info FLW 972 "tile latency set to $::env(CLUSTER_TILE_LATENCY) ps"
-    return $::env(CLUSTER_TILE_LATENCY)
+    return [list $::env(CLUSTER_TILE_LATENCY) $::env(CLUSTER_TILE_LATENCY)]
   }
   set view $::env(TILE_ABSTRACT)/nfa_tile_slow.lib
   set file [open $view]
@@ -42,6 +42,11 @@ proc ::cluster_tile_middle {} {
     utl::error FLW 973 "no clock tree path on the clk pin of $view"
   }
   utl::info FLW 972 [format "tile flops from %.1f to %.1f ps behind its clk pin, from %s" $early $late $view]
+  return [list $early $late]
+}
+
+proc ::cluster_tile_middle {} {
+  lassign [cluster_tile_span] early late
   return [expr {($early + $late) / 2.0}]
 }
 
@@ -56,12 +61,14 @@ proc ::cluster_clock_buffer {name master x y} {
   return $inst
 }
 
-# one more buffer in front of the given input pins, which share a net
+# one more buffer in front of the given input pins, which share a net, placed
+# at the net's driver
 proc ::cluster_insert_before {iterms name} {
-  set driver [[lindex $iterms 0] getInst]
-  lassign [$driver getLocation] x y
-  set inst [cluster_clock_buffer $name BUFx4_ASAP7_75t_L $x $y]
   set net [[lindex $iterms 0] getNet]
+  set driver [$net getFirstOutput]
+  set place [expr {$driver ne "NULL" ? [$driver getInst] : [[lindex $iterms 0] getInst]}]
+  lassign [$place getLocation] x y
+  set inst [cluster_clock_buffer $name BUFx4_ASAP7_75t_L $x $y]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect [[$inst findITerm Y] getNet]
@@ -70,7 +77,6 @@ proc ::cluster_insert_before {iterms name} {
   return [list [$inst findITerm A]]
 }
 
-# spine middle less tile middle, in ps, with the spans logged
 # The routed estimate alone leaves the nets of buffers added by hand marked
 # stale, and the resizer then stops (EST-0104), so the placement estimate,
 # which clears them, is made first.
@@ -149,4 +155,98 @@ proc ::cluster_balance {parasitics tile_middle prefix} {
     set gap [cluster_gap $parasitics $tile_middle]
   }
   utl::info FLW 975 [format "tile and spine flop middles %.1f ps apart with %d delay buffers added" $gap $added]
+}
+
+# Leaf nets whose sinks all come early get buffers in front of those sinks,
+# about 25 ps each, until they lie within span of the latest core_clk sink.
+# A tile's sinks are its flops, its clk pin plus the view's span. A leaf is
+# never lifted past the latest sink.
+proc ::cluster_lift {tile_early tile_late span} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[string match SDFH* [[[$pin instance] cell] name]]} {
+      set arrival [cluster_arrival $pin]
+      if {$arrival ne ""} {
+        dict lappend groups [sta::sta_to_db_net [get_nets -of_objects $pin]] [list $pin $arrival $arrival]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "nfa_tile"} {
+      set pin [get_pins "[$inst getName]/clk"]
+      set arrival [cluster_arrival $pin]
+      dict lappend groups [sta::sta_to_db_net [get_nets -of_objects $pin]] \
+        [list $pin [expr {$arrival + $tile_early}] [expr {$arrival + $tile_late}]]
+    }
+  }
+  set latest 0
+  dict for {net sinks} $groups {
+    foreach sink $sinks {
+      set latest [expr {max($latest, [lindex $sink 2])}]
+    }
+  }
+  set floor [expr {$latest - $span}]
+  set lifted 0
+  set added 0
+  global_route -start_incremental
+  dict for {net sinks} $groups {
+    set first [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+    set last [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 2}]]
+    set count [expr {min(int(ceil(($floor - $first) / 25.0)), int(($latest - $last) / 25.0))}]
+    if {$count <= 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set loads [cluster_insert_before $loads clock_lift_${lifted}_$index]
+      incr added
+    }
+    incr lifted
+  }
+  detailed_placement
+  global_route -end_incremental
+  utl::info FLW 976 [format "%d leaf nets lifted by %d buffers toward %.1f ps, %.1f ps below the latest sink" \
+    $lifted $added $floor $span]
+}
+
+# The delay buffers that the balance after the tree put in front of either
+# branch come out again, so that the lift that follows starts from the
+# shortest tree.
+proc ::cluster_strip_delays {} {
+  set block [ord::get_db_block]
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spine|tile)_clock_\w+_delay\d+$} [$inst getName]]} {
+      lappend delays $inst
+    }
+  }
+  set removed 0
+  global_route -start_incremental
+  foreach inst $delays {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  global_route -end_incremental
+  utl::info FLW 977 "$removed delay buffers taken out of the branches' heads"
 }

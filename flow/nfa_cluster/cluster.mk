@@ -1,6 +1,6 @@
 # cluster flow targets
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-tile-typical cluster-tile-views cluster-check-floorplan \
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-tile-views cluster-check-floorplan \
 	cluster-check-floorplan-bad cluster-early
 
 CLUSTER_BUILD   := build/nfa_cluster
@@ -8,8 +8,14 @@ CLUSTER_WORK    := $(CURDIR)/$(CLUSTER_BUILD)
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/nfa_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/nfa_cluster/base
 CLUSTER_THREADS := 4
-CLUSTER_TILE    := build/nfa_tile/abstract
+# The tile's views: by default the routed tile's, which make tile-abstract
+# builds. make test sets CLUSTER_TILE=$(CLUSTER_BUILD)/tile_cts and
+# CLUSTER_TILE_TARGET=cluster-tile-views, views of the placed tile, so that its
+# run stops at placement and routes nothing.
+CLUSTER_TILE    ?= build/nfa_tile/abstract
+CLUSTER_TILE_TARGET ?= tile-abstract
 CLUSTER_TILE_LATENCY :=
+TILE_GDS        := build/nfa_tile/final/6_final.gds
 CLUSTER_TILE_DB := build/nfa_tile/place/3_place.odb
 
 # the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line
@@ -21,6 +27,7 @@ CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	TILE_ABSTRACT=$(CURDIR)/$(CLUSTER_TILE) \
 	NUM_CORES=$(CLUSTER_THREADS) \
 	CLUSTER_TILE_LATENCY=$(CLUSTER_TILE_LATENCY) \
+	TILE_GDS=$(CURDIR)/$(TILE_GDS) \
 	DONT_USE_CELLS='$(CLUSTER_DONT_USE)'
 
 CLUSTER_OPENROAD = openroad -no_init -no_splash -threads $(CLUSTER_THREADS) -exit
@@ -47,12 +54,13 @@ CLUSTER_PLACE_INPUTS := $(CLUSTER_BUILD)/floorplan/stamp flow/nfa_cluster/port_b
 	flow/nfa_cluster/scan_stitch.tcl flow/nfa_cluster/place_report.tcl
 CLUSTER_CTS_INPUTS := $(CLUSTER_BUILD)/place/stamp flow/nfa_cluster/pre_cts.tcl flow/nfa_cluster/post_cts.tcl \
 	flow/nfa_cluster/clock_balance.tcl flow/nfa_cluster/timing_report.tcl
-CLUSTER_TYPICAL_INPUTS := build/nfa_tile/place/3_place.odb constraints/nfa_tile.func.sdc \
-	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_view.tcl
+CLUSTER_GRT_INPUTS := $(CLUSTER_BUILD)/cts/stamp flow/nfa_cluster/post_global_route.tcl \
+	flow/nfa_cluster/clock_balance.tcl flow/nfa_cluster/timing_report.tcl
+CLUSTER_ROUTE_INPUTS := $(CLUSTER_BUILD)/grt/stamp flow/nfa_cluster/final_report.tcl $(wildcard $(TILE_GDS))
 CLUSTER_VIEW_INPUTS := $(CLUSTER_TILE_DB) constraints/nfa_tile.func.sdc \
 	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_view.tcl
 
-cluster-synth: tile-abstract
+cluster-synth: $(CLUSTER_TILE_TARGET)
 	@$(CLUSTER_LOCK); \
 	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/synth/stamp $(CLUSTER_BUILD)/synth/1_synth.odb $(CLUSTER_SYNTH_INPUTS); then \
 		echo "cluster-synth: up to date"; \
@@ -111,24 +119,44 @@ cluster-cts: cluster-place
 		$(CLUSTER_CTS_STAMP) write $(CLUSTER_BUILD)/cts/stamp $(CLUSTER_CTS_INPUTS); \
 	fi
 
-# the tile's typical view, which sign-off needs beside the tile flow's slow and fast ones
-cluster-tile-typical: tile-abstract
+# Global routing stops the flow on any overflow, so no detailed route starts
+# from a congested guide. The congestion report is kept either way.
+cluster-grt: cluster-cts
 	@$(CLUSTER_LOCK); \
-	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/tile_views/stamp $(CLUSTER_BUILD)/tile_views/nfa_tile_typical.lib $(CLUSTER_TYPICAL_INPUTS); then \
-		echo "cluster-tile-typical: up to date"; \
+	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/grt/stamp $(CLUSTER_BUILD)/grt/5_1_grt.odb $(CLUSTER_GRT_INPUTS); then \
+		echo "cluster-grt: up to date"; \
 	else \
 		set -eo pipefail; \
-		rm -f $(CLUSTER_BUILD)/tile_views/stamp; \
-		mkdir -p $(CLUSTER_BUILD)/tile_views; \
-		TILE_DB=build/nfa_tile/place/3_place.odb TILE_CORNER=typical CLUSTER_OUT=$(CLUSTER_BUILD)/tile_views \
-			$(CLUSTER_OPENROAD) flow/nfa_cluster/tile_view.tcl 2>&1 | tee $(CLUSTER_BUILD)/tile_views/typical.log; \
-		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/tile_views/stamp $(CLUSTER_TYPICAL_INPUTS); \
+		rm -f $(CLUSTER_BUILD)/grt/stamp $(CLUSTER_BUILD)/grt/5_1_grt.odb; \
+		mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_BUILD)/grt; \
+		cp $(CLUSTER_BUILD)/cts/4_cts.odb $(CLUSTER_BUILD)/cts/4_cts.sdc $(CLUSTER_RESULTS)/; \
+		rm -f $(CLUSTER_REPORTS)/congestion*.rpt $(CLUSTER_BUILD)/grt/congestion*.rpt; \
+		$(CLUSTER_ORFS) do-grt || { cp $(CLUSTER_REPORTS)/congestion*.rpt $(CLUSTER_BUILD)/grt/ 2>/dev/null; exit 1; }; \
+		cp $(CLUSTER_RESULTS)/5_1_grt.odb $(CLUSTER_RESULTS)/5_1_grt.sdc $(CLUSTER_REPORTS)/5_cluster_timing.rpt \
+			$(CLUSTER_BUILD)/grt/; \
+		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/grt/stamp $(CLUSTER_GRT_INPUTS); \
+	fi
+
+# detailed route, fill, the final database with its report, and the merged GDS
+cluster-route: cluster-grt
+	@$(CLUSTER_LOCK); \
+	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/final/stamp $(CLUSTER_BUILD)/final/6_final.gds $(CLUSTER_ROUTE_INPUTS); then \
+		echo "cluster-route: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -f $(CLUSTER_BUILD)/final/stamp $(CLUSTER_BUILD)/final/6_final.odb $(CLUSTER_BUILD)/final/6_final.gds; \
+		mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_BUILD)/final; \
+		cp $(CLUSTER_BUILD)/grt/5_1_grt.odb $(CLUSTER_BUILD)/grt/5_1_grt.sdc $(CLUSTER_RESULTS)/; \
+		$(CLUSTER_ORFS) do-route do-finish do-gds; \
+		cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.sdc $(CLUSTER_RESULTS)/6_final.v \
+			$(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final/; \
+		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/final/stamp $(CLUSTER_ROUTE_INPUTS); \
 	fi
 
 # Every view and the LEF of a tile database with a built tree (CLUSTER_TILE_DB), so
 # that the cluster's tree can be balanced before the tile flow writes its routed
 # views. Use them with CLUSTER_TILE=$(CLUSTER_BUILD)/tile_cts.
-cluster-tile-views:
+cluster-tile-views: $(if $(filter build/nfa_tile/place/3_place.odb,$(CLUSTER_TILE_DB)),tile-place)
 	@$(CLUSTER_LOCK); \
 	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/tile_cts/stamp $(CLUSTER_BUILD)/tile_cts/nfa_tile_fast.lib $(CLUSTER_VIEW_INPUTS); then \
 		echo "cluster-tile-views: up to date"; \
@@ -158,5 +186,5 @@ cluster-check-floorplan-bad: cluster-place
 		grep FAIL $(CLUSTER_BUILD)/bad/check.log; \
 	fi
 
-cluster-early: cluster-place cluster-tile-typical
-	signoff run signoff/nfa_cluster.toml --early $(CLUSTER_BUILD)/place/3_place.odb --out $(CLUSTER_BUILD)/early
+cluster-early: cluster-place
+	signoff run signoff/nfa_cluster.toml -D tile=$(CLUSTER_TILE) --early $(CLUSTER_BUILD)/place/3_place.odb --out $(CLUSTER_BUILD)/early

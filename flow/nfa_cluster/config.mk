@@ -18,10 +18,17 @@ export SYNTH_HDL_FRONTEND = slang
 # shift paths get hold repair; the functional SDC holds it low everywhere else
 export NFA_SCAN_FREE = 1
 
-# tile abstract
+# tile views
+# the tile's layout is merged into the GDS once the tile flow has written it
 TILE_ABSTRACT ?= $(CLUSTER_ROOT)/build/nfa_tile/abstract
+TILE_GDS      ?= $(CLUSTER_ROOT)/build/nfa_tile/final/6_final.gds
 export ADDITIONAL_LEFS = $(TILE_ABSTRACT)/nfa_tile.lef
 export ADDITIONAL_LIBS = $(TILE_ABSTRACT)/nfa_tile_slow.lib
+ifneq ($(wildcard $(TILE_GDS)),)
+export ADDITIONAL_GDS = $(TILE_GDS)
+else
+export GDS_ALLOW_EMPTY = nfa_tile
+endif
 
 # corners for repair and reports, the tile's view with each
 export CORNERS        = slow fast
@@ -55,7 +62,9 @@ export MACRO_ROWS_HALO_Y  = 0.54
 
 # routing layers
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets stay on M5 to M7, out of the spine's crowded lower layers. On M2 to
+# M4 the routed tree spread 152 ps against 71 ps at the tree's own estimate.
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # placement
@@ -94,3 +103,9 @@ export PRE_CTS_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/pre_cts.tcl
 export POST_CTS_TCL = $(CLUSTER_ROOT)/flow/nfa_cluster/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLUSTER_TILE_LATENCY
+
+# routing
+# the hook balances the clock tree again on the routed estimate and then repairs
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(CLUSTER_ROOT)/flow/nfa_cluster/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL    = $(CLUSTER_ROOT)/flow/nfa_cluster/final_report.tcl

@@ -1,7 +1,7 @@
-# The cluster writes the tile's views itself where the tile flow has none for
-# a corner or a stage: the typical view, which sign-off reads beside the slow
-# and fast ones, and a full set from a tile database with a built tree. One
-# corner a session, and no port driver, as in the tile flow's own views.
+# Views of a tile database at a stage where the tile flow writes none, such
+# as its clock tree, so that the cluster's tree can be balanced before the
+# tile is routed. One corner a session, and no port driver, as in the tile
+# flow's own views.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(TILE_CORNER)
 
