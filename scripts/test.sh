@@ -31,7 +31,9 @@ step() {
 ) &
 function_job=$!
 
-# flow through placement, floorplan checks, early sign-off
+# flow through placement, floorplan checks, early sign-off; the cluster reads
+# views of the placed tile, so that nothing here waits on the tile's routing
+export CLUSTER_TILE=build/nfa_cluster/tile_cts CLUSTER_TILE_TARGET=cluster-tile-views
 step tile_place make tile-place
 step tile_floorplan_check make tile-check-floorplan
 step tile_floorplan_check_bad make tile-check-floorplan-bad
