@@ -7,11 +7,6 @@ odb = "build/nfa_tile/final/6_final.odb"
 gds = "build/nfa_tile/final/6_final.gds"
 
 # port budgets, as derived in the constraints
-# sym_byte runs from the spine's byte register straight to the match SRAM addresses
-[[timing.port]]
-name = "sym_byte*"
-input_ns = [0.0, 0.95]
-
 # while shifting, the cluster runs each tile chain out to its own scan ports
 [[timing.port]]
 name = "scan_in*"
