@@ -567,6 +567,7 @@ def build_reload():
     p.ctrl(1, 0, 1)
     p.read(nm.STATUS_ADDR)
     p.configure(1, new.config, marks)
+    p.write(nm.tile_address(1, 0x10), 0)
     p.ctrl(1, 1, 1)
     p.read(nm.STATUS_ADDR)
     p.read(nm.CTRL_BASE + 4)

@@ -375,6 +375,8 @@ class Cluster:
         if word < 0x80:
             if word_bits(word) is None:
                 return False, 0
+            if not config.written[word]:
+                raise ValueError("read of configuration word 0x%02x of tile %d, never written" % (word, tile))
             return True, config.words[word]
         if MATCH_FIRST <= word <= MATCH_LAST:
             if self.enable[tile] or self.applied[tile]:

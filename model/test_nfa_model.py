@@ -190,6 +190,13 @@ class ClusterCase(unittest.TestCase):
         cluster.beat(0, ord("q"), 0x01, 1)
         self.assertEqual(states(cluster.take_records()[0]), [])
 
+    def test_unwritten_word_read(self):
+        cluster = nm.Cluster()
+        cluster.apb_write(nm.tile_address(2, 0x11), 9)
+        self.assertEqual(cluster.apb_read(nm.tile_address(2, 0x11)), (True, 9))
+        with self.assertRaises(ValueError):
+            cluster.apb_read(nm.tile_address(2, 0x10))
+
     def test_match_halves(self):
         cluster = nm.Cluster()
         word = nm.match_word(1, 0x41, 0)
