@@ -514,7 +514,81 @@ def build_elements():
                 text = background(p.rng, ELEMENT_ALPHABET, p.rng.randint(8, 40))
                 p.beats(s, text, counts=random_counts(p.rng, len(text)))
         p.settle()
+
+    for tile in range(nm.TILES):
+        p.ctrl(tile, 0, p.model.stream_of[tile])
+    sweep_crosspoints(p, 3, 1)
     return p
+
+
+# crosspoints
+
+# X_j starts one state a row, column j of row 0 and rotated by one a row, W_g
+# starts the source of line g alone, and every state matches the target symbol
+CROSS_ROW_SYMBOL = 0x40
+CROSS_LINE_SYMBOL = 0x98
+CROSS_TARGET = 0x61
+
+
+def cross_line_source(line):
+    return 16 * line + (3 * line + 5) % 16
+
+
+def crosspoint_rules(rng):
+    """Every row and global crosspoint enabled, every state started on the first byte and reporting."""
+    symbols = bytes([CROSS_ROW_SYMBOL + j for j in range(16)] + [CROSS_LINE_SYMBOL + g for g in range(8)]
+                    + [CROSS_TARGET])
+    rules = Rules(rng, symbols)
+    c = rules.config
+    for state in range(nm.STATES):
+        row, column = divmod(state, 16)
+        matched = {CROSS_ROW_SYMBOL + (column - row) % 16, CROSS_TARGET}
+        for line in range(nm.GLOBALS):
+            if cross_line_source(line) == state:
+                matched.add(CROSS_LINE_SYMBOL + line)
+        c.set_match(state, matched)
+        c.set_row_mask(state, 0xFFFF)
+        c.set_global_mask(state, 0xFF)
+        c.set_start(state, nm.START_FIRST)
+        c.set_report(state)
+    for line in range(nm.GLOBALS):
+        c.set_select(line, nm.SOURCE_NONE + 13 * line)
+    return rules, symbols
+
+
+def sweep_crosspoints(p, tile, stream):
+    """Each row and global crosspoint of one tile is the only way to its target on some byte.
+
+    Flows of two bytes: a first byte that starts one state in every row, then
+    the target, which every state of the row reports. With the lines selected,
+    a first byte that starts one line's source alone, then the target, which
+    every state reports through that line, and those of the source's row also
+    through the row. A second set of selects moves each line onto the source
+    in the next row, so that the first set's own rows are seen too.
+    """
+    rules, symbols = crosspoint_rules(p.rng)
+    elements = list(range(nm.WORD_COUNTER, nm.WORD_COUNTER + 4)) + list(range(nm.WORD_BOOLEAN, 0x80))
+    p.configure(tile, rules.config, symbols, extra_words=elements)
+
+    # every word read back while the write data carries noise, so that a word loaded by a read shows
+    for word in range(0x80):
+        if nm.word_bits(word) is not None:
+            p.read(nm.tile_address(tile, word), expect=True)
+    p.enable(tile, stream)
+    for j in range(16):
+        p.beats(stream, bytes([CROSS_ROW_SYMBOL + j, CROSS_TARGET]))
+    p.settle()
+
+    for shift in range(2):
+        p.ctrl(tile, 0, stream)
+        for line in range(nm.GLOBALS):
+            rules.config.set_select(line, cross_line_source((line + shift) % nm.GLOBALS))
+        for word in (nm.WORD_SELECT, nm.WORD_SELECT + 1):
+            p.write(nm.tile_address(tile, word), rules.config.words[word], expect=True)
+        p.enable(tile, stream)
+        for line in range(nm.GLOBALS):
+            p.beats(stream, bytes([CROSS_LINE_SYMBOL + (line + shift) % nm.GLOBALS, CROSS_TARGET]))
+        p.settle()
 
 
 # reload

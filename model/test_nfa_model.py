@@ -1,5 +1,7 @@
+import random
 import unittest
 
+import gen_cases
 import nfa_model as nm
 
 
@@ -137,6 +139,21 @@ class StateCase(unittest.TestCase):
         records = nm.run_bytes(config, b"azzaz")
         self.assertEqual(offsets(records), [1, 4])
         self.assertEqual(states(records), [100, 100])
+
+    def test_crosspoint_sweep(self):
+        rules, _ = gen_cases.crosspoint_rules(random.Random(1))
+        config = rules.config
+        all_symbols_written(config)
+        records = nm.run_bytes(config, bytes([gen_cases.CROSS_ROW_SYMBOL + 5, gen_cases.CROSS_TARGET]))
+        self.assertEqual(states(records)[:8], [16 * row + (5 + row) % 16 for row in range(8)])
+        self.assertEqual(states(records)[8:], list(range(nm.STATES)))
+        source = gen_cases.cross_line_source(2)
+        config.set_select(2, source)
+        records = nm.run_bytes(config, bytes([gen_cases.CROSS_LINE_SYMBOL + 2, gen_cases.CROSS_TARGET]))
+        self.assertEqual(states(records), [source] + list(range(nm.STATES)))
+        config.set_global_mask(70, 0xFF & ~(1 << 2))
+        records = nm.run_bytes(config, bytes([gen_cases.CROSS_LINE_SYMBOL + 2, gen_cases.CROSS_TARGET]))
+        self.assertNotIn(70, states(records)[1:])
 
 
 class ClusterCase(unittest.TestCase):
