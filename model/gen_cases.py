@@ -59,6 +59,7 @@ ACTION_APB_RESET = 19
 WINDOW_WORKLOAD = 0
 WINDOW_SINGLE_REPORTER = 1
 WINDOW_SHARED_REPORTERS = 2
+WINDOW_DISTURBED_REPORTER = 3
 
 CUT_NO_FLOOR = 0xFFFF
 
@@ -823,6 +824,19 @@ def build_report_rate():
     p.action(ACTION_WINDOW_STOP, WINDOW_SINGLE_REPORTER)
     p.settle()
 
+    # the same with one record of another tile in mid-window, which takes one
+    # merger slot from the tile, after which it must return to one record a cycle
+    p.enable(4, 1)
+    start = p.model.offset[0]
+    p.beats(0, b"b" * 1400)
+    p.beats(1, b"z" * 700 + b"b")
+    p.wait_bytes(0, start + 300)
+    p.action(ACTION_WINDOW_START)
+    p.wait_bytes(0, start + 1300)
+    p.action(ACTION_WINDOW_STOP, WINDOW_DISTURBED_REPORTER)
+    p.settle()
+    p.ctrl(4, 0, 1)
+
     # every tile reporting one record a byte while m_axis takes a beat every 15 cycles
     for tile in range(nm.TILES):
         if tile:
@@ -868,6 +882,16 @@ def build_report_rate():
         p.wait(600)
         p.action(ACTION_WINDOW_STOP, WINDOW_SHARED_REPORTERS | (flooded_stream << 8))
         p.settle()
+
+    # each tile alone, so that its receive buffer is popped in consecutive cycles
+    for tile in range(nm.TILES):
+        if p.model.enable[tile]:
+            p.ctrl(tile, 0, p.model.stream_of[tile])
+    for tile in range(nm.TILES):
+        p.enable(tile, tile % 2)
+        p.beats(tile % 2, b"a" + b"z" * 7)
+        p.settle()
+        p.ctrl(tile, 0, tile % 2)
     return p
 
 

@@ -552,6 +552,11 @@ module nfa_cluster_tb;
         if (rate0 != 1000) fail($sformatf("stream 0 takes %0d bytes per 1,000 cycles with one record a byte", rate0));
         if (records < 995) fail($sformatf("one tile delivers %0d records per 1,000 cycles", records));
       end
+      // one merger slot lost to another tile may cost a stall, but no lasting backlog
+      3: begin
+        if (rate0 < 980) fail($sformatf("stream 0 takes %0d bytes per 1,000 cycles after the tile lost a slot", rate0));
+        if (records < 980) fail($sformatf("one tile delivers %0d records per 1,000 cycles after it lost a slot", records));
+      end
       default: begin
         $display("FIGURE shared_records_per_kcycle %0d", records);
         $display("FIGURE stalled_stream_bytes_per_kcycle %0d", rate0);
