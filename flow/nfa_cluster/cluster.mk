@@ -147,7 +147,8 @@ cluster-route: cluster-grt
 		rm -f $(CLUSTER_BUILD)/final/stamp $(CLUSTER_BUILD)/final/6_final.odb $(CLUSTER_BUILD)/final/6_final.gds; \
 		mkdir -p $(CLUSTER_RESULTS) $(CLUSTER_BUILD)/final; \
 		cp $(CLUSTER_BUILD)/grt/5_1_grt.odb $(CLUSTER_BUILD)/grt/5_1_grt.sdc $(CLUSTER_RESULTS)/; \
-		$(CLUSTER_ORFS) do-route do-finish do-gds; \
+		$(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; \
+		$(CLUSTER_ORFS) do-finish do-gds; \
 		cp $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.sdc $(CLUSTER_RESULTS)/6_final.v \
 			$(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_BUILD)/final/; \
 		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/final/stamp $(CLUSTER_ROUTE_INPUTS); \
