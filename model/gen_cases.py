@@ -591,6 +591,26 @@ def sweep_crosspoints(p, tile, stream):
             p.beats(stream, bytes([CROSS_LINE_SYMBOL + (line + shift) % nm.GLOBALS, CROSS_TARGET]))
         p.settle()
 
+    # every select code of every line in the state groups: with the rows cut
+    # and each state on one line, a first byte starts one source a row, of
+    # which only one line's is selected, and that line's states report
+    p.ctrl(tile, 0, stream)
+    for state in range(nm.STATES):
+        rules.config.set_row_mask(state, 0)
+        rules.config.set_global_mask(state, 1 << (state % nm.GLOBALS))
+    for word in range(nm.WORD_ROW_MASK, nm.WORD_START):
+        p.write(nm.tile_address(tile, word), rules.config.words[word], expect=True)
+    for column in range(16):
+        p.ctrl(tile, 0, stream)
+        for line in range(nm.GLOBALS):
+            rules.config.set_select(line, 16 * ((line + column) % 8) + column)
+        for word in (nm.WORD_SELECT, nm.WORD_SELECT + 1):
+            p.write(nm.tile_address(tile, word), rules.config.words[word], expect=True)
+        p.enable(tile, stream)
+        for line in range(nm.GLOBALS):
+            p.beats(stream, bytes([CROSS_ROW_SYMBOL + (column - (line + column) % 8) % 16, CROSS_TARGET]))
+        p.settle()
+
 
 # reload
 
