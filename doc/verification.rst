@@ -102,7 +102,7 @@ The figures below are on the RTL, from these commands:
    * - check
      - result
    * - bench
-     - all ten runs pass, 374,000 core cycles and 40 s of processor time together
+     - all ten runs pass, 374,000 core cycles and 33 to 40 s of processor time together, as the shared machine was loaded
    * - ``stream_bytes_per_kcycle``
      - 2,000
    * - coverage
