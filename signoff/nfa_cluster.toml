@@ -129,3 +129,8 @@ reason = "bits 63 to 59 of a report beat are zero"
 what = "unread_input"
 names = ["apb_paddr[1]", "apb_paddr[0]"]
 reason = "APB addresses are word aligned, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes a transfer from apb_psel in its setup phase and ends it with apb_pready in the access phase, so apb_penable adds nothing it needs"

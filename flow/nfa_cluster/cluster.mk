@@ -7,7 +7,7 @@ CLUSTER_BUILD   := build/nfa_cluster
 CLUSTER_WORK    := $(CURDIR)/$(CLUSTER_BUILD)
 CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/nfa_cluster/base
 CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/nfa_cluster/base
-CLUSTER_THREADS := 4
+CLUSTER_THREADS := 8
 # The tile's views: by default the routed tile's, which make tile-abstract
 # builds. make test sets CLUSTER_TILE=$(CLUSTER_BUILD)/tile_cts and
 # CLUSTER_TILE_TARGET=cluster-tile-views, views of the placed tile, so that its

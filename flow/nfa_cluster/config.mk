@@ -79,8 +79,16 @@ export POST_DETAIL_PLACE_TCL  = $(CLUSTER_ROOT)/flow/nfa_cluster/place_report.tc
 export SCAN_CHAIN_LIMIT       = 2600
 
 # timing repair
-export HOLD_SLACK_MARGIN  = 5
+# hold is repaired to 10 ps, because the routed cluster of nfa_cluster_route_2
+# missed by up to 13.6 ps at sign-off after repair to 5 ps at global route
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 10
+
+# electrical repair
+# slew and capacitance are repaired to 20% under Liberty's limits, because long
+# spine nets reached 395 ps of slew once routed (limit 320 ps)
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # clock tree
 # The spine's tree is built from core_clk with LVT buffers, and the hooks feed
