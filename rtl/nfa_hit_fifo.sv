@@ -58,7 +58,22 @@ module nfa_hit_fifo #(
     end
   end
 
-  overflow: assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && count == $bits(count)'(DEPTH)));
-  underflow: assert property (@(posedge clk) disable iff (!reset_n) !(pop && empty));
+`ifndef SYNTHESIS
+  // The checks start once reset_n has been low for four cycles. Until the first
+  // reset has passed the synchronizers, the state and the ports are arbitrary,
+  // and for up to three cycles so is reset_n itself.
+  int unsigned reset_cycles = 0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+    if (reset_cycles >= 3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !(push && !pop && count == $bits(count)'(DEPTH)));
+  underflow: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !(pop && empty));
+`endif
 
 endmodule

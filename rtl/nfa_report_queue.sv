@@ -90,8 +90,23 @@ module nfa_report_queue (
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(write && full));
-  credit_overflow: assert property (@(posedge clk) disable iff (!reset_n) !(credit && credits == 3'(nfa_pkg::CREDITS)));
-  credit_underflow: assert property (@(posedge clk) disable iff (!reset_n) !(send && !credit_ok));
+`ifndef SYNTHESIS
+  // The checks start once reset_n has been low for four cycles. Until the first
+  // reset has passed the synchronizers, the state and the ports are arbitrary,
+  // and for up to three cycles so is reset_n itself.
+  int unsigned reset_cycles = 0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= reset_n ? 0 : reset_cycles + 1;
+    if (reset_cycles >= 3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !(write && full));
+  credit_overflow: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !(credit && credits == 3'(nfa_pkg::CREDITS)));
+  credit_underflow: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed) !(send && !credit_ok));
+`endif
 
 endmodule
