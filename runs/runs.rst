@@ -270,3 +270,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      -
      -
+   * - :doc:`nfa_tile_route_3`
+     - 2026-12-21
+     - 172da4b
+     - nfa_tile
+     - routed, GDS
+     - 0 (+184.5)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 5,521
+     - 25,476
