@@ -1,6 +1,6 @@
 # cluster flow targets
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-tile-views cluster-check-floorplan \
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-tile-views cluster-picture cluster-check-floorplan \
 	cluster-check-floorplan-bad cluster-early
 
 CLUSTER_BUILD   := build/nfa_cluster
@@ -172,6 +172,10 @@ cluster-tile-views: $(if $(filter build/nfa_tile/place/3_place.odb,$(CLUSTER_TIL
 		$(CLUSTER_STAMP) write $(CLUSTER_BUILD)/tile_cts/stamp $(CLUSTER_VIEW_INPUTS); \
 	fi
 
+# the routed cluster's picture in the documents
+cluster-picture: cluster-route
+	$(PYTHON_EXE) flow/common/picture.py $(CLUSTER_BUILD)/final/6_final.gds doc/images/nfa_cluster.png 1600 844
+
 cluster-check-floorplan: cluster-place
 	CLUSTER_DB=$(CLUSTER_BUILD)/place/3_place.odb $(CLUSTER_OPENROAD) scripts/check_cluster_floorplan.tcl
 
@@ -189,3 +193,51 @@ cluster-check-floorplan-bad: cluster-place
 
 cluster-early: cluster-place
 	signoff run signoff/nfa_cluster.toml -D tile=$(CLUSTER_TILE) --early $(CLUSTER_BUILD)/place/3_place.odb --out $(CLUSTER_BUILD)/early
+
+# ECO round on the routed cluster: clock pin slew, slew and capacitance, setup
+# and hold repaired on extracted parasitics, then an incremental route, fill,
+# and the final report and merged GDS of a FLOW_VARIANT of its own. Source and
+# destination can point elsewhere, and CLUSTER_ECO_SPEF at a folder of sign-off
+# SPEF (SS, TT, FF) that replaces the first extraction.
+.PHONY: cluster-eco
+CLUSTER_ECO_SOURCE  ?= $(CLUSTER_BUILD)/final
+CLUSTER_ECO_OUT     ?= $(CLUSTER_BUILD)/eco
+CLUSTER_ECO_SPEF    ?=
+CLUSTER_ECO_THREADS := 4
+CLUSTER_ECO_WORK     = $(CURDIR)/$(CLUSTER_ECO_OUT)/work
+CLUSTER_ECO_RESULTS  = $(CLUSTER_ECO_WORK)/results/asap7/nfa_cluster/eco
+CLUSTER_ECO_REPORTS  = $(CLUSTER_ECO_WORK)/reports/asap7/nfa_cluster/eco
+CLUSTER_ECO_INPUTS   = $(CLUSTER_ECO_SOURCE)/6_final.odb constraints/nfa_cluster.func.sdc \
+	flow/nfa_cluster/config.mk flow/nfa_cluster/eco.tcl flow/nfa_cluster/timing_report.tcl \
+	flow/nfa_cluster/final_report.tcl flow/common/asap7_libs.tcl \
+	$(foreach corner,slow typical fast,$(CLUSTER_TILE)/nfa_tile_$(corner).lib) $(CLUSTER_TILE)/nfa_tile.lef \
+	$(wildcard $(TILE_GDS)) $(if $(CLUSTER_ECO_SPEF),$(foreach kit,SS TT FF,$(CLUSTER_ECO_SPEF)/$(kit).spef))
+CLUSTER_ECO_STAMP = STAMP_SETTINGS='$(CLUSTER_DONT_USE) threads $(CLUSTER_ECO_THREADS) $(shell openroad -version)' \
+	flow/common/stamp.sh
+
+CLUSTER_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/nfa_cluster/config.mk \
+	WORK_HOME=$(CLUSTER_ECO_WORK) \
+	FLOW_VARIANT=eco \
+	TILE_ABSTRACT=$(CURDIR)/$(CLUSTER_TILE) \
+	NUM_CORES=$(CLUSTER_ECO_THREADS) \
+	TILE_GDS=$(CURDIR)/$(TILE_GDS) \
+	DONT_USE_CELLS='$(CLUSTER_DONT_USE)' \
+	CLUSTER_ECO_SOURCE=$(abspath $(CLUSTER_ECO_SOURCE)) \
+	CLUSTER_ECO_SPEF=$(if $(CLUSTER_ECO_SPEF),$(abspath $(CLUSTER_ECO_SPEF)))
+
+# the main flow's route is a prerequisite only when the ECO starts from it
+cluster-eco: $(if $(filter $(CLUSTER_BUILD)/final,$(CLUSTER_ECO_SOURCE)),cluster-route)
+	@mkdir -p $(CLUSTER_ECO_OUT); exec 9>$(CLUSTER_ECO_OUT)/lock; flock 9; \
+	if $(CLUSTER_ECO_STAMP) check $(CLUSTER_ECO_OUT)/stamp $(CLUSTER_ECO_OUT)/6_final.gds $(CLUSTER_ECO_INPUTS); then \
+		echo "cluster-eco: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -rf $(CLUSTER_ECO_OUT)/stamp $(CLUSTER_ECO_OUT)/6_final.* $(CLUSTER_ECO_WORK); \
+		$(CLUSTER_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/nfa_cluster/eco.tcl RUN_LOG_NAME_STEM=6_eco; \
+		$(CLUSTER_ECO_ORFS) do-6_report do-gds; \
+		cp $(CLUSTER_ECO_RESULTS)/6_final.odb $(CLUSTER_ECO_RESULTS)/6_final.sdc $(CLUSTER_ECO_RESULTS)/6_final.v \
+			$(CLUSTER_ECO_RESULTS)/6_final.spef $(CLUSTER_ECO_RESULTS)/6_final.gds \
+			$(CLUSTER_ECO_REPORTS)/6_eco_before.rpt $(CLUSTER_ECO_REPORTS)/6_eco_after.rpt $(CLUSTER_ECO_OUT)/; \
+		$(CLUSTER_ECO_STAMP) write $(CLUSTER_ECO_OUT)/stamp $(CLUSTER_ECO_INPUTS); \
+	fi

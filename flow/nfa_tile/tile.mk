@@ -143,7 +143,7 @@ tile-abstract: tile-views
 
 # the layout picture in the documents
 tile-picture: tile-route
-	$(PYTHON_EXE) flow/nfa_tile/picture.py $(TILE_BUILD)/final/6_final.gds doc/images/nfa_tile.png
+	$(PYTHON_EXE) flow/common/picture.py $(TILE_BUILD)/final/6_final.gds doc/images/nfa_tile.png
 
 tile-check-floorplan: tile-place
 	TILE_DB=$(TILE_BUILD)/place/3_place.odb $(TILE_OPENROAD) scripts/check_tile_floorplan.tcl
