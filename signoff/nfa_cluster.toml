@@ -8,10 +8,15 @@ patience = 4
 tile = "build/nfa_tile/abstract"
 tile_gds = "build/nfa_tile/final/6_final.gds"
 
+# the cluster after its ECO round; -D cluster_odb=... and -D cluster_gds=...
+# judge another database, such as a trial ECO
+cluster_odb = "build/nfa_cluster/eco/6_final.odb"
+cluster_gds = "build/nfa_cluster/eco/6_final.gds"
+
 [files]
 synth = "build/nfa_cluster/synth/1_2_yosys.v"
-odb = "build/nfa_cluster/final/6_final.odb"
-gds = "build/nfa_cluster/final/6_final.gds"
+odb = "$cluster_odb"
+gds = "$cluster_gds"
 
 [[mode]]
 name = "func"
