@@ -162,3 +162,49 @@ tile-check-floorplan-bad: tile-place
 
 tile-early: tile-place
 	signoff run -j $(TILE_THREADS) signoff/nfa_tile.toml --early $(TILE_BUILD)/place/3_place.odb --out $(TILE_BUILD)/early
+
+# ECO round on the routed tile: clock pin slew, slew and capacitance, setup and
+# hold repaired on extracted parasitics, then an incremental route, fill, the
+# final report and GDS of a FLOW_VARIANT of its own, and the tile's clock
+# checks. Source and destination can point elsewhere, and TILE_ECO_SPEF at a
+# folder of sign-off SPEF (SS, TT, FF) that replaces the first extraction.
+.PHONY: tile-eco
+TILE_ECO_SOURCE  ?= $(TILE_BUILD)/final
+TILE_ECO_OUT     ?= $(TILE_BUILD)/eco
+TILE_ECO_SPEF    ?=
+TILE_ECO_THREADS := 4
+TILE_ECO_WORK     = $(CURDIR)/$(TILE_ECO_OUT)/work
+TILE_ECO_RESULTS  = $(TILE_ECO_WORK)/results/asap7/nfa_tile/eco
+TILE_ECO_REPORTS  = $(TILE_ECO_WORK)/reports/asap7/nfa_tile/eco
+TILE_ECO_INPUTS   = $(TILE_ECO_SOURCE)/6_final.odb constraints/nfa_tile.func.sdc flow/nfa_tile/config.mk \
+	flow/nfa_tile/eco.tcl flow/nfa_tile/pre_global_route.tcl flow/nfa_tile/clock_checks.tcl flow/common/asap7_libs.tcl \
+	$(if $(TILE_ECO_SPEF),$(foreach kit,SS TT FF,$(TILE_ECO_SPEF)/$(kit).spef))
+TILE_ECO_STAMP = STAMP_SETTINGS='$(TILE_DONT_USE) threads $(TILE_ECO_THREADS) $(shell openroad -version)' \
+	flow/common/stamp.sh
+
+TILE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/nfa_tile/config.mk \
+	WORK_HOME=$(TILE_ECO_WORK) \
+	FLOW_VARIANT=eco \
+	NUM_CORES=$(TILE_ECO_THREADS) \
+	DONT_USE_CELLS='$(TILE_DONT_USE)' \
+	TILE_ECO_SOURCE=$(abspath $(TILE_ECO_SOURCE)) \
+	TILE_ECO_SPEF=$(if $(TILE_ECO_SPEF),$(abspath $(TILE_ECO_SPEF)))
+
+# the tile flow's route is a prerequisite only when the ECO starts from it
+tile-eco: $(if $(filter $(TILE_BUILD)/final,$(TILE_ECO_SOURCE)),tile-route)
+	@mkdir -p $(TILE_ECO_OUT); exec 9>$(TILE_ECO_OUT)/lock; flock 9; \
+	if $(TILE_ECO_STAMP) check $(TILE_ECO_OUT)/stamp $(TILE_ECO_OUT)/6_final.gds $(TILE_ECO_INPUTS); then \
+		echo "tile-eco: up to date"; \
+	else \
+		set -eo pipefail; \
+		rm -rf $(TILE_ECO_OUT)/stamp $(TILE_ECO_OUT)/6_final.* $(TILE_ECO_WORK); \
+		$(TILE_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/nfa_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco; \
+		$(TILE_ECO_ORFS) do-6_report do-gds; \
+		TILE_DB=$(TILE_ECO_RESULTS)/6_final.odb TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef TILE_REPORT=$(TILE_ECO_OUT)/timing.rpt \
+			openroad -no_init -no_splash -threads $(TILE_ECO_THREADS) -exit flow/nfa_tile/clock_checks.tcl 2>&1 \
+			| tee $(TILE_ECO_OUT)/checks.log; \
+		for suffix in odb gds v sdc spef; do cp $(TILE_ECO_RESULTS)/6_final.$$suffix $(TILE_ECO_OUT)/; done; \
+		cp $(TILE_ECO_REPORTS)/6_eco_before.rpt $(TILE_ECO_REPORTS)/6_eco_after.rpt $(TILE_ECO_OUT)/; \
+		$(TILE_ECO_STAMP) write $(TILE_ECO_OUT)/stamp $(TILE_ECO_INPUTS); \
+	fi

@@ -1,0 +1,242 @@
+set platform $::env(PLATFORM_DIR)
+set source $::env(TILE_ECO_SOURCE)
+set root [file normalize [file join [file dirname [info script]] ../..]]
+source $root/flow/common/asap7_libs.tcl
+
+# libraries
+# The typical corner is loaded as well, because sign-off holds the clock pins'
+# slew at typical and times hold there too.
+source $platform/liberty_suppressions.tcl
+define_corners slow typical fast
+foreach {corner kit} {slow SS typical TT fast FF} {
+  foreach lib [asap7_libs $kit] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $source/6_final.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform bars the HB delay cells along with every other *xp* cell. Hold
+# repair may use them, as one replaces two or three buffers on a short path.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# parasitics
+# The technology LEF gives the cuts no resistance, so they take the platform's
+# values before any extraction.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+proc eco_extract {path} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $path
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $path
+  }
+}
+
+# A sign-off run's SPEF (TILE_ECO_SPEF, a folder with SS, TT and FF) can
+# stand in for extraction, so that repair starts from the figures that failed.
+if {$::env(TILE_ECO_SPEF) ne ""} {
+  foreach {corner kit} {slow SS typical TT fast FF} {
+    read_spef -corner $corner $::env(TILE_ECO_SPEF)/$kit.spef
+  }
+} else {
+  eco_extract $::env(RESULTS_DIR)/6_eco_source.spef
+}
+
+# Nets that repair adds or changes are estimated from placement, and every other
+# net keeps its SPEF. Without a source the resizer timed new nets with no wire
+# (EST-0027), and its buffers left routed slews of up to 888 ps in
+# nfa_cluster_eco_1. estimate_parasitics would replace the SPEF, and a SPEF read
+# over an estimate stops repair with EST-0104.
+est::set_parasitics_src placement
+
+# The constraints are read again once the parasitics are in, so that the port
+# budgets count from this layout's mean clock arrival. The source's written
+# SDC keeps the reference pins of the clock tree stage.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+
+# reports
+# sign-off's limit on clock pin slew at typical is 60 ps
+set clock_slew_limit 57.0
+
+proc eco_slow_clock_pins {limit} {
+  set scene [sta::find_scene typical]
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [tcl::mathfunc::max [$vertex slew_scenes_string rise $scene max 0 3] \
+                [$vertex slew_scenes_string fall $scene max 0 3]]
+    if {$slew > $limit} {
+      lappend found [list $pin $slew]
+    }
+  }
+  return $found
+}
+
+proc eco_report {path limit} {
+  set channel [open $path w]
+  foreach corner {slow typical fast} {
+    set scene [sta::find_scene $corner]
+    puts $channel [format "%s setup wns %s tns %s, hold wns %s tns %s ps" $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
+  }
+  foreach entry [eco_slow_clock_pins $limit] {
+    lassign $entry pin slew
+    puts $channel [format "clock pin %s slew %.1f ps at typical" [get_full_name $pin] $slew]
+  }
+  close $channel
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $path
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format end >> $path
+  report_check_types -max_slew -max_capacitance -violators >> $path
+}
+
+eco_report $::env(REPORTS_DIR)/6_eco_before.rpt $clock_slew_limit
+
+# room for the changes
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $root/flow/nfa_tile/pre_global_route.tcl
+global_route -start_incremental
+
+# instances and connections before the changes
+set placed {}
+set connections {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connections [$net getName] [eco_net_pins $net]
+  }
+}
+
+# clock drivers
+# A clock pin over the limit gets the next larger tree buffer on its driver.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set resized {}
+foreach entry [eco_slow_clock_pins $clock_slew_limit] {
+  set pin [lindex $entry 0]
+  set inst ""
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq ""} {
+    puts "clock pin [get_full_name $pin]: driven from a port"
+    continue
+  }
+  set name [$inst getName]
+  if {$name in $resized} {
+    continue
+  }
+  set index [lsearch -exact $tree_buffers [[$inst getMaster] getName]]
+  if {$index < 0 || $index == [llength $tree_buffers] - 1} {
+    puts "clock pin [get_full_name $pin]: driver $name ([[$inst getMaster] getName]) has no larger tree buffer"
+    continue
+  }
+  replace_cell $name [lindex $tree_buffers [expr {$index + 1}]]
+  lappend resized $name
+}
+puts "clock drivers resized: $resized"
+
+# slew, capacitance, setup and hold
+# Margins are small, because only new nets rest on estimates. Hold keeps 8 ps,
+# as the fast corner lost 4.5 ps of a 5 ps margin to routing in nfa_cluster_eco_1.
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net whose pins changed or moved are destroyed, so that
+# the detailed router routes them again from the new guides.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]
+      || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set changed $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [eco_net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "instances new, resized or moved: [dict size $changed]; nets rerouted: $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# route
+set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+  close $channel
+}
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  error "detailed route left $violations violations, see $drc_report"
+}
+if {![design_is_routed]} {
+  write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+  error "unrouted nets after the ECO route"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+eco_extract $::env(RESULTS_DIR)/6_eco.spef
+eco_report $::env(REPORTS_DIR)/6_eco_after.rpt $clock_slew_limit
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
