@@ -232,10 +232,25 @@ module nfa_config_engine (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once reset has been high for four cycles. Until the first
+  // reset has passed the synchronizers, the state and the ports are arbitrary,
+  // and for up to three cycles so is reset itself.
+  int unsigned reset_cycles = 0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (config_ack == '0 || state == WAIT);
     end
   end
+`endif
 
 endmodule

@@ -202,11 +202,26 @@ module nfa_report_merger (
 
   assign report_hold = held_cycles[4];
 
+`ifndef SYNTHESIS
+  // The checks start once reset has been high for four cycles. Until the first
+  // reset has passed the synchronizers, the state and the ports are arbitrary,
+  // and for up to three cycles so is reset itself.
+  int unsigned reset_cycles = 0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (in_flight <= 3'd4);
       assert (!(queue_push && queue_count == 2'd3 && !queue_pop));
     end
   end
+`endif
 
 endmodule

@@ -68,11 +68,26 @@ module nfa_rx_buffer (
   assign record = entry[popped_index];
   assign ready = count != '0;
 
+`ifndef SYNTHESIS
+  // The checks start once reset has been high for four cycles. Until the first
+  // reset has passed the synchronizers, the state and the ports are arbitrary,
+  // and for up to three cycles so is reset itself.
+  int unsigned reset_cycles = 0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(rpt_valid && count == (INDEX_BITS+1)'(DEPTH)));
       assert (!(pop && count == '0));
     end
   end
+`endif
 
 endmodule

@@ -148,13 +148,28 @@ module nfa_stream_serializer (
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once reset has been high for four cycles. Until the first
+  // reset has passed the synchronizers, the state and the ports are arbitrary,
+  // and for up to three cycles so is reset itself.
+  int unsigned reset_cycles = 0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    reset_cycles <= reset ? reset_cycles + 1 : 0;
+    if (reset_cycles >= 3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset && s_axis_tvalid) begin
+    if (!reset && checks_armed && s_axis_tvalid) begin
       assert ((s_axis_tkeep & (s_axis_tkeep + 8'd1)) == 8'd0);
     end
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(accept && count == 2'd2));
     end
   end
+`endif
 
 endmodule
