@@ -282,3 +282,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      - 5,521
      - 25,476
+   * - :doc:`nfa_tile_signoff_2`
+     - 2026-12-21
+     - 89f1ffc
+     - nfa_tile
+     - sign-off (failed: gatesim)
+     - 0 (+184.5)
+     - 0
+     - +7.2
+     -
+     - 0
+     - 5,488
+     - 25,478
