@@ -50,6 +50,13 @@ if {$::env(CLUSTER_ECO_SPEF) ne ""} {
   eco_extract $::env(RESULTS_DIR)/6_eco_source.spef
 }
 
+# Nets that repair adds or changes are estimated from placement, and every other
+# net keeps its SPEF. Without a source the resizer timed new nets with no wire
+# (EST-0027), and its buffers left routed slews of up to 888 ps in
+# nfa_cluster_eco_1. estimate_parasitics would replace the SPEF, and a SPEF read
+# over an estimate stops repair with EST-0104.
+est::set_parasitics_src placement
+
 # The constraints are read again once the parasitics are in, so that the port
 # budgets count from this layout's mean clock arrival. The source's written
 # SDC keeps the reference pins of global routing, up to 10 ps off.
@@ -143,11 +150,11 @@ foreach entry [eco_slow_clock_pins $clock_slew_limit] {
 puts "clock drivers resized: $resized"
 
 # slew, capacitance, setup and hold
-# Margins are small here, because the parasitics are extracted from the routed
-# layout and only new nets rest on the global route.
+# Margins are small, because only new nets rest on estimates. Hold keeps 8 ps,
+# as the fast corner lost 4.5 ps of a 5 ps margin to routing in nfa_cluster_eco_1.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 
 # legalize new and resized cells only
 set locked {}
