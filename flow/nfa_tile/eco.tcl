@@ -155,9 +155,10 @@ foreach entry [eco_slow_clock_pins $clock_slew_limit] {
 puts "clock drivers resized: $resized"
 
 # slew, capacitance, setup and hold
-# Margins are small, because only new nets rest on estimates. Hold keeps 8 ps,
-# as the fast corner lost 4.5 ps of a 5 ps margin to routing in nfa_cluster_eco_1.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+# Margins are small, because only new nets rest on estimates. Slew keeps 10%,
+# as 4 of the nets repaired at 5% in nfa_cluster_eco_1 came out up to 6 ps over
+# once routed, and hold keeps 8 ps, as the fast corner lost 4.5 ps of 5 there.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
@@ -234,9 +235,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-eco_extract $::env(RESULTS_DIR)/6_eco.spef
-eco_report $::env(REPORTS_DIR)/6_eco_after.rpt $clock_slew_limit
-
+# The database is written ahead of the extraction, which drops the router's
+# patches. Written after it in nfa_cluster_eco_1, it failed sign-off's routing
+# check with 7,234 minimum area markers on M2 alone.
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+eco_extract $::env(RESULTS_DIR)/6_eco.spef
+eco_report $::env(REPORTS_DIR)/6_eco_after.rpt $clock_slew_limit
