@@ -294,3 +294,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      - 5,488
      - 25,478
+   * - :doc:`nfa_cluster_eco_1`
+     - 2026-12-21
+     - 1dd2b4a
+     - nfa_cluster
+     - ECO, routed, GDS (sign-off routing and slew failed)
+     - 0 (+7.4)
+     - 0
+     - +2.4 (FF)
+     -
+     - 12,293 (sign-off)
+     - 2,033
+     - 13,371
