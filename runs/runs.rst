@@ -306,3 +306,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 12,293 (sign-off)
      - 2,033
      - 13,371
+   * - :doc:`nfa_cluster_route_2`
+     - 2026-12-21
+     - ae98f16
+     - nfa_cluster
+     - routed, GDS, sign-off (failed)
+     - -6.2
+     - -11.1
+     - -13.6
+     - 0
+     - 0
+     - 76,823
+     - 13,010
