@@ -318,3 +318,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      - 76,823
      - 13,010
+   * - :doc:`nfa_tile_signoff_3`
+     - 2026-12-21
+     - a37cf65
+     - nfa_tile
+     - sign-off (SIGNOFF PASS)
+     - 0 (+184.5)
+     - 0
+     - +7.2
+     -
+     - 0
+     - 5,488
+     - 25,478
