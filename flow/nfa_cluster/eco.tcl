@@ -47,7 +47,14 @@ if {$::env(CLUSTER_ECO_SPEF) ne ""} {
     read_spef -corner $corner $::env(CLUSTER_ECO_SPEF)/$kit.spef
   }
 } else {
-  eco_extract $::env(RESULTS_DIR)/6_eco_source.spef
+  set spef $::env(RESULTS_DIR)/6_eco_source.spef
+  set ::env(ECO_EXTRACT_DB) $source/6_final.odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit $::env(CLUSTER_ROOT)/flow/nfa_cluster/eco_extract.tcl \
+    >$::env(RESULTS_DIR)/6_eco_source_spef.log 2>@1
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Nets that repair adds or changes are estimated from placement, and every other
