@@ -762,3 +762,30 @@ Sizing
 The first synthesis at 128 states (run ``nfa_tile_synth_1``) gives 23,876 standard cells, 5,498 of them flip-flops, and the latest placement (run ``nfa_tile_place_3``) 22,784 before the clock tree and hold repair add to it. 128 therefore comes nearest to 26,000, and ``STATES`` stays at 128. At 112 the configuration, the state logic and the hit FIFO would shrink by about an eighth, leaving the tile near 20,000 cells.
 
 The tile is therefore about 10% under the estimate at the largest ``STATES`` the SRAMs allow, and no logic is added to close the gap. The planned size is corrected to about 23,300 tile cells as placed before the clock tree (run ``nfa_tile_place_4``), about 10,100 top cells (run ``nfa_cluster_place_2``), and about 197,000 cells for the cluster. Clock tree and hold buffers will add to these, and the figures are renewed from the routed runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a37cf65. The routed runs of both levels (``nfa_tile_route_3`` and ``nfa_cluster_route_3``) are built from the RTL of commits 172da4b and 89f1ffc, which differs from the frozen RTL only in simulation checks that synthesis does not read, so their netlists stand for the frozen RTL. A later RTL change needs a reason from a report, a review finding or a failing test, and that reason is recorded with the change in its commit and in ``runs/``.
+
+The outlines below are held from the freeze on. A change to either needs the same kind of reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - outline
+     - width (um)
+     - height (um)
+   * - die (``nfa_cluster``)
+     - 393.120
+     - 207.360
+   * - tile (``nfa_tile``)
+     - 96.768
+     - 96.660
+   * - tile core
+     - 96.768
+     - 96.120, from y = 0.270
+   * - spine
+     - 393.120
+     - 14.040, from y = 96.660

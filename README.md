@@ -2,35 +2,50 @@
 
 Ashlar-NFA is an eight-tile NFA pattern-matching cluster for a security offload chip, built in ASAP7 at 800 MHz. Two 64-bit AXI4-Stream inputs are serialized to one byte a cycle each and broadcast to eight tiles. Each tile holds 128 automaton states with their match columns in two 256x64 SRAMs, a routing crossbar, eight global lines, four counters and eight boolean elements, and queues its reports in a 64x28 SRAM. Reports are merged onto one 64-bit AXI4-Stream output, and rules are loaded over APB3. The tile (`nfa_tile`) is hardened once and placed eight times around a spine of top logic (`nfa_cluster`).
 
-![placed tile](doc/images/tile_placed.png)
+![routed cluster](doc/images/nfa_cluster.png)
 
-The placed tile (run `nfa_tile_place_4`, rendered by `scripts/layout_image.py`): match SRAMs flush with the west and east edges, the report SRAM at the spine (south) edge.
+The routed cluster (run `nfa_cluster_route_3`, drawn by `make cluster-picture` from its merged GDS, M2 to M7): eight tiles in two rows of four around the spine, the spine's M6 along its length, and the stream and report wires on M7 over the middle tiles. The white rectangles are the SRAMs, which the kit gives no layout.
+
+![routed tile](doc/images/nfa_tile.png)
+
+The routed tile (run `nfa_tile_route_3`, `flow/common/picture.py`, M2 to M5): the match SRAMs at the west and east ends of the spine edge (south) and the report SRAM between them.
 
 ## Status
 
-The design is not signed off. The trial netlist is complete: both levels are placed at full size with every unit and all 24 SRAMs, and placed timing at the slow corner meets the period. The first full pass has begun: scan chains are stitched at both levels, and both clock trees are built and meet their budgets on placement parasitics. Routing, GDS, the hand-off views and the full sign-off run are open.
+The tile is signed off: `signoff run signoff/nfa_tile.toml` ends in SIGNOFF PASS on the routed tile (run `nfa_tile_signoff_3`). The cluster is routed with its merged GDS and is not signed off. Its first full sign-off (`nfa_cluster_route_2`, on the views of an earlier tile) failed on a few picoseconds of slack, slew and clock slew, which the cluster's ECO stage (`make cluster-eco`) repairs, and the flat clock check misses the insertion and skew bars by 10 and 5 ps. The RTL is frozen at commit a37cf65 (doc/plan.rst, RTL freeze).
 
 | target | bar | measured | run |
 |---|---|---|---|
-| period, slow corner, 5% OCV, 38 ps uncertainty | 1.25 ns | placed, ideal clocks: tile worst slack +97.6 ps, cluster +93.9 ps. After the trees: tile -0.3 ps (on `sym_byte`), cluster +39.3 ps | `nfa_tile_place_4`, `nfa_cluster_place_2`, `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
-| hold, fast corner | met | tile -3.7 ps (on `sym_byte`), cluster +5.0 ps, placement parasitics | `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
+| period, SS, 5% OCV, 38 ps uncertainty | 1.25 ns | tile setup +184.5 ps; cluster top +72.7 ps after the tree, -1.3 ps on one output before its ECO; flat +1.3 ps | `nfa_tile_signoff_3`, `nfa_cluster_route_3` |
+| hold, every corner | met | tile +7.2 ps (FF); cluster top -14.3 ps (SS) and -10.0 ps (FF) on scan inputs before its ECO, the same flat | `nfa_tile_signoff_3`, `nfa_cluster_route_3` |
+| clock insertion, cluster port to any flop or SRAM clock pin (flat) | at most 600 ps | 609.8 ps (miss) | `nfa_cluster_route_3` |
+| skew, core domain (flat) | at most 100 ps | 105.3 ps (miss) | `nfa_cluster_route_3` |
+| skew within a tile (flat) | at most 80 ps | 48.0 ps in each tile | `nfa_cluster_route_3` |
+| tile clock | about 250 ps from the pin, flops within 60 ps, SRAMs within 20 ps of the mean | flop mean 274.5 ps from the tree, spread 48.0 ps, SRAMs -6.9 to -1.7 ps | `nfa_tile_route_3` |
 | throughput | 2,000 bytes per 1,000 cycles | 2,000 | bench `test=workload` |
-| tile cells as placed | about 26,000 | 23,298 placed, 25,229 with the tree and hold buffers | `nfa_tile_place_4`, `nfa_tile_cts_2` |
-| top cells as placed | about 10,000 | 10,087 | `nfa_cluster_place_2` |
-| cluster cells as placed | about 218,000 | about 196,500 placed (8 x 23,298 + 10,087) | both |
+| cells as placed | about 218,000 | 217,985 (8 x 25,478 tile cells and 14,161 top cells, routed) | `nfa_tile_signoff_3`, `nfa_cluster_route_3` |
 | SRAMs | 24 | 24 | both |
-| tile utilization | 56% | 56.6% placed, 59.1% with the tree | `nfa_tile_place_4`, `nfa_tile_cts_2` |
+| tile utilization | 56% | 56.6% placed, 59.4% routed | `nfa_tile_place_4`, `nfa_tile_signoff_3` |
 | channels between tiles | at most 10 um | 2.016 um | `nfa_cluster_place_2` |
-| SLVT cells | at most 25% | tile 8.1%, top 7.0% | both |
-| clock insertion, cluster port to any sink | at most 600 ps | estimate about 500 ps (tile pins 202 ps, spine flops 429 to 501 ps, tile flops about 455 ps), placement parasitics | `nfa_cluster_cts_2` |
-| skew | 100 ps core domain, 80 ps in a tile | tile 52.6 ps with its SRAM clock pins; core domain estimate 77 ps | `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
-| hold buffers | under 8% of cell area | tile 67 um2 of 5,497 um2 (1.2%); top 471 buffers | `nfa_tile_cts_3`, `nfa_cluster_cts_2` |
-| static IR drop | 1.0% tile, 2.0% top | not run yet | |
-| bench, coverage, mutants | pass | 10 runs pass; 98.8% lines, 99.1% branches; mutants 27 of 30 and 17 of 20 | `signoff run --only design,bench,coverage,mutants` |
+| SLVT share of cells | at most 25% | tile 7.9%, top 5.4%, cluster 7.7% | `make check-vt-share` on the routed databases |
+| hold buffers, share of cell area | under 8% | tile 2.08%, top 6.77% | `make check-hold-buffers` on the routed databases |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.58%, top 0.58% | `nfa_tile_signoff_3`, `nfa_cluster_route_2` |
+| DRC, LVS | clean | tile 0 and pass; cluster 0 (168 of 840 windows) and pass | `nfa_tile_signoff_3`, `nfa_cluster_route_2` |
+| coverage | 90% of lines and branches | cluster 98.4% and 98.2%, tile 100% and 100% | `nfa_tile_signoff_3`, doc/verification.rst |
+| mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 20 of 20; tile 29 of 30 and 20 of 20 | doc/verification.rst, `nfa_tile_signoff_3` |
+| scan | 4 chains a tile, none over 2,600 flops | tile 4 x 1,375; top chains 32 to 35 (914 to 92 flops); shift simulation passes through all 36 chains | `make check-scan-shift-cluster` on `nfa_cluster_route_2`'s placement |
 
-Figures come from the runs named, recorded in `runs/`. The placed figures rebuild from commit b57e0a6 with `make tile-place cluster-place`, which CI ran clean at 94b07a8. Runs marked draft in `runs/runs.rst` (the clock trees and routes after `nfa_tile_cts_3`) used flow changes that are not all committed yet, so their figures are the record of those runs and do not yet rebuild from this checkout. The SRAMs have typical-only views, and the cluster's tree was balanced against an unfinished tile tree, so every clock and timing figure above is an estimate until both levels are routed. Global routing of the cluster showed the clock nets moving 38 to 176 ps later than on placement parasitics (`nfa_cluster_route_1`), and the tile's first detailed route stopped on unreachable SRAM pins (`nfa_tile_route_1`). Both causes are found and their fixes are in the flow; the runs that prove them are open.
+Figures come from the runs named, recorded in `runs/` with the tool's own lines. The layout of both levels rebuilds with `make signoff` from this checkout: the tile's from commit 172da4b and the cluster's from commit 89f1ffc, with the flow of the commits that followed them, whose RTL changes (a37cf65) touch only simulation checks outside synthesis. The SRAMs have typical-only timing views, so every timing figure through them is an estimate.
 
-Open items, with their figures, stand in `runs/` and `doc/verification.rst`. The sign-off command has not yet been run in full on either level.
+### Open
+
+Each miss of the project's own checks stands in `signoff/pending` with its figure.
+
+- Cluster sign-off after the ECO stage, with `--record` (run `nfa_cluster_route_3` records its state).
+- Flat clock insertion 609.8 ps and core-domain skew 105.3 ps. The tree after global routing lifts the tile pins about 90 ps to meet spine flops that routing had made late, and the latest tile flops then pass 600 ps. The cure is in the tree, not in the ECO.
+- Flat hold on scan inputs of the top (-14.3 ps at SS), which the ECO stage repairs; flat timing is to be read again on its output.
+- A second draw of mutants (`--seed 2`) catches 24 of 30 on the cluster, under the bar of 26; the survivors are listed in doc/verification.rst. One tile mutant (configuration word 23's word-access term) needs a testbench of the tile alone.
+- The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
 
 ## Build and test
 
@@ -38,14 +53,16 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks on both levels, the tile's flow through placement with its floorplan check, the cluster's placement with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps.
+It runs the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset check, the tile's flow through placement with its floorplan check, the cluster's placement (on views of the placed tile) with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps. It routes nothing and takes about 25 minutes.
 
 Stages, each redone only when the content of its inputs changes:
 
-    make tile-synth tile-floorplan tile-place tile-abstract tile-cts tile-route tile-views
-    make cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route
+    make tile-synth tile-floorplan tile-place tile-cts tile-route tile-views tile-picture
+    make cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-picture
     make checks      # the project's own checks (doc/checks.rst)
     make signoff     # every level to GDS, the sign-off command on each, and the own checks
+
+A clean `make signoff` takes about seven hours on 8 threads: the tile's detailed routing alone takes two. `tile-eco` is an ECO round for the tile that has not been needed or run.
 
 `build/` holds every result and is never committed.
 
