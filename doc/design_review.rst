@@ -59,17 +59,17 @@ Findings
      - serious
      - Tile flip-flops using the full 80 ps window with SRAM clock pins 60 ps earlier give 140 ps of spread in the tile and in the domain, for no setup gain.
      - SRAM clock pins on the register tree within 20 ps of the flip-flop mean, flip-flops within 60 ps. SRAM input hold met with buffers.
-     - Tile clock tree run ``nfa_tile_cts_3``: SRAM clock pins 5 to 8 ps from the flop mean, flops within 52.6 ps (placement parasitics). The flat clock script (``make check-clock-tree``) needs routed parasitics of both levels and has not yet run.
+     - Routed tile ``nfa_tile_route_3``: SRAM clock pins 1.7 to 6.9 ps before the flop mean, flops within 48.0 ps. Flat on the routed cluster ``nfa_cluster_route_3`` (``make check-clock-tree``): 48.0 ps in each tile, 105.3 ps across the core domain against 100 ps, listed in ``signoff/pending``.
    * - R10
      - moderate
      - A tile tree of about 5,500 flip-flops behind about 130 clock gates takes about 286 ps in RVT and 226 ps in LVT, against 200 ps.
      - Tile budget 250 ps with LVT clock cells. Spine flip-flops balanced to about 500 ps.
-     - Tile clock tree run ``nfa_tile_cts_3``: flop mean 271.9 ps from the tile pin with LVT clock cells, 22 ps over the tile's 250 ps, which the cluster's run ``nfa_cluster_cts_2`` absorbs (tile pins at 202 ps, estimate about 500 ps to every sink).
+     - Routed tile ``nfa_tile_route_3``: flop mean 274.5 ps from where ``clk`` reaches the tree, with LVT clock cells. Flat on ``nfa_cluster_route_3``: tile pins at about 300 to 312 ps after the tree's lift, latest flop 609.8 ps against 600 ps, listed in ``signoff/pending``.
    * - R11
      - moderate
      - A 20 um spine is 16% full while about 380 wires cross it.
      - Height set by the routing cut, first cut 52 rows (14.04 um). The RTL's cut is 470 wires (plan, Spine and channels).
-     - Cluster global route ``nfa_cluster_route_1``: no overflow at 14.04 um after the grid's via stacks were thinned. Detailed routing not yet run.
+     - Cluster routes ``nfa_cluster_route_2`` and ``nfa_cluster_route_3``: no overflow at 14.04 um, detailed routing clean in 48 and 33 minutes.
    * - R12
      - moderate
      - Tile pins on M4 on a horizontal edge, and north and south cluster ports on M6. Both layers are horizontal in the kit.
@@ -79,7 +79,7 @@ Findings
      - moderate
      - A tile fed over its whole M5 straps reads about 0.2% drop, and the drop along the straps between the top's vias is counted at neither level. The top's 2% holds only with a bump of each rail within about 65 um.
      - Tile supply pins are the via landing areas. Bumps of each rail within about 50 um.
-     - Tile supply pins placed at the cluster's via landings (commit 4393821). Sign-off ``ir`` at both levels, the cluster fed at the bumps of the plan (Power), not yet run.
+     - Tile supply pins placed at the cluster's via landings (commit 4393821). Sign-off ``ir``: tile 0.58% over its pins (``nfa_tile_signoff_3``), cluster 0.58% fed at the 28 bumps a rail of the plan (``nfa_cluster_route_2``).
    * - R14
      - moderate
      - A 140:1 global select as a tree of 2:1 multiplexers is about eight levels, 1,250 to 1,290 ps of loop at the slow corner.

@@ -330,3 +330,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      - 5,488
      - 25,478
+   * - :doc:`nfa_cluster_route_3`
+     - 2026-12-21
+     - e854011
+     - nfa_cluster
+     - routed, GDS
+     - -1.3
+     - -1.3
+     - -14.3
+     - 0
+     - 0
+     - 76,897
+     - 14,161
