@@ -93,4 +93,4 @@ The flat timing check runs one session for each mode (``func``, ``shift``) and c
 Bad inputs
 ----------
 
-The files under ``tests/cases/checks/`` make the inputs of the failing runs in the table: a patch of the RTL, and scripts that copy the latest tile database with one fault. A bad-input target passes only when its check fails with a measured figure, not when the check cannot run. The clock tree and flat timing checks have been seen failing only on placed netlists without a clock tree or SPEF, since no level had been routed when they were written, and neither has yet been seen passing.
+The files under ``tests/cases/checks/`` make the inputs of the failing runs in the table: a patch of the RTL, and scripts that copy the latest tile database with one fault. A bad-input target passes only when its check fails with a measured figure, not when the check cannot run. The clock tree and flat timing checks were first seen failing on placed netlists without a clock tree or SPEF. On the routed cluster (run ``nfa_cluster_route_3``) both ran to the end and both still fail, on insertion, core-domain skew and hold by 5 to 15 ps, while every per-tile skew and every setup figure passes. Neither has yet been seen passing as a whole.

@@ -25,7 +25,7 @@ Views
    * - SDC
      - the cluster's functional and shift constraints
 
-The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. The cluster has not yet been routed, so none of these views has been built from it.
+The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. The cluster is routed (run ``nfa_cluster_route_3``) but not yet signed off, so its views are not yet handed over. The tile is signed off (run ``nfa_tile_signoff_3``).
 
 Clocks and ports
 ----------------
@@ -74,33 +74,40 @@ Every port delay is counted from the mean clock arrival at the cluster's own por
 
 Minimum delays are 0 ps on the same reference, so a neighbour whose registers are clocked away from that latency must cover the difference with its own hold margin. The ``core_clk`` and ``apb_clk`` ports are asynchronous to each other and need no phase relation.
 
-The cluster's clock budget (planned, measured figures to follow from the flat clock run, which has not yet been run):
+The cluster's clock budget, with the flat figures of the routed cluster (run ``nfa_cluster_route_3``, ``make check-clock-tree`` at the slow corner). Insertion and core-domain skew miss their limits and are open:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 18 18
 
    * - item
      - planned
      - limit
+     - measured
    * - ``core_clk`` port to each tile clock pin
      - 250 ps
      -
+     - 300 to 312 ps
    * - tile clock pin to the tile's flip-flops and SRAM clock pins
      - 250 ps
      -
+     - 249 to 298 ps
    * - port to the cluster's port registers and spine flip-flops
      - about 500 ps
      -
+     - 504.5 to 577.1 ps
    * - insertion, port to any flip-flop or SRAM clock pin
      - about 500 ps
      - 600 ps
+     - 609.8 ps
    * - skew within a tile
      - 80 ps
      - 80 ps
+     - 48.0 ps
    * - skew across the ``core_clk`` domain
      - 100 ps
      - 100 ps
+     - 105.3 ps
 
 Resets
 ------
