@@ -10,12 +10,13 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECKS_STA      := sta -no_init -no_splash -exit
 
 # inputs
-# The latest database of each level that exists: routed, else placed. Hold
-# buffers need the routed one, and flat timing sign-off's netlists and SPEF.
+# The latest database of each level that exists: after the ECO, routed, else
+# placed. Hold buffers need the one that sign-off judges, and flat timing
+# sign-off's netlists and SPEF.
 CHECKS_TILE_DB          ?= $(firstword $(wildcard build/nfa_tile/final/6_final.odb) build/nfa_tile/place/3_place.odb)
-CHECKS_CLUSTER_DB       ?= $(firstword $(wildcard build/nfa_cluster/final/6_final.odb) build/nfa_cluster/place/3_place.odb)
+CHECKS_CLUSTER_DB       ?= $(firstword $(wildcard build/nfa_cluster/eco/6_final.odb build/nfa_cluster/final/6_final.odb) build/nfa_cluster/place/3_place.odb)
 CHECKS_TILE_ROUTED      ?= build/nfa_tile/final/6_final.odb
-CHECKS_CLUSTER_ROUTED   ?= build/nfa_cluster/final/6_final.odb
+CHECKS_CLUSTER_ROUTED   ?= build/nfa_cluster/eco/6_final.odb
 CHECKS_TILE_SIGNOFF     ?= build/signoff/nfa_tile
 CHECKS_CLUSTER_SIGNOFF  ?= build/signoff/nfa_cluster
 
