@@ -58,7 +58,7 @@ It runs the sign-off command's lock, design, bench and mutant checks on both lev
 Stages, each redone only when the content of its inputs changes:
 
     make tile-synth tile-floorplan tile-place tile-cts tile-route tile-views tile-picture
-    make cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-picture
+    make cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-eco-2 cluster-picture
     make checks      # the project's own checks (doc/checks.rst)
     make signoff     # every level to GDS, the sign-off command on each, and the own checks
 
