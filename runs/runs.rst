@@ -342,3 +342,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      - 76,897
      - 14,161
+   * - :doc:`nfa_cluster_signoff_1`
+     - 2026-12-21
+     - 5ce8b62
+     - nfa_cluster
+     - ECO, sign-off (failed: output setup)
+     - -17.3
+     - -132.0
+     - +6.4
+     - 0
+     - 0
+     - 76,894
+     - 13,767
