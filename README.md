@@ -16,11 +16,11 @@ The tile is signed off: `signoff run signoff/nfa_tile.toml` ends in SIGNOFF PASS
 
 | target | bar | measured | run |
 |---|---|---|---|
-| period, SS, 5% OCV, 38 ps uncertainty | 1.25 ns | tile setup +184.5 ps; cluster top -17.3 ps on 15 outputs after the first ECO round, +11.1 ps after the second at the stage's own report; flat +1.8 ps | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
-| hold, every corner | met | tile +7.2 ps (FF); cluster top +6.4 ps (FF); flat -5.3 ps at FF on four SRAM address pins of `u_tile2` (miss) | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1`, `make check-flat-timing` |
-| clock insertion, cluster port to any flop or SRAM clock pin (flat) | at most 600 ps | 610.0 ps (miss) | `nfa_cluster_signoff_1`, `make check-clock-tree` |
-| skew, core domain (flat) | at most 100 ps | 108.6 ps (miss) | `nfa_cluster_signoff_1`, `make check-clock-tree` |
-| skew within a tile (flat) | at most 80 ps | 48.0 ps in each tile | `nfa_cluster_signoff_1`, `make check-clock-tree` |
+| period, SS, 5% OCV, 38 ps uncertainty | 1.25 ns | tile setup +184.5 ps; cluster top -17.3 ps on 15 outputs after the first ECO round, +11.1 ps after the second at the stage's own report; flat +1.4 ps | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
+| hold, every corner | met | tile +7.2 ps (FF); cluster top +6.4 ps (FF); flat -5.3 ps at FF on four SRAM address pins of `u_tile2` (miss) | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1`, `make check-flat-timing` on `nfa_cluster_signoff_2` |
+| clock insertion, cluster port to any flop or SRAM clock pin (flat) | at most 600 ps | 610.1 ps (miss) | `nfa_cluster_signoff_2`, `make check-clock-tree` |
+| skew, core domain (flat) | at most 100 ps | 108.7 ps (miss) | `nfa_cluster_signoff_2`, `make check-clock-tree` |
+| skew within a tile (flat) | at most 80 ps | 48.0 ps in each tile | `nfa_cluster_signoff_2`, `make check-clock-tree` |
 | tile clock | about 250 ps from the pin, flops within 60 ps, SRAMs within 20 ps of the mean | flop mean 274.5 ps from the tree, spread 48.0 ps, SRAMs -6.9 to -1.7 ps | `nfa_tile_route_3` |
 | throughput | 2,000 bytes per 1,000 cycles | 2,000 | bench `test=workload` |
 | cells as placed | about 218,000 | 217,591 (8 x 25,478 tile cells and 13,767 top cells, routed) | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
@@ -43,7 +43,7 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 Each miss of the project's own checks stands in `signoff/pending` with its figure.
 
 - Sign-off of the cluster after its second ECO round (`make cluster-eco-2`), with `--record`.
-- Flat clock insertion 610.0 ps and core-domain skew 108.6 ps. The tree after global routing lifts the tile pins about 90 ps to meet spine flops that routing made late, and the latest tile flops then pass 600 ps. The cure is in the tree, not in an ECO.
+- Flat clock insertion 610.1 ps and core-domain skew 108.7 ps. The tree after global routing lifts the tile pins about 90 ps to meet spine flops that routing made late, and the latest tile flops then pass 600 ps. The cure is in the tree, not in an ECO.
 - Flat hold -5.3 ps at FF on four match SRAM address pins of `u_tile2`, the latest tile. The tile alone has +16 ps there, and flat timing reads hold inside a block some picoseconds worse; the tile's `sym_byte` hold margin must grow.
 - A second draw of mutants (`--seed 2`) catches 24 of 30 on the cluster, under the bar of 26; the survivors are listed in doc/verification.rst. One tile mutant (configuration word 23's word-access term) needs a testbench of the tile alone.
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
