@@ -354,3 +354,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      - 76,894
      - 13,767
+   * - :doc:`nfa_cluster_signoff_2`
+     - 2026-12-21
+     - 2ba9183
+     - nfa_cluster
+     - second ECO, sign-off (SIGNOFF PASS)
+     - 0 (+13.1)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 76,894
+     - 13,771
