@@ -36,10 +36,10 @@ The summary lines are kept in ``runs/signoff_excerpts/nfa_cluster_signoff_2.txt`
      - nfa_cluster_signoff_1
      - nfa_cluster_signoff_2
    * - setup worst slack, SS / TT / FF (top, by the tile's views)
-     - -17.3 / +141.9 / +223.9 ps
+     - -17.3 / +139.8 / +226.3 ps
      - +13.1 / +154.7 / +234.6 ps
    * - hold worst slack, SS / TT / FF
-     - +9.4 / +11.1 / +6.4 ps
+     - +9.4 / +9.4 / +6.4 ps
      - +13.0 / +11.1 / +7.6 ps
    * - clock latency and skew of the top's registers, SS
      - 502.3 ps, 72.5 ps

@@ -12,28 +12,28 @@ The routed tile (run `nfa_tile_route_3`, `flow/common/picture.py`, M2 to M5): th
 
 ## Status
 
-The tile is signed off: `signoff run signoff/nfa_tile.toml` ends in SIGNOFF PASS on the routed tile (run `nfa_tile_signoff_3`). The cluster is routed, repaired by two scripted ECO rounds and merged to GDS. Its full sign-off after the first round (`nfa_cluster_signoff_1`) passed 28 checks and failed only on 17.3 ps of setup at the reset-gated outputs, which the second round repairs; the sign-off of the second round's database (`nfa_cluster_signoff_2`) is the open step. The project's own flat checks miss three targets by 5 to 10 ps: clock insertion, core-domain skew and hold on one tile's SRAM address. The RTL is frozen at commit a37cf65 (doc/plan.rst, RTL freeze).
+Both levels are signed off by the sign-off command: `signoff run signoff/nfa_tile.toml` ends in SIGNOFF PASS on the routed tile (run `nfa_tile_signoff_3`), and `signoff run signoff/nfa_cluster.toml` in SIGNOFF PASS on the routed cluster after its two scripted ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_2`). The project's own flat checks, which the sign-off does not make, still miss three targets of the requirements by 5 to 11 ps: clock insertion, core-domain skew and hold on one tile's SRAM address. They stand open in `signoff/pending`, so the cluster is not yet ready for hand-off. The RTL is frozen at commit a37cf65 (doc/plan.rst, RTL freeze).
 
 | target | bar | measured | run |
 |---|---|---|---|
-| period, SS, 5% OCV, 38 ps uncertainty | 1.25 ns | tile setup +184.5 ps; cluster top -17.3 ps on 15 outputs after the first ECO round, +11.1 ps after the second at the stage's own report; flat +1.4 ps | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
-| hold, every corner | met | tile +7.2 ps (FF); cluster top +6.4 ps (FF); flat -5.3 ps at FF on four SRAM address pins of `u_tile2` (miss) | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1`, `make check-flat-timing` on `nfa_cluster_signoff_2` |
+| period, SS, 5% OCV, 38 ps uncertainty | 1.25 ns | tile setup +184.5 ps; cluster top +13.1 ps (-17.3 ps on 15 outputs after the first ECO round); flat +1.4 ps | `nfa_tile_signoff_3`, `nfa_cluster_signoff_2` |
+| hold, every corner | met | tile +7.2 ps (FF); cluster top +7.6 ps (FF); flat -5.3 ps at FF on four SRAM address pins of `u_tile2` (miss) | `nfa_tile_signoff_3`, `nfa_cluster_signoff_2`, `make check-flat-timing` |
 | clock insertion, cluster port to any flop or SRAM clock pin (flat) | at most 600 ps | 610.1 ps (miss) | `nfa_cluster_signoff_2`, `make check-clock-tree` |
 | skew, core domain (flat) | at most 100 ps | 108.7 ps (miss) | `nfa_cluster_signoff_2`, `make check-clock-tree` |
 | skew within a tile (flat) | at most 80 ps | 48.0 ps in each tile | `nfa_cluster_signoff_2`, `make check-clock-tree` |
 | tile clock | about 250 ps from the pin, flops within 60 ps, SRAMs within 20 ps of the mean | flop mean 274.5 ps from the tree, spread 48.0 ps, SRAMs -6.9 to -1.7 ps | `nfa_tile_route_3` |
 | throughput | 2,000 bytes per 1,000 cycles | 2,000 | bench `test=workload` |
-| cells as placed | about 218,000 | 217,591 (8 x 25,478 tile cells and 13,767 top cells, routed) | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
+| cells as placed | about 218,000 | 217,595 (8 x 25,478 tile cells and 13,771 top cells, routed) | `nfa_tile_signoff_3`, `nfa_cluster_signoff_2` |
 | SRAMs | 24 | 24 | both |
 | tile utilization | 56% | 56.6% placed, 59.4% routed | `nfa_tile_place_4`, `nfa_tile_signoff_3` |
 | channels between tiles | at most 10 um | 2.016 um | `nfa_cluster_place_2` |
 | SLVT share of cells | at most 25% | tile 7.9%, top 5.4%, cluster 7.7% | `make check-vt-share` |
 | hold buffers, share of cell area | under 8% | tile 2.08%, top 7.09% | `make check-hold-buffers` |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.58%, cluster 1.71% with every tile at 13.42 mW | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
-| DRC, LVS | clean | tile 0 and pass; cluster 0 (168 of 840 windows) and pass | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
-| power, bench workload | | tile 13.42 mW, cluster 110.3 mW | `nfa_tile_signoff_3`, `nfa_cluster_signoff_1` |
-| coverage | 90% of lines and branches | cluster 98.5% and 98.3%, tile 100% and 100% | `nfa_cluster_signoff_1`, `nfa_tile_signoff_3` |
-| mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 20 of 20; tile 29 of 30 and 20 of 20 | `nfa_cluster_signoff_1`, `nfa_tile_signoff_3` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.58%, cluster 1.71% with every tile at 13.42 mW | `nfa_tile_signoff_3`, `nfa_cluster_signoff_2` |
+| DRC, LVS | clean | tile 0 and pass; cluster 0 (168 of 840 windows) and pass | `nfa_tile_signoff_3`, `nfa_cluster_signoff_2` |
+| power, bench workload | | tile 13.42 mW, cluster 110.3 mW | `nfa_tile_signoff_3`, `nfa_cluster_signoff_2` |
+| coverage | 90% of lines and branches | cluster 98.5% and 98.3%, tile 100% and 100% | `nfa_cluster_signoff_2`, `nfa_tile_signoff_3` |
+| mutants | 26 of 30 and 14 of 20 | cluster 28 of 30 and 20 of 20; tile 29 of 30 and 20 of 20 | `nfa_cluster_signoff_2`, `nfa_tile_signoff_3` |
 | scan | 4 chains a tile, none over 2,600 flops | tile 4 x 1,375; top chains 32 to 35 (914 to 92 flops); shift simulation passes through all 36 chains | `make check-scan-shift-cluster` on `nfa_cluster_route_2`'s placement |
 
 Figures come from the runs named, recorded in `runs/` with the tool's own lines; the sign-off summaries are in `runs/signoff_excerpts/` and the recorded figures in `runs/signoff.csv`. `make signoff` rebuilds both levels from this checkout. The tile's layout was built from commit 172da4b and the cluster's from 89f1ffc with the flow of the commits that followed; their RTL differs from the frozen RTL only in simulation checks outside synthesis. The SRAMs have typical-only timing views, so every timing figure through them is an estimate.
@@ -42,7 +42,6 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 
 Each miss of the project's own checks stands in `signoff/pending` with its figure.
 
-- Sign-off of the cluster after its second ECO round (`make cluster-eco-2`), with `--record`.
 - Flat clock insertion 610.1 ps and core-domain skew 108.7 ps. The tree after global routing lifts the tile pins about 90 ps to meet spine flops that routing made late, and the latest tile flops then pass 600 ps. The cure is in the tree, not in an ECO.
 - Flat hold -5.3 ps at FF on four match SRAM address pins of `u_tile2`, the latest tile. The tile alone has +16 ps there, and flat timing reads hold inside a block some picoseconds worse; the tile's `sym_byte` hold margin must grow.
 - A second draw of mutants (`--seed 2`) catches 24 of 30 on the cluster, under the bar of 26; the survivors are listed in doc/verification.rst. One tile mutant (configuration word 23's word-access term) needs a testbench of the tile alone.
