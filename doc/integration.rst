@@ -25,7 +25,7 @@ Views
    * - SDC
      - the cluster's functional and shift constraints
 
-The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. The cluster is routed (run ``nfa_cluster_route_3``) but not yet signed off, so its views are not yet handed over. The tile is signed off (run ``nfa_tile_signoff_3``).
+The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. The tile and the cluster end in SIGNOFF PASS (runs ``nfa_tile_signoff_3`` and ``nfa_cluster_signoff_2``), but the cluster's flat clock insertion, core-domain skew and flat hold still miss their targets (``signoff/pending``), so its views are not yet handed over.
 
 Clocks and ports
 ----------------
