@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 
 all: cluster-place
 
+include flow/common/libs.mk
 include flow/nfa_tile/tile.mk
 include flow/nfa_cluster/cluster.mk
 include flow/checks.mk

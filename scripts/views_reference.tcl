@@ -1,7 +1,9 @@
 # Port timing of one level (LEVEL nfa_tile or nfa_cluster) at one CORNER on
 # its signed-off netlists and SPEF, written to REFERENCE_OUT for views_check.tcl.
-# The views are written without port drivers and without derates, because
-# write_timing_model sets both aside, so this reads the constraints the same way.
+# The views are written without port drivers, from derated Liberty (they carry
+# the constraints' on-chip variation, since write_timing_model sets the derates
+# aside), and the tile's with the cluster's edges on its ports, so this reads the
+# constraints with their derates, no driver, and the tile's view transitions.
 
 set level $::env(LEVEL)
 set corner $::env(CORNER)
@@ -35,6 +37,8 @@ if {$level eq "nfa_tile"} {
   set ::nfa_tile_view 1
   set ::clock_tree_built 1
   read_sdc constraints/nfa_tile.func.sdc
+  source flow/nfa_tile/view_edges.tcl
+  nfa_tile_view_edges $corner
   set_propagated_clock [all_clocks]
 } else {
   source scripts/flat_design.tcl
@@ -46,7 +50,6 @@ if {$level eq "nfa_tile"} {
     give_up "no [join $missing {, }]"
   }
 }
-unset_timing_derate
 puts "views_reference: $level at $corner"
 
 # figures

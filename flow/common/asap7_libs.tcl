@@ -14,3 +14,22 @@ proc asap7_libs {corner} {
   lappend libs $dir/fakeram_256x64.lib $dir/fakeram7_64x28.lib
   return $libs
 }
+
+# The derated copies of the same Liberty that make derated-libs writes
+# (scripts/derated_libs.py), read early for minimum and late for maximum
+# analysis, so that write_timing_model, which sets set_timing_derate aside,
+# writes views that carry the constraints' on-chip variation. DERATED_LIBS
+# names their folder (default build/derated_libs); a missing copy is an error.
+proc asap7_read_derated_libs {corner} {
+  set folder [expr {[info exists ::env(DERATED_LIBS)] ? $::env(DERATED_LIBS) : "build/derated_libs"}]
+  foreach lib [asap7_libs $corner] {
+    set name [file tail [regsub {\.gz$} $lib {}]]
+    foreach {side flag} {early -min late -max} {
+      set copy $folder/$corner/$side/$name
+      if {![file exists $copy]} {
+        error "no derated library $copy (make derated-libs)"
+      }
+      read_liberty $flag $copy
+    }
+  }
+}

@@ -8,9 +8,7 @@ set corner $::env(TILE_CORNER)
 read_db $::env(TILE_DB)
 source $platform/liberty_suppressions.tcl
 source flow/common/asap7_libs.tcl
-foreach lib [asap7_libs [dict get {slow SS typical TT fast FF} $corner]] {
-  read_liberty $lib
-}
+asap7_read_derated_libs [dict get {slow SS typical TT fast FF} $corner]
 
 # a database with a built tree is timed with its clocks propagated
 set ::clock_tree_built 0
@@ -22,6 +20,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set ::nfa_tile_view 1
 read_sdc constraints/nfa_tile.func.sdc
+source flow/nfa_tile/view_edges.tcl
+nfa_tile_view_edges [dict get {slow SS typical TT fast FF} $corner]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

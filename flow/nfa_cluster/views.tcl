@@ -1,7 +1,10 @@
 # One corner a session, because a second corner loaded beside it would give this
 # view its clock-to-output, and the fast view would then hide hold at the chip.
 # The constraints are read with no port driver, because write_timing_model would
-# add the clock port's driver to every arc.
+# add the clock port's driver to every arc. write_timing_model sets every
+# set_timing_derate aside, so the cluster's own cells are timed from the derated
+# copies of the Liberty (early for minimum, late for maximum analysis) and the
+# tiles from their views, which carry their variation already.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CLUSTER_CORNER)
@@ -10,9 +13,7 @@ set suffix [dict get {slow SS typical TT fast FF} $corner]
 read_db $::env(CLUSTER_DB)
 source $platform/liberty_suppressions.tcl
 source flow/common/asap7_libs.tcl
-foreach lib [asap7_libs $suffix] {
-  read_liberty $lib
-}
+asap7_read_derated_libs $suffix
 read_liberty $::env(TILE_VIEWS)/nfa_tile_$corner.lib
 
 set ::nfa_cluster_view 1

@@ -32,7 +32,8 @@ TILE_PLACE_INPUTS := $(TILE_BUILD)/floorplan/stamp flow/common/scan_stitch.tcl \
 TILE_CTS_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/cts.mk flow/nfa_tile/pre_cts.tcl flow/nfa_tile/post_cts.tcl \
 	flow/nfa_tile/clock_arrival.tcl flow/nfa_tile/scan_order.tcl flow/nfa_tile/symbol_hold.tcl flow/nfa_tile/clock_checks.tcl
 TILE_ROUTE_INPUTS := $(TILE_BUILD)/cts/stamp flow/nfa_tile/clock_checks.tcl flow/nfa_tile/pre_global_route.tcl
-TILE_VIEWS_INPUTS := $(TILE_BUILD)/final/stamp flow/nfa_tile/views.tcl flow/common/asap7_libs.tcl
+TILE_VIEWS_INPUTS := $(TILE_BUILD)/final/stamp flow/nfa_tile/views.tcl flow/common/asap7_libs.tcl \
+	flow/nfa_tile/view_edges.tcl constraints/nfa_tile.view_transitions.tcl $(DERATED_BUILD)/stamp
 
 # each stage holds the build folder's lock, so that two checkouts never run a stage at once
 tile-synth:
@@ -121,8 +122,9 @@ tile-route: tile-cts
 	fi
 
 # The routed tile's abstract and timing views, one session a corner so that no view
-# takes another corner's clock-to-output. They stand where the cluster flow reads them.
-tile-views: tile-route
+# takes another corner's clock-to-output, from the derated Liberty and with the
+# cluster's edges at the ports. They stand where the cluster flow reads them.
+tile-views: tile-route derated-libs
 	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
 	if $(TILE_STAMP) check $(TILE_BUILD)/abstract/stamp $(TILE_BUILD)/abstract/nfa_tile_fast.lib $(TILE_VIEWS_INPUTS); then \
 		echo "tile-views: up to date"; \
