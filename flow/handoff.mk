@@ -131,30 +131,80 @@ clock-budget:
 	FIGURES=$(CLOCK_BUDGET_BUILD) RUN=$(HANDOFF_RUN_CLUSTER) tclsh scripts/clock_budget_page.tcl doc/clock_budget.rst
 
 # boundary hold
-# hold at each tile's sym_byte pins at FF through the tile's timing view and
-# flat, side by side, with their difference (issue of the boundary hold budget)
-BOUNDARY_HOLD_BUILD := build/boundary_hold
+# hold at each tile's sym_byte pins at FF through the tile's fast timing view
+# and flat, side by side; they must agree within BOUNDARY_HOLD_TOLERANCE
+# (specification, Clocking, tile views)
+BOUNDARY_HOLD_BUILD     := build/boundary_hold
+BOUNDARY_HOLD_TOLERANCE := 5
+BOUNDARY_HOLD = TILE_NETLIST=$(HANDOFF_TILE_SIGNOFF)/layout/final.v CLUSTER_NETLIST=$(HANDOFF_CLUSTER_SIGNOFF)/layout/final.v \
+	TILE_PARASITICS=$(HANDOFF_TILE_SIGNOFF)/parasitics CLUSTER_PARASITICS=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics \
+	TOLERANCE=$(BOUNDARY_HOLD_TOLERANCE)
 
-.PHONY: boundary-hold
+.PHONY: boundary-hold boundary-hold-bad
 boundary-hold:
+	$(BOUNDARY_HOLD) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) scripts/boundary_hold.sh $(BOUNDARY_HOLD_BUILD)/run
+
+# the tile's fast view written as release 1.0 wrote it, from the kit's Liberty
+# as it is and with ideal edges at its ports, must fail
+boundary-hold-bad:
+	rm -rf $(BOUNDARY_HOLD_BUILD)/bad
+	mkdir -p $(BOUNDARY_HOLD_BUILD)/bad/views
+	TILE_DB=$(HANDOFF_TILE_FINAL)/6_final.odb TILE_SPEF=$(HANDOFF_TILE_FINAL)/6_final.spef TILE_CORNER=fast \
+		TILE_OUT=$(BOUNDARY_HOLD_BUILD)/bad/views TILE_VIEW_BAD=1 \
+		$(HANDOFF_OPENROAD) flow/nfa_tile/views.tcl >$(BOUNDARY_HOLD_BUILD)/bad/views.log 2>&1
+	grep -q 'ideal edges' $(BOUNDARY_HOLD_BUILD)/bad/views.log
+	if $(BOUNDARY_HOLD) TILE_VIEWS=$(BOUNDARY_HOLD_BUILD)/bad/views \
+		scripts/boundary_hold.sh $(BOUNDARY_HOLD_BUILD)/bad/run >$(BOUNDARY_HOLD_BUILD)/bad/check.log 2>&1; then \
+		echo "boundary-hold passed the view without derates and edges"; exit 1; \
+	fi
+	cat $(BOUNDARY_HOLD_BUILD)/bad/check.log
+	grep -Eq '^CHECK boundary_hold [0-9.]+ $(BOUNDARY_HOLD_TOLERANCE) FAIL$$' $(BOUNDARY_HOLD_BUILD)/bad/check.log
+
+# view transitions
+# The transitions that the extracted cluster delivers at the tile's inputs, at
+# SS, TT and FF, from sign-off's netlist and SPEF of the cluster with each tile
+# as its timing view. make view-transitions writes them as the table that the
+# tile's views are written with (constraints/nfa_tile.view_transitions.tcl,
+# which names HANDOFF_RUN_CLUSTER); make check-view-transitions holds a
+# cluster to that table within VIEW_TRANSITIONS_TOLERANCE.
+VIEW_TRANSITIONS_BUILD     := build/view_transitions
+VIEW_TRANSITIONS_TABLE     := constraints/nfa_tile.view_transitions.tcl
+VIEW_TRANSITIONS_TOLERANCE := 5
+
+.PHONY: view-transitions-measure view-transitions check-view-transitions check-view-transitions-bad
+view-transitions-measure:
 	@set -o pipefail; \
-	mkdir -p $(BOUNDARY_HOLD_BUILD); \
-	for view in model flat; do \
-		VIEW=$$view TILE_VIEWS=$(HANDOFF_TILE_VIEWS) \
-		TILE_NETLIST=$(HANDOFF_TILE_SIGNOFF)/layout/final.v CLUSTER_NETLIST=$(HANDOFF_CLUSTER_SIGNOFF)/layout/final.v \
-		TILE_PARASITICS=$(HANDOFF_TILE_SIGNOFF)/parasitics CLUSTER_PARASITICS=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics \
-		LIBERTY_OUT=$(BOUNDARY_HOLD_BUILD)/liberty \
-			nice sta -no_init -no_splash -exit scripts/boundary_hold.tcl >$(BOUNDARY_HOLD_BUILD)/$$view.log 2>&1 & \
+	rm -rf $(VIEW_TRANSITIONS_BUILD)/run; \
+	mkdir -p $(VIEW_TRANSITIONS_BUILD)/run; \
+	for corner in SS TT FF; do \
+		CORNER=$$corner TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CLUSTER_NETLIST=$(HANDOFF_CLUSTER_SIGNOFF)/layout/final.v \
+		CLUSTER_PARASITICS=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics \
+			nice sta -no_init -no_splash -exit scripts/view_transitions.tcl >$(VIEW_TRANSITIONS_BUILD)/run/$$corner.log 2>&1 & \
 		sessions="$$sessions $$!"; \
 	done; \
 	failed=0; \
 	for session in $$sessions; do wait $$session || failed=1; done; \
-	if [ $$failed -ne 0 ]; then grep -h '^boundary_hold' $(BOUNDARY_HOLD_BUILD)/*.log; echo "boundary-hold: a session failed, see $(BOUNDARY_HOLD_BUILD)"; exit 1; fi; \
-	printf '%-8s %8s %8s %8s\n' tile model flat difference; \
-	for tile in 0 1 2 3 4 5 6 7; do \
-		model=$$(awk -v t=u_tile$$tile '$$1 == "boundary_hold" && $$3 == t {print $$4}' $(BOUNDARY_HOLD_BUILD)/model.log); \
-		flat=$$(awk -v t=u_tile$$tile '$$1 == "boundary_hold" && $$3 == t {print $$4}' $(BOUNDARY_HOLD_BUILD)/flat.log); \
-		[ -n "$$model" ] && [ -n "$$flat" ] || { echo "boundary-hold: no figure for u_tile$$tile"; exit 1; }; \
-		awk -v t=u_tile$$tile -v m=$$model -v f=$$flat 'BEGIN { printf "%-8s %8.1f %8.1f %8.1f\n", t, m, f, f - m }'; \
-	done; \
-	grep -h '^boundary_hold' $(BOUNDARY_HOLD_BUILD)/model.log $(BOUNDARY_HOLD_BUILD)/flat.log
+	if [ $$failed -ne 0 ]; then grep -hv '^view_transition ' $(VIEW_TRANSITIONS_BUILD)/run/*.log | tail -n 20; \
+		echo "view-transitions: a session failed, see $(VIEW_TRANSITIONS_BUILD)/run"; exit 1; fi
+
+view-transitions: view-transitions-measure
+	tclsh scripts/view_transitions_table.tcl $(HANDOFF_RUN_CLUSTER) $(VIEW_TRANSITIONS_TABLE) \
+		$(foreach corner,SS TT FF,$(VIEW_TRANSITIONS_BUILD)/run/$(corner).log)
+
+check-view-transitions: view-transitions-measure
+	tclsh scripts/view_transitions_check.tcl $(VIEW_TRANSITIONS_TABLE) $(VIEW_TRANSITIONS_TOLERANCE) \
+		$(foreach corner,SS TT FF,$(VIEW_TRANSITIONS_BUILD)/run/$(corner).log)
+
+# the measured figures against a table whose clk range at SS is narrowed by 10 ps
+# at each end (tests/cases/view_transitions/narrow_clock.tcl) must fail
+check-view-transitions-bad:
+	test -s $(VIEW_TRANSITIONS_BUILD)/run/SS.log || $(MAKE) --no-print-directory view-transitions-measure
+	rm -rf $(VIEW_TRANSITIONS_BUILD)/bad
+	mkdir -p $(VIEW_TRANSITIONS_BUILD)/bad
+	tclsh tests/cases/view_transitions/narrow_clock.tcl $(VIEW_TRANSITIONS_TABLE) $(VIEW_TRANSITIONS_BUILD)/bad/table.tcl
+	if tclsh scripts/view_transitions_check.tcl $(VIEW_TRANSITIONS_BUILD)/bad/table.tcl $(VIEW_TRANSITIONS_TOLERANCE) \
+		$(foreach corner,SS TT FF,$(VIEW_TRANSITIONS_BUILD)/run/$(corner).log) >$(VIEW_TRANSITIONS_BUILD)/bad/check.log 2>&1; then \
+		echo "check-view-transitions passed a table that narrows the clock's range"; exit 1; \
+	fi
+	cat $(VIEW_TRANSITIONS_BUILD)/bad/check.log
+	grep -Eq '^CHECK view_transitions_SS [0-9.]+ $(VIEW_TRANSITIONS_TOLERANCE) FAIL$$' $(VIEW_TRANSITIONS_BUILD)/bad/check.log

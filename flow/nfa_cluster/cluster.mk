@@ -246,10 +246,26 @@ cluster-eco: $(if $(filter $(CLUSTER_BUILD)/final,$(CLUSTER_ECO_SOURCE)),cluster
 # own extraction of it. The first round repairs with its own extraction, and
 # in nfa_cluster_route_4 two long nets it had left at 90% of the slew limit
 # read up to 358 ps against 320 ps in the sign-off's (nfa_cluster_signoff_3).
+# The round runs only where the report asks for it (review finding C5): the
+# sign-off's parasitics, slack and electrical checks are run on the first
+# round's database, and when all three pass, the second round's folder takes
+# the first round's database as it is, with a note that says so.
 .PHONY: cluster-eco-2
 CLUSTER_ECO2_SPEF := build/signoff/nfa_cluster_eco_spef
 cluster-eco-2: cluster-eco
-	signoff run signoff/nfa_cluster.toml --only parasitics --out $(CLUSTER_ECO2_SPEF) \
-		-D cluster_odb=$(CLUSTER_BUILD)/eco/6_final.odb -D cluster_gds=$(CLUSTER_BUILD)/eco/6_final.gds
-	$(MAKE) --no-print-directory cluster-eco CLUSTER_ECO_SOURCE=$(CLUSTER_BUILD)/eco CLUSTER_ECO_OUT=$(CLUSTER_BUILD)/eco2 \
-		CLUSTER_ECO_SPEF=$(CLUSTER_ECO2_SPEF)/parasitics
+	signoff run signoff/nfa_cluster.toml --only parasitics,slack,electrical --out $(CLUSTER_ECO2_SPEF) \
+		-D cluster_odb=$(CLUSTER_BUILD)/eco/6_final.odb -D cluster_gds=$(CLUSTER_BUILD)/eco/6_final.gds || true
+	@if python3 scripts/eco_round_needed.py $(CLUSTER_ECO2_SPEF)/report.json >$(CLUSTER_BUILD)/eco_round_2.txt; then \
+		cat $(CLUSTER_BUILD)/eco_round_2.txt; \
+		$(MAKE) --no-print-directory cluster-eco CLUSTER_ECO_SOURCE=$(CLUSTER_BUILD)/eco CLUSTER_ECO_OUT=$(CLUSTER_BUILD)/eco2 \
+			CLUSTER_ECO_SPEF=$(CLUSTER_ECO2_SPEF)/parasitics; \
+	else \
+		status=$$?; cat $(CLUSTER_BUILD)/eco_round_2.txt; \
+		[ $$status -eq 3 ] || { echo "cluster-eco-2: the first round's report could not be read"; exit 1; }; \
+		rm -rf $(CLUSTER_BUILD)/eco2; \
+		mkdir -p $(CLUSTER_BUILD)/eco2; \
+		cp $(CLUSTER_BUILD)/eco/6_final.odb $(CLUSTER_BUILD)/eco/6_final.gds $(CLUSTER_BUILD)/eco/6_final.sdc \
+			$(CLUSTER_BUILD)/eco/6_final.v $(CLUSTER_BUILD)/eco/6_final.spef \
+			$(CLUSTER_BUILD)/eco/6_eco_before.rpt $(CLUSTER_BUILD)/eco/6_eco_after.rpt $(CLUSTER_BUILD)/eco2/; \
+		cp $(CLUSTER_BUILD)/eco_round_2.txt $(CLUSTER_BUILD)/eco2/round.txt; \
+	fi

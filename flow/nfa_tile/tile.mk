@@ -33,7 +33,8 @@ TILE_CTS_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/cts.mk flow/nfa_tile/
 	flow/nfa_tile/clock_arrival.tcl flow/nfa_tile/scan_order.tcl flow/nfa_tile/symbol_hold.tcl flow/nfa_tile/clock_checks.tcl
 TILE_ROUTE_INPUTS := $(TILE_BUILD)/cts/stamp flow/nfa_tile/clock_checks.tcl flow/nfa_tile/pre_global_route.tcl
 TILE_VIEWS_INPUTS := $(TILE_BUILD)/final/stamp flow/nfa_tile/views.tcl flow/common/asap7_libs.tcl \
-	flow/nfa_tile/view_edges.tcl constraints/nfa_tile.view_transitions.tcl $(DERATED_BUILD)/stamp
+	flow/nfa_tile/view_edges.tcl constraints/nfa_tile.view_transitions.tcl $(DERATED_BUILD)/stamp \
+	flow/common/derated_spef.tcl scripts/derated_spef.py
 
 # each stage holds the build folder's lock, so that two checkouts never run a stage at once
 tile-synth:

@@ -3,8 +3,9 @@
 # write_timing_model would add its delay to every arc. Two things make the view
 # agree with flat timing of the cluster (specification, Clocking, tile views):
 # - write_timing_model sets every set_timing_derate aside, so the view is timed
-#   from the derated copies of the Liberty, early for minimum and late for
-#   maximum analysis, and carries the constraints' on-chip variation;
+#   from the derated copies of the Liberty and of the SPEF's resistances, early
+#   for minimum and late for maximum analysis, and carries the constraints'
+#   on-chip variation;
 # - the edges that the cluster delivers are set as transitions on the ports
 #   (view_edges.tcl), since an ideal edge at clk puts the tile's flops earlier
 #   than the trunk does.
@@ -36,9 +37,17 @@ if {$bad} {
   source flow/nfa_tile/view_edges.tcl
   puts "views: derated Liberty, transitions at [nfa_tile_view_edges $suffix] inputs from $::nfa_tile_view_transitions_run"
 }
-read_spef $::env(TILE_SPEF)
+if {$bad} {
+  read_spef $::env(TILE_SPEF)
+} else {
+  source flow/common/derated_spef.tcl
+  read_derated_spef $::env(TILE_SPEF) $::env(TILE_OUT)/spef_$corner
+}
 
 write_timing_model -library_name nfa_tile_$corner -cell_name nfa_tile $::env(TILE_OUT)/nfa_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_OUT)/nfa_tile.lef
+}
+if {!$bad} {
+  file delete -force $::env(TILE_OUT)/spef_$corner
 }
