@@ -225,13 +225,82 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "instances new, resized or moved: [dict size $changed]; nets rerouted: $rerouted"
+
+# A new or moved cell can leave a neighbour's pin without an access point while
+# that pin's old wire still lands on it: in the first round of nfa_cluster_route_6
+# the router stopped with DRT-1231 at u_apb.request_wdata[13]'s SI. The signal
+# nets of every cell that stands in a row of a changed cell and within 2 um of
+# it are routed again as well (clock nets keep their wires).
+proc eco_destroy_net {net} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+set reach [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set boxes {}
+dict for {name -} $changed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[dict exists $changed [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          incr neighbours [eco_destroy_net $net]
+        }
+      }
+      break
+    }
+  }
+}
+puts "instances new, resized or moved: [dict size $changed]; nets rerouted: $rerouted, and $neighbours of their neighbours"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 # route
+# Should the router still find a pin without an access point (DRT-1231), the
+# net on that pin loses its wires and the route runs again, at most three times.
 set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+set log $::env(LOG_DIR)/6_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/6_eco_maze.log \
+                 -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set pins {}
+  if {[string match *DRT-1231* $message] && $attempt < 4 && [file exists $log]} {
+    set channel [open $log]
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set pins [lsort -unique [lmap {match pin} $found {set pin}]]
+  }
+  set nets 0
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      incr nets [eco_destroy_net [$iterm getNet]]
+    }
+  }
+  if {$nets == 0} {
+    error "detailed route stopped: $message"
+  }
+  puts "detailed route attempt $attempt stopped on pins without access points ([join $pins {, }]); $nets nets routed again"
+}
 set violations 0
 if {[file exists $drc_report]} {
   set channel [open $drc_report]
