@@ -17,13 +17,6 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# the tiles' timing views are written from derated Liberty and carry their own
-# variation, so it is not applied to their arcs again; flat there is no such cell
-set tile_views [get_lib_cells -quiet */nfa_tile]
-if {[llength $tile_views]} {
-  set_timing_derate -early -cell_delay 1.0 $tile_views
-  set_timing_derate -late -cell_delay 1.0 $tile_views
-}
 
 # port electrical
 # the views are written without the driver, because write_timing_model would count the clock port's driver into every arc

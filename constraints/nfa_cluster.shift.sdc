@@ -12,13 +12,6 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# the tiles' timing views are written from derated Liberty and carry their own
-# variation, so it is not applied to their arcs again; flat there is no such cell
-set tile_views [get_lib_cells -quiet */nfa_tile]
-if {[llength $tile_views]} {
-  set_timing_derate -early -cell_delay 1.0 $tile_views
-  set_timing_derate -late -cell_delay 1.0 $tile_views
-}
 
 # port electrical
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

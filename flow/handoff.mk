@@ -48,11 +48,17 @@ handoff:
 	cat $(HANDOFF_TILE_SIGNOFF)/layout/final.v $(HANDOFF_CLUSTER_SIGNOFF)/layout/final.v >$(HANDOFF_CLUSTER)/nfa_cluster.v; \
 	for corner in SS TT FF; do cp $(HANDOFF_CLUSTER_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_CLUSTER)/nfa_cluster_$$corner.spef; done; \
 	for corner in slow typical fast; do \
-		run $(HANDOFF_OUT)/logs/nfa_cluster_$$corner.log \
-			CLUSTER_CORNER=$$corner CLUSTER_DB=$(HANDOFF_CLUSTER_FINAL)/6_final.odb TILE_VIEWS=$(HANDOFF_TILE) \
-			CLUSTER_PARASITICS=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics CLUSTER_OUT=$(HANDOFF_CLUSTER) \
-			$(HANDOFF_OPENROAD) flow/nfa_cluster/views.tcl; \
+		for libs in plain derated; do \
+			mkdir -p $(HANDOFF_OUT)/work/$$libs; \
+			run $(HANDOFF_OUT)/logs/nfa_cluster_$${corner}_$$libs.log \
+				CLUSTER_CORNER=$$corner CLUSTER_VIEW_LIBS=$$libs CLUSTER_DB=$(HANDOFF_CLUSTER_FINAL)/6_final.odb \
+				TILE_VIEWS=$(HANDOFF_TILE) CLUSTER_PARASITICS=$(HANDOFF_CLUSTER_SIGNOFF)/parasitics \
+				CLUSTER_OUT=$(HANDOFF_OUT)/work/$$libs $(HANDOFF_OPENROAD) flow/nfa_cluster/views.tcl; \
+		done; \
+		python3 scripts/merge_view_checks.py $(HANDOFF_OUT)/work/plain/nfa_cluster_$$corner.lib \
+			$(HANDOFF_OUT)/work/derated/nfa_cluster_$$corner.lib $(HANDOFF_CLUSTER)/nfa_cluster_$$corner.lib; \
 	done; \
+	cp $(HANDOFF_OUT)/work/plain/nfa_cluster.lef $(HANDOFF_CLUSTER)/; \
 	for mode in func shift; do \
 		run $(HANDOFF_OUT)/logs/nfa_cluster_$$mode.sdc.log \
 			LEVEL=nfa_cluster MODE=$$mode LEVEL_DB=$(HANDOFF_CLUSTER_FINAL)/6_final.odb LEVEL_SPEF=$(HANDOFF_CLUSTER)/nfa_cluster_SS.spef \
@@ -150,7 +156,7 @@ boundary-hold-bad:
 	rm -rf $(BOUNDARY_HOLD_BUILD)/bad
 	mkdir -p $(BOUNDARY_HOLD_BUILD)/bad/views
 	TILE_DB=$(HANDOFF_TILE_FINAL)/6_final.odb TILE_SPEF=$(HANDOFF_TILE_FINAL)/6_final.spef TILE_CORNER=fast \
-		TILE_OUT=$(BOUNDARY_HOLD_BUILD)/bad/views TILE_VIEW_BAD=1 \
+		TILE_OUT=$(BOUNDARY_HOLD_BUILD)/bad/views TILE_VIEW_BAD=1 TILE_VIEW_LIBS=plain \
 		$(HANDOFF_OPENROAD) flow/nfa_tile/views.tcl >$(BOUNDARY_HOLD_BUILD)/bad/views.log 2>&1
 	grep -q 'ideal edges' $(BOUNDARY_HOLD_BUILD)/bad/views.log
 	if $(BOUNDARY_HOLD) TILE_VIEWS=$(BOUNDARY_HOLD_BUILD)/bad/views \

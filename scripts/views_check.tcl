@@ -187,6 +187,10 @@ if {$first eq ""} {
   fail_all "$::env(REFERENCE) names no clock"
 }
 set_propagated_clock [all_clocks]
+# The view's delay arcs take the constraints' cell derate, as at the level above,
+# which the reference applies too; its checks carry their variation already.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
 # an input with no clocked arrival, such as a reset under a maximum delay, is
 # timed against the first clock
 foreach row $reference {

@@ -57,7 +57,7 @@ CLUSTER_GRT_INPUTS := $(CLUSTER_BUILD)/cts/stamp flow/nfa_cluster/pre_global_rou
 CLUSTER_ROUTE_INPUTS := $(CLUSTER_BUILD)/grt/stamp flow/nfa_cluster/final_report.tcl $(wildcard $(TILE_GDS))
 CLUSTER_VIEW_INPUTS := $(CLUSTER_TILE_DB) constraints/nfa_tile.func.sdc \
 	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_view.tcl \
-	flow/nfa_tile/view_edges.tcl constraints/nfa_tile.view_transitions.tcl $(DERATED_BUILD)/stamp
+	flow/nfa_tile/view_edges.tcl constraints/nfa_tile.view_transitions.tcl
 
 cluster-synth: $(CLUSTER_TILE_TARGET)
 	@$(CLUSTER_LOCK); \
@@ -156,7 +156,7 @@ cluster-route: cluster-grt
 # Every view and the LEF of a tile database with a built tree (CLUSTER_TILE_DB), so
 # that the cluster's tree can be balanced before the tile flow writes its routed
 # views. Use them with CLUSTER_TILE=$(CLUSTER_BUILD)/tile_cts.
-cluster-tile-views: derated-libs $(if $(filter build/nfa_tile/place/3_place.odb,$(CLUSTER_TILE_DB)),tile-place)
+cluster-tile-views: $(if $(filter build/nfa_tile/place/3_place.odb,$(CLUSTER_TILE_DB)),tile-place)
 	@$(CLUSTER_LOCK); \
 	if $(CLUSTER_STAMP) check $(CLUSTER_BUILD)/tile_cts/stamp $(CLUSTER_BUILD)/tile_cts/nfa_tile_fast.lib $(CLUSTER_VIEW_INPUTS); then \
 		echo "cluster-tile-views: up to date"; \

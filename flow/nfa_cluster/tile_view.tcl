@@ -1,14 +1,17 @@
 # Views of a tile database at a stage where the tile flow writes none, such
 # as its clock tree, so that the cluster's tree can be balanced before the
 # tile is routed. One corner a session, and no port driver, as in the tile
-# flow's own views.
+# flow's own views, with the same edges at the ports; unlike them, these are
+# written once, from the kit's Liberty, so their checks carry no variation.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(TILE_CORNER)
 
 read_db $::env(TILE_DB)
 source $platform/liberty_suppressions.tcl
 source flow/common/asap7_libs.tcl
-asap7_read_derated_libs [dict get {slow SS typical TT fast FF} $corner]
+foreach lib [asap7_libs [dict get {slow SS typical TT fast FF} $corner]] {
+  read_liberty $lib
+}
 
 # a database with a built tree is timed with its clocks propagated
 set ::clock_tree_built 0

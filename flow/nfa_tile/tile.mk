@@ -34,7 +34,7 @@ TILE_CTS_INPUTS := $(TILE_BUILD)/place/stamp flow/nfa_tile/cts.mk flow/nfa_tile/
 TILE_ROUTE_INPUTS := $(TILE_BUILD)/cts/stamp flow/nfa_tile/clock_checks.tcl flow/nfa_tile/pre_global_route.tcl
 TILE_VIEWS_INPUTS := $(TILE_BUILD)/final/stamp flow/nfa_tile/views.tcl flow/common/asap7_libs.tcl \
 	flow/nfa_tile/view_edges.tcl constraints/nfa_tile.view_transitions.tcl $(DERATED_BUILD)/stamp \
-	flow/common/derated_spef.tcl scripts/derated_spef.py
+	flow/common/derated_spef.tcl scripts/derated_spef.py scripts/merge_view_checks.py
 
 # each stage holds the build folder's lock, so that two checkouts never run a stage at once
 tile-synth:
@@ -123,8 +123,9 @@ tile-route: tile-cts
 	fi
 
 # The routed tile's abstract and timing views, one session a corner so that no view
-# takes another corner's clock-to-output, from the derated Liberty and with the
-# cluster's edges at the ports. They stand where the cluster flow reads them.
+# takes another corner's clock-to-output, with the cluster's edges at the ports:
+# the delay arcs from the kit's Liberty, the checks from its derated copies
+# (views.tcl). They stand where the cluster flow reads them.
 tile-views: tile-route derated-libs
 	@mkdir -p $(TILE_BUILD); exec 9>$(TILE_BUILD)/lock; flock 9; \
 	if $(TILE_STAMP) check $(TILE_BUILD)/abstract/stamp $(TILE_BUILD)/abstract/nfa_tile_fast.lib $(TILE_VIEWS_INPUTS); then \
@@ -133,11 +134,17 @@ tile-views: tile-route derated-libs
 		set -eo pipefail; \
 		rm -f $(TILE_BUILD)/abstract/stamp; \
 		mkdir -p $(TILE_BUILD)/abstract; \
+		mkdir -p $(TILE_BUILD)/abstract/plain $(TILE_BUILD)/abstract/derated; \
 		for corner in slow typical fast; do \
-			TILE_DB=$(TILE_BUILD)/final/6_final.odb TILE_SPEF=$(TILE_BUILD)/final/6_final.spef \
-			TILE_CORNER=$$corner TILE_OUT=$(TILE_BUILD)/abstract \
-				$(TILE_OPENROAD) flow/nfa_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/abstract/$$corner.log; \
+			for libs in plain derated; do \
+				TILE_DB=$(TILE_BUILD)/final/6_final.odb TILE_SPEF=$(TILE_BUILD)/final/6_final.spef \
+				TILE_CORNER=$$corner TILE_VIEW_LIBS=$$libs TILE_OUT=$(TILE_BUILD)/abstract/$$libs \
+					$(TILE_OPENROAD) flow/nfa_tile/views.tcl 2>&1 | tee $(TILE_BUILD)/abstract/$$libs/$$corner.log; \
+			done; \
+			python3 scripts/merge_view_checks.py $(TILE_BUILD)/abstract/plain/nfa_tile_$$corner.lib \
+				$(TILE_BUILD)/abstract/derated/nfa_tile_$$corner.lib $(TILE_BUILD)/abstract/nfa_tile_$$corner.lib; \
 		done; \
+		cp $(TILE_BUILD)/abstract/plain/nfa_tile.lef $(TILE_BUILD)/abstract/; \
 		$(TILE_STAMP) write $(TILE_BUILD)/abstract/stamp $(TILE_VIEWS_INPUTS); \
 	fi
 
