@@ -52,7 +52,7 @@ The inputs default to the latest database of each level that exists, the routed 
 Hand-off views and clock budget
 -------------------------------
 
-Two more targets work on sign-off's final netlists and SPEF. One holds the views of the hand-off set to them, and the other writes the Clock budget page. Both are in ``flow/handoff.mk`` and are not part of ``make checks``.
+Four more targets work on sign-off's final netlists and SPEF: three hold the views to flat timing of the layout, and one writes the Clock budget page. They are in ``flow/handoff.mk`` and are not part of ``make checks``; ``make signoff`` runs the three checks after the hand-off set (``release-views``).
 
 .. list-table::
    :header-rows: 1
@@ -73,13 +73,22 @@ Two more targets work on sign-off's final netlists and SPEF. One holds the views
      - none, it writes the Clock budget page (``doc/clock_budget.rst``)
      - final netlists and SPEF of both levels, the tile's functional constraints
      - none
-   * - ``boundary_hold.tcl``
+   * - ``boundary_hold.sh``, ``boundary_hold.tcl``
      - ``boundary-hold``
-     - none, it prints hold at each tile's ``sym_byte`` pins at FF through the tile's fast view and flat on the same paths, with their difference
+     - hold at each tile's ``sym_byte`` pins at FF through the tile's fast view and flat on the same paths: their difference at most 5 ps in every tile
      - the cluster's final netlist and SPEF with the tile's views, and both final netlists and SPEF
-     - none. A session that finds no path through a tile's ``sym_byte`` pins, or a missing file, fails the target.
+     - ``boundary-hold-bad``: the tile's fast view written as release 1.0 wrote it, from the kit's Liberty as it is and with ideal edges at its ports (``TILE_VIEW_BAD=1``). ``CHECK boundary_hold 22.9 5 FAIL`` on the layout of ``nfa_cluster_signoff_4`` (19.4 to 22.9 ps in the eight tiles, run ``nfa_views_1``).
+   * - ``view_transitions.tcl``, ``view_transitions_check.tcl``
+     - ``check-view-transitions``
+     - transitions at the tile's inputs over the eight tiles, at SS, TT and FF: every minimum at most 5 ps below and every maximum at most 5 ps above the table that the tile's views were written with (``constraints/nfa_tile.view_transitions.tcl``)
+     - the cluster's final netlist and SPEF with the tile's views
+     - ``check-view-transitions-bad``: the table with the range of ``clk`` at SS narrowed by 10 ps at each end (``tests/cases/view_transitions/narrow_clock.tcl``). ``CHECK view_transitions_SS 10.0 5 FAIL`` on the layout of ``nfa_cluster_signoff_4`` (run ``nfa_views_1``).
 
 ``check-views`` reads the views in ``build/handoff/`` by default (``VIEWS_TILE``, ``VIEWS_CLUSTER``) and works in ``build/views_check/``. For each level it writes the pins of sign-off's layout and the flat port timing at each corner, three sessions at a time, and then reads the LEF and the Liberty of each corner in a fresh OpenROAD session and compares them. Each session prints ``CHECK views_LEVEL_CORNER_pins``, ``_arcs`` and ``_ps`` lines, and a last line ``CHECK views N 0`` counts the sessions that failed. A missing view, pin table or timing table fails its session with ``none``. The tolerance and the figures of the current set are given in Integration, Hand-off set. ``check-views-bad`` was seen failing as listed on the tile's views of run ``nfa_tile_signoff_3``.
+
+``boundary-hold`` runs the model and the flat session of ``boundary_hold.tcl`` side by side and prints one row a tile with both figures and their difference, then ``CHECK boundary_hold WORST 5``. A session that fails, finds no path through a tile's ``sym_byte`` pins or misses a file fails the check with ``none``. Since the views carry the constraints' variation and the cluster's edges (Specification, Clocking, tile views), the two figures differ only by what the views cannot carry: one transition range for eight tiles, and the wire derate applied through the resistances.
+
+``check-view-transitions`` measures the transitions at the tile's inputs in ``sta``, one session a corner (``make view-transitions-measure``), and compares them with the table; ``make view-transitions`` writes the table itself from the same measurement. A port of the table without a figure, a figure for a port outside the table, or a line it cannot read fails the check.
 
 ``clock-budget`` runs ``clock_budget.tcl`` in ``sta`` at SS and FF side by side, with the flat design of the clock tree check, and writes its figures to ``build/clock_budget/``. ``clock_budget_page.tcl`` then writes the page and names the run that ``HANDOFF_RUN_CLUSTER`` gives. The target stops without writing the page when a session fails, a sink gets no propagated ``core_clk`` edge, a tile has no clocked load inside its ``clk`` pin, no spine register is found behind a tile's inputs, or the tile's constraints state no boundary hold budget. The page marks each tile within or outside the boundary hold budget, but a tile outside it does not fail the target. Insertion and skew are held by ``check-clock-tree`` and hold by ``check-flat-timing``. The tile's side of the boundary hold budget is timed by the tile's own sign-off, while the spine's side is held by no check of its own and shows only through flat hold.
 

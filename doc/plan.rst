@@ -455,6 +455,50 @@ Every tile input is launched by a spine flip-flop, and ``sym_byte`` runs from th
 
 Port delays at both levels are counted from the mean clock arrival at the registers that the ports serve, not from the clock pin (later case 4 in Design review).
 
+Tile views
+~~~~~~~~~~
+
+The tile's timing views stand for the tile in the cluster's flow, in sign-off's timing of the cluster, and in the hand-off set, so they must time the tile's boundary as flat timing of the cluster does. Two things are written into them.
+
+On-chip variation. ``write_timing_model`` sets every ``set_timing_derate`` aside, so a view written from the tile's constraints alone times the tile without variation, while flat timing derates every cell and wire inside it. The level above derates a view's delay arcs as it derates any cell's, but never its setup and hold checks, which stand for the paths inside the block. Each corner is therefore written twice: once from the kit's Liberty and the SPEF as they are, which gives the delay arcs, and once from derated copies of both, read early for minimum and late for maximum analysis, which gives the checks (cells 0.95 and 1.05, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold, the wires' resistances 0.95 and 1.05: the derates of the tile's and the cluster's constraints). ``scripts/merge_view_checks.py`` takes the checks of the second into the first. The cluster's views are written the same way, with the tile views' delay arcs derated in the second pass.
+
+Edges. The trunk drives each tile's ``clk`` and the spine's pin buffers drive its data and scan inputs. The views take those edges as transitions on the tile's ports, set with no driver so that no driver delay enters the arcs: for each port and corner the smallest transition over the eight tiles for minimum analysis and the largest for maximum analysis. ``make view-transitions`` measures them on an extracted cluster with each tile as its view and writes the table (``constraints/nfa_tile.view_transitions.tcl``); the present table comes from ``nfa_cluster_signoff_4``. Ranges over the rising and falling edges, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - tile inputs
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 26.2 to 50.3
+     - 19.2 to 39.2
+     - 15.4 to 34.1
+   * - ``sym_byte``
+     - 17.9 to 69.1
+     - 12.4 to 43.9
+     - 9.6 to 30.7
+   * - ``sym_valid``, ``sym_first``, ``sym_offset``
+     - 21.9 to 265.1
+     - 15.0 to 170.9
+     - 11.6 to 121.8
+   * - ``cfg_*``
+     - 17.4 to 86.0
+     - 12.0 to 54.2
+     - 9.2 to 38.0
+   * - ``scan_in``
+     - 11.2 to 19.8
+     - 7.6 to 13.4
+     - 6.0 to 10.9
+   * - ``scan_en``, ``rpt_credit``, ``sym_stream``, ``rst_n``
+     - 15.1 to 339.4
+     - 10.0 to 295.6
+     - 7.7 to 276.4
+
+The views hold for a cluster that delivers transitions within the table, 5 ps allowed at either end (``make check-view-transitions``), and whose timing derates their delay arcs by the constraints' 5% and leaves their checks as they are, as OpenSTA does with ``set_timing_derate -cell_delay``. Under those conditions hold at ``sym_byte`` through the fast view agrees with flat within 5 ps in every tile (``make boundary-hold``), and every setup, hold and clock-to-output figure of both levels' views within the 10 ps of Integration, Hand-off set (``make check-views``). Written with the kit's Liberty as it is and an ideal edge at ``clk``, as in release 1.0, the view read hold at ``sym_byte`` 19.4 to 22.9 ps better than flat; the edges account for 3 to 4 ps of that and the variation for the rest (run ``nfa_views_1``).
+
 Tile ports
 ~~~~~~~~~~
 

@@ -486,3 +486,28 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      - 81,517
      - 11,731
+   * - :doc:`nfa_views_1`
+     - 2026-12-22
+     - ba4482b
+     - both
+     - views rewritten on the layout of nfa_cluster_signoff_4; check-views 7.5 ps worst (was 12.1, fail), boundary hold within 2.0 ps (was 22.9)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`nfa_tile_signoff_6`
+     - 2026-12-22
+     - 77e9a5b
+     - nfa_tile
+     - layout of nfa_tile_route_5, SIGNOFF PASS with --release, 29 checks
+     - +100.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     -
+     - 25,433
+

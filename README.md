@@ -10,7 +10,7 @@ The routed cluster after its ECO rounds (run `nfa_cluster_route_5`, drawn by `fl
 
 Release 1.0. Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_5`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its two scripted ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_4`, 30 checks). Both were built from an empty build folder: the tile at commit ebccb30 (run `nfa_tile_route_5`, whose inputs are byte for byte those of every later commit), the cluster through detailed routing at commit c619d00 and its two ECO rounds at commit 72e0276 (run `nfa_cluster_route_5`). A later commit moves the ECO rounds' lift, unchanged, from its own file into `flow/nfa_cluster/clock_balance.tcl` and drops the older lift that no stage called; since the tree and routing stages read that file, they are redone on the next build, which has not been run. They were signed off at commits c619d00 and ff3b83e, which add only records and checks. Every figure below comes from those runs and the project's checks on their databases.
 
-Every target of the requirements is met. Of the project's own checks (doc/checks.rst), flat setup and hold, flat clock insertion and skew, hold buffers, SLVT share, scan shift and the floorplan checks pass on these databases. One misses and stands in `signoff/pending`: by 0.8 ps, one figure of the hand-off views' check, measured on the database of `nfa_cluster_signoff_3` (Open). The RTL is frozen at commit a37cf65, with one recorded change since (doc/plan.rst, RTL freeze).
+Every target of the requirements is met. Of the project's own checks (doc/checks.rst), flat setup and hold, flat clock insertion and skew, hold buffers, SLVT share, scan shift and the floorplan checks pass on these databases. One misses and stands in `signoff/pending`: the hand-off views' check, by 2.1 ps at SS on the released database (Open). The RTL is frozen at commit a37cf65, with one recorded change since (doc/plan.rst, RTL freeze).
 
 | target | bar | measured | run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 Each miss of the project's own checks stands in `signoff/pending` with its figure.
 
 - The flat core-domain skew met its bar only once the ECO rounds stopped lifting tile pins (commit 72e0276): the first signed-off database of this build (`nfa_cluster_signoff_3`, which these rounds replace) read 114.9 ps, because a delay buffer of 35 to 40 ps had been put in front of five tile pins and not the other three.
-- The tile's views are written with an ideal edge at `clk`. In the cluster the trunk drives a real one, and flat timing puts the tiles' flops about 20 ps later than the views do. So the views read hold at the tiles' `sym_byte` pins 18 to 22 ps better than flat (`make boundary-hold`; flat still +20.2 ps), and `make check-views` finds the cluster's clock-to-output at `scan_out[21]` to `scan_out[26]` 10.1 to 10.8 ps early at SS against a tolerance of 10 ps. Both were measured on the database of `nfa_cluster_signoff_3`, and neither has been repeated on that of `nfa_cluster_signoff_4`, which differs from it by the five delay buffers above; nor has the hand-off set been written again from it. The cure is to write the views with the trunk's transition at `clk`, which rebuilds the cluster.
+- Release 1.1 is under way (doc/release.rst): the views of release 1.0 carried neither the on-chip variation of the constraints in their checks nor the trunk's edge at `clk`, so they read hold at the tiles' `sym_byte` pins 19.4 to 22.9 ps better than flat and `make check-views` failed by 2.1 ps at SS on the released database (run `nfa_views_1`). Views written as commit ba4482b writes them pass both checks on that database (`check-views` at most 7.5 ps, `boundary-hold` within 2.0 ps); the cluster rebuilt on them has not yet been signed off, and the hand-off set and figures above are still those of release 1.0.
 - The thinnest margin is hold inside the tile, +3.7 ps alone and +3.1 ps flat at FF, from the configuration write data to the data inputs of one match SRAM.
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
 - One tile mutant (configuration word 23's match-access decode) is caught only by the tile's own bench, which a release does not count.
