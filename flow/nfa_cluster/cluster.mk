@@ -207,7 +207,8 @@ CLUSTER_ECO_WORK     = $(CURDIR)/$(CLUSTER_ECO_OUT)/work
 CLUSTER_ECO_RESULTS  = $(CLUSTER_ECO_WORK)/results/asap7/nfa_cluster/eco
 CLUSTER_ECO_REPORTS  = $(CLUSTER_ECO_WORK)/reports/asap7/nfa_cluster/eco
 CLUSTER_ECO_INPUTS   = $(CLUSTER_ECO_SOURCE)/6_final.odb constraints/nfa_cluster.func.sdc \
-	flow/nfa_cluster/config.mk flow/nfa_cluster/eco.tcl flow/nfa_cluster/eco_extract.tcl flow/nfa_cluster/timing_report.tcl \
+	flow/nfa_cluster/config.mk flow/nfa_cluster/eco.tcl flow/nfa_cluster/eco_extract.tcl flow/nfa_cluster/eco_wire_slew.tcl \
+	flow/nfa_cluster/timing_report.tcl \
 	flow/nfa_cluster/pre_global_route.tcl flow/nfa_cluster/clock_balance.tcl \
 	flow/nfa_cluster/final_report.tcl flow/common/asap7_libs.tcl \
 	$(foreach corner,slow typical fast,$(CLUSTER_TILE)/nfa_tile_$(corner).lib) $(CLUSTER_TILE)/nfa_tile.lef \

@@ -179,6 +179,60 @@ repair_timing -hold -hold_margin 8 -verbose
 # sizing and Vt only, so that one round leaves both met.
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 
+# Loads at the end of long wires on the extracted parasitics, which the
+# estimates above do not see (eco_wire_slew.tcl, in a session of its own): each
+# such net gets a buffer halfway between its driver and the centroid of its far
+# loads, which drives them. The limit keeps the 10% slew margin of repair_design.
+set ::env(ECO_SLEW_DB) $source/6_final.odb
+set ::env(ECO_SLEW_SPEF) [expr {$::env(CLUSTER_ECO_SPEF) ne "" ? "$::env(CLUSTER_ECO_SPEF)/SS.spef" : $spef}]
+set ::env(ECO_SLEW_OUT) $::env(RESULTS_DIR)/6_eco_wire_slew.txt
+set ::env(ECO_SLEW_LIMIT) 288
+exec openroad -no_init -no_splash -exit $::env(CLUSTER_ROOT)/flow/nfa_cluster/eco_wire_slew.tcl \
+  >$::env(RESULTS_DIR)/6_eco_wire_slew.log 2>@1
+puts [exec grep {^eco_wire_slew} $::env(RESULTS_DIR)/6_eco_wire_slew.log]
+set channel [open $::env(ECO_SLEW_OUT)]
+set wire_buffers 0
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line net_name dx dy
+  set loads [lrange $line 3 end]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "eco_wire_slew: no net $net_name in the round's database"
+  }
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    set sx [expr {$sx + [lindex $load 1]}]
+    set sy [expr {$sy + [lindex $load 2]}]
+  }
+  set x [expr {($dx + $sx / [llength $loads]) / 2.0}]
+  set y [expr {($dy + $sy / [llength $loads]) / 2.0}]
+  # the database escapes brackets in names and the timer does not
+  set names [lmap load $loads {string map {\\ {}} [lindex $load 0]}]
+  set sta_net [sta::find_net [string map {\\ {}} $net_name]]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    error "eco_wire_slew: the timer has no net $net_name"
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects $sta_net] {
+    if {[get_full_name $pin] in $names} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [llength $loads]} {
+    error "eco_wire_slew: [llength $pins] of the pins $names found on $net_name"
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $sta_net -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_wire_buffer_$wire_buffers -net_name eco_wire_net_$wire_buffers
+  puts [format "eco_wire_slew: buffer at %.1f %.1f um on %s for %d loads" $x $y $net_name [llength $loads]]
+  incr wire_buffers
+}
+close $channel
+puts "eco_wire_slew: $wire_buffers buffers inserted"
+
 # legalize new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
