@@ -196,6 +196,19 @@ foreach line [split [string trim [read $channel]] \n] {
   if {$line eq ""} {
     continue
   }
+  if {[lindex $line 0] eq "DRIVE"} {
+    # a strong buffer beside the weak driver takes all its loads
+    lassign $line - net_name dx dy
+    set sta_net [sta::find_net [string map {\\ {}} $net_name]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco_wire_slew: the timer has no net $net_name"
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net $sta_net -location [list $dx $dy] \
+      -buffer_name eco_drive_buffer_$wire_buffers -net_name eco_drive_net_$wire_buffers
+    puts [format "eco_wire_slew: BUFx8 beside the driver of %s at %.1f %.1f um" $net_name $dx $dy]
+    incr wire_buffers
+    continue
+  }
   lassign $line net_name dx dy
   set loads [lrange $line 3 end]
   set net [$block findNet $net_name]

@@ -5,6 +5,10 @@
 # Every load pin whose slew at SS exceeds ECO_SLEW_LIMIT ps while its driver's
 # is under half of it is written to ECO_SLEW_OUT, one line a net:
 #   NET DRIVER_X DRIVER_Y {LOAD_PIN X Y} ...      (microns)
+# A net whose far loads have a driver at half their slew or more (a driver too
+# weak for its load, as net1840 after the second round of nfa_cluster_route_6:
+# a BUFx3 on 48 fF, loads at 338.8 ps) gets a line of its own:
+#   DRIVE NET DRIVER_X DRIVER_Y
 source $::env(CLUSTER_ROOT)/flow/common/asap7_libs.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [asap7_libs SS] {
@@ -61,8 +65,16 @@ foreach net [$block getNets] {
   set driver_slew [eco_slew_pin $driver]
   lassign [$driver getAvgXY] - dx dy
   set line [list [$net getName] [expr {double($dx) / $micron}] [expr {double($dy) / $micron}]]
+  set weak 0
   foreach {load slew} $far {
     if {$driver_slew >= $slew / 2} {
+      if {!$weak} {
+        puts $out [list DRIVE {*}$line]
+        puts [format "eco_wire_slew: %s %.1f ps, driver %s %.1f ps too weak" \
+          "[[$load getInst] getName]/[[$load getMTerm] getName]" $slew [[$driver getInst] getName] $driver_slew]
+        incr nets
+        set weak 1
+      }
       continue
     }
     lassign [$load getAvgXY] - lx ly
