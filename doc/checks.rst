@@ -84,7 +84,7 @@ Four more targets work on sign-off's final netlists and SPEF: three hold the vie
      - the cluster's final netlist and SPEF with the tile's views
      - ``check-view-transitions-bad``: the table with the range of ``clk`` at SS narrowed by 10 ps at each end (``tests/cases/view_transitions/narrow_clock.tcl``). ``CHECK view_transitions_SS 10.0 5 FAIL`` on the layout of ``nfa_cluster_signoff_4`` (run ``nfa_views_1``).
 
-``check-views`` reads the views in ``build/handoff/`` by default (``VIEWS_TILE``, ``VIEWS_CLUSTER``) and works in ``build/views_check/``. For each level it writes the pins of sign-off's layout and the flat port timing at each corner, three sessions at a time, and then reads the LEF and the Liberty of each corner in a fresh OpenROAD session and compares them. Each session prints ``CHECK views_LEVEL_CORNER_pins``, ``_arcs`` and ``_ps`` lines, and a last line ``CHECK views N 0`` counts the sessions that failed. A missing view, pin table or timing table fails its session with ``none``. The tolerance and the figures of the current set are given in Integration, Hand-off set. ``check-views-bad`` was seen failing as listed on the tile's views of run ``nfa_tile_signoff_3``.
+``check-views`` reads the views in ``build/handoff/`` by default (``VIEWS_TILE``, ``VIEWS_CLUSTER``) and works in ``build/views_check/``. For each level it writes the pins of sign-off's layout and the flat port timing at each corner, three sessions at a time, and then reads the LEF and the Liberty of each corner in a fresh OpenROAD session and compares them. Each session prints ``CHECK views_LEVEL_CORNER_pins``, ``_arcs`` and ``_ps`` lines, and a last line ``CHECK views N 0`` counts the sessions that failed. A missing view, pin table or timing table fails its session with ``none``. The tolerance and the figures of the current set are given in Integration, Hand-off set. ``check-views-bad`` was seen failing as listed on the tile's views of run ``nfa_tile_signoff_3``, and again on the merged views of commit ba4482b (run ``nfa_views_1``).
 
 ``boundary-hold`` runs the model and the flat session of ``boundary_hold.tcl`` side by side and prints one row a tile with both figures and their difference, then ``CHECK boundary_hold WORST 5``. A session that fails, finds no path through a tile's ``sym_byte`` pins or misses a file fails the check with ``none``. Since the views carry the constraints' variation and the cluster's edges (Specification, Clocking, tile views), the two figures differ only by what the views cannot carry: one transition range for eight tiles, and the wire derate applied through the resistances.
 

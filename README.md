@@ -41,7 +41,7 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 Each miss of the project's own checks stands in `signoff/pending` with its figure.
 
 - The flat core-domain skew met its bar only once the ECO rounds stopped lifting tile pins (commit 72e0276): the first signed-off database of this build (`nfa_cluster_signoff_3`, which these rounds replace) read 114.9 ps, because a delay buffer of 35 to 40 ps had been put in front of five tile pins and not the other three.
-- Release 1.1 is under way (doc/release.rst): the views of release 1.0 carried neither the on-chip variation of the constraints in their checks nor the trunk's edge at `clk`, so they read hold at the tiles' `sym_byte` pins 19.4 to 22.9 ps better than flat and `make check-views` failed by 2.1 ps at SS on the released database (run `nfa_views_1`). Views written as commit ba4482b writes them pass both checks on that database (`check-views` at most 7.5 ps, `boundary-hold` within 2.0 ps); the cluster rebuilt on them has not yet been signed off, and the hand-off set and figures above are still those of release 1.0.
+- Release 1.1 is under way (doc/release.rst): the views of release 1.0 carried neither the on-chip variation of the constraints in their checks nor the trunk's edge at `clk`, so they read hold at the tiles' `sym_byte` pins 19.4 to 22.9 ps better than flat and `make check-views` failed by 2.1 ps at SS on the released database (run `nfa_views_1`). Views written as commit ba4482b writes them pass both checks on that database (`check-views` at most 7.5 ps, `boundary-hold` within 2.0 ps). The tile's sign-off passes with them (`nfa_tile_signoff_6`); the cluster rebuilt on them (`nfa_cluster_route_6`) meets timing but had slew misses on long and weakly driven wires after its ECO rounds, which commits 76d26fd and 0bff9cd repair; it has not yet been signed off, and the hand-off set and figures above are still those of release 1.0.
 - The thinnest margin is hold inside the tile, +3.7 ps alone and +3.1 ps flat at FF, from the configuration write data to the data inputs of one match SRAM.
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
 - One tile mutant (configuration word 23's match-access decode) is caught only by the tile's own bench, which a release does not count.
