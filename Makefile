@@ -39,7 +39,7 @@ signoff-tile: tile-views
 	signoff run signoff/nfa_tile.toml --release -j 8 --out build/signoff/nfa_tile
 
 signoff-cluster: cluster-eco-2
-	signoff run signoff/nfa_cluster.toml --release -j 8 --out build/signoff/nfa_cluster
+	signoff run signoff/nfa_cluster.toml --release -j 12 --out build/signoff/nfa_cluster
 
 # the hand-off set from the signed-off runs, and the checks of its views
 release-views:

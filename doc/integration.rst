@@ -17,7 +17,7 @@ Views
    * - LEF
      - abstract with signal pins on M6 and M7 and supply pins mainly on M9, with every layer from M1 to M9 blocked over the outline
    * - Liberty
-     - timing model of the ports against ``core_clk`` and ``apb_clk`` at SS, TT and FF, without on-chip variation and without port drivers
+     - timing model of the ports against ``core_clk`` and ``apb_clk`` at SS, TT and FF, with the on-chip variation of the cluster's constraints and without port drivers
    * - netlist
      - Verilog of the cluster and of the tile module, as sign-off read them
    * - SPEF
@@ -25,12 +25,12 @@ Views
    * - SDC
      - the cluster's functional and shift constraints, written out from the routed database
 
-The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in runs ``nfa_tile_signoff_5`` and ``nfa_cluster_signoff_4``, the databases of release 1.0. On them flat timing, flat clock insertion (437.8 ps) and the core-domain skew (79.8 ps) pass. The hand-off set in this release was written from the database of ``nfa_cluster_signoff_3``, which differs from that of ``nfa_cluster_signoff_4`` only in five delay buffers on the trunk's branches to five tile pins; ``make handoff`` writes it from the signed-off database of ``nfa_cluster_signoff_4`` by default. The hand-off set's manifest lists the run and the commit that made each file.
+The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in runs RUN_TILE and RUN_CLUSTER, the databases of release 1.1, and the hand-off set is written from them (``make handoff``, run by ``make signoff``). The hand-off set's manifest lists the run and the commit that made each file.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default ``nfa_tile_signoff_5`` and ``nfa_cluster_signoff_3``. It empties the folder first and rebuilds no layout.
+``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default RUN_TILE and RUN_CLUSTER. It empties the folder first and rebuilds no layout.
 
 .. list-table::
    :header-rows: 1
@@ -45,35 +45,19 @@ Hand-off set
    * - ``manifest.tsv``
      - every file with its size, SHA-256, the run that made it and the commit of the checkout that collected it
 
-The tile's LEF and Liberty are those that its flow writes. The cluster's are written by OpenROAD from the routed database that ``HANDOFF_CLUSTER_FINAL`` names (the second ECO round's, ``build/nfa_cluster/eco2``), with sign-off's SPEF and the tile's Liberty of the same corner. Each corner has a session of its own, because a second corner in the session would give the fast view the slow clock-to-output and hide hold. The constraints are read without the port driver, which ``write_timing_model`` would add to every arc. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
+The tile's LEF and Liberty are those that its flow writes. The cluster's are written by OpenROAD from the routed database that ``HANDOFF_CLUSTER_FINAL`` names (the second ECO round's, ``build/nfa_cluster/eco2``), with sign-off's SPEF and the tile's Liberty of the same corner. Each corner has a session of its own, because a second corner in the session would give the fast view the slow clock-to-output and hide hold. The constraints are read without the port driver, which ``write_timing_model`` would add to every arc.
 
-``make check-views`` reads each level's LEF and Liberty in a fresh OpenROAD session at each corner and holds them to sign-off's layout, netlists and SPEF. Every pin of the layout must be in the LEF with the same direction and shapes, and in the Liberty. Each figure of the model must lie within 10 ps of the same figure measured flat on the netlist: setup and hold at every input (data delay less capture clock latency, plus the check) and clock-to-output at every output. The flat measurement leaves out port drivers, derates and uncertainty, as ``write_timing_model`` does. An arc on one side only fails the check. ``make check-views-bad`` drops a setup arc from the tile's slow Liberty and moves one of its LEF pins, and the check must fail on both.
+Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures; the cluster of this release reads VT_FIGURE. The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
 
-The tolerance rests on the comparison for runs ``nfa_tile_signoff_5`` and ``nfa_cluster_signoff_3`` (``make check-views`` on the hand-off set of those databases). On the tile, setup and hold agree exactly and the model's clock-to-output is early by at most 1.0 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers that, and a larger difference marks a stale or faulty view.
+``make check-views`` reads each level's LEF and Liberty in a fresh OpenROAD session at each corner and holds them to sign-off's layout, netlists and SPEF. Every pin of the layout must be in the LEF with the same direction and shapes, and in the Liberty. Each figure of the model must lie within 10 ps of the same figure measured flat on the netlist: setup and hold at every input (data delay less capture clock latency, plus the check) and clock-to-output at every output. The flat measurement leaves out port drivers and uncertainty, as ``write_timing_model`` does, and keeps the derates; the model's session derates the view's delay arcs by 0.95 and 1.05, as the level above does. An arc on one side only fails the check. ``make check-views-bad`` drops a setup arc from the tile's slow Liberty and moves one of its LEF pins, and the check must fail on both.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 24 24 24
+The tolerance rests on the comparison for runs RUN_TILE and RUN_CLUSTER (``make check-views`` on the hand-off set of those databases, run by ``make signoff``). On the tile the model's clock-to-output is early by at most about 1 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers the cluster's differences as well, which come from one transition range standing for eight tiles and from the wires' derate applied through their resistances; a larger difference marks a stale or faulty view.
 
-   * - level
-     - corner
-     - setup and hold, worst difference
-     - clock-to-output, worst difference
-     - earliest output before the model (not held)
-   * - tile
-     - SS, TT, FF
-     - 0.0 ps
-     - -1.0, -0.9, -0.9 ps
-     - 10.4, 7.0, 5.2 ps
-   * - cluster
-     - SS, TT, FF
-     - 6.0, 4.0, 3.1 ps (``scan_in[26]``)
-     - -10.8, -8.3, -7.2 ps (``scan_out`` of ``u_tile5`` and ``u_tile6``)
-     - 249.3, 170.7, 130.3 ps
+VIEWS_TABLE
 
-The check fails on the cluster at SS, by 0.8 ps. Its clock-to-output at the tile scan outputs ``scan_out[21]`` to ``scan_out[26]`` is 10.1 to 10.8 ps earlier than flat. The tile's views are written with no port driver, so the tile's ``clk`` has an ideal edge in them; in the cluster the trunk drives each tile's ``clk`` with a real edge, and flat timing puts the tile's clock tree, and every path that starts behind it, about 10 to 20 ps later. The same cause makes the tile's view read hold at ``sym_byte`` 18 to 22 ps better than flat (run ``nfa_cluster_signoff_3``, ``make boundary-hold``). The miss stands until the tile's views are written with the trunk's transition at ``clk``. The ``scan_in`` setup that had differed by up to 98.6 ps on the databases of ``nfa_cluster_route_4`` now agrees within 6 ps, because each tile scan input has a buffer of its own beside the tile's pin.
+``make boundary-hold`` holds the tile's fast view to flat timing where the cluster relies on it most, at hold through ``sym_byte`` into the match SRAM address: BOUNDARY_FIGURE. With the views of release 1.0, which had neither the variation nor the edges, the view read 19.4 to 22.9 ps more hold than flat, and ``check-views`` found the cluster's clock-to-output at the tile scan outputs up to 12.1 ps early at SS (run ``nfa_views_1``).
 
-The Liberty views give each output one clock-to-output, that of its latest path. The earliest path can be much sooner (``s0_axis_tready`` leaves its register up to 249.3 ps before its latest path at SS), so hold at a neighbour's registers must be judged from the minimum delays under Clocks and ports, never from the model. The models carry no on-chip variation, and the chip applies its own derates to them.
+The Liberty views give each output one clock-to-output, that of its latest path. The earliest path can be much sooner (``s0_axis_tready`` leaves its register up to 249.3 ps before its latest path at SS), so hold at a neighbour's registers must be judged from the minimum delays under Clocks and ports, never from the model. The models' checks carry the cluster's on-chip variation, and their delay arcs take the chip's cell derate.
 
 The clock budget page (Clock budget) is generated by ``make clock-budget`` from flat timing of both final netlists with sign-off's SPEF, and it names the run that it measured. It gives each tile's clock pin latency with the earliest, mean and latest flop and SRAM clock pin behind it, the span of the spine registers, the boundary hold budget between the spine and each tile at FF, and the flat insertion and skew at SS. It is regenerated whenever the databases are rebuilt.
 

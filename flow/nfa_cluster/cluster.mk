@@ -243,30 +243,44 @@ cluster-eco: $(if $(filter $(CLUSTER_BUILD)/final,$(CLUSTER_ECO_SOURCE)),cluster
 		$(CLUSTER_ECO_STAMP) write $(CLUSTER_ECO_OUT)/stamp $(CLUSTER_ECO_INPUTS); \
 	fi
 
-# A second round on the first one's output, which repairs with the sign-off's
+# Later rounds on the previous one's output, which repair with the sign-off's
 # own extraction of it. The first round repairs with its own extraction, and
 # in nfa_cluster_route_4 two long nets it had left at 90% of the slew limit
 # read up to 358 ps against 320 ps in the sign-off's (nfa_cluster_signoff_3).
-# The round runs only where the report asks for it (review finding C5): the
-# sign-off's parasitics, slack and electrical checks are run on the first
-# round's database, and when all three pass, the second round's folder takes
-# the first round's database as it is, with a note that says so.
+# A round runs only where the report asks for it (review finding C5): the
+# sign-off's parasitics, slack and electrical checks are run on the previous
+# round's database, and when all three pass no further round runs. At most
+# CLUSTER_ECO_ROUNDS rounds run in all: in nfa_cluster_route_6 the second
+# round's rerouting of the nets beside its buffers left a weak driver on a
+# long net that a third round repaired. The folder eco2 then takes the last
+# round's database, with round.txt listing each decision; the third round's
+# report is not read here, since the cluster's sign-off reads it in full.
 .PHONY: cluster-eco-2
-CLUSTER_ECO2_SPEF := build/signoff/nfa_cluster_eco_spef
+CLUSTER_ECO_ROUNDS  := 3
+CLUSTER_ECO_CHECK_J := 12
 cluster-eco-2: cluster-eco
-	signoff run signoff/nfa_cluster.toml --only parasitics,slack,electrical --out $(CLUSTER_ECO2_SPEF) \
-		-D cluster_odb=$(CLUSTER_BUILD)/eco/6_final.odb -D cluster_gds=$(CLUSTER_BUILD)/eco/6_final.gds || true
-	@if python3 scripts/eco_round_needed.py $(CLUSTER_ECO2_SPEF)/report.json >$(CLUSTER_BUILD)/eco_round_2.txt; then \
-		cat $(CLUSTER_BUILD)/eco_round_2.txt; \
-		$(MAKE) --no-print-directory cluster-eco CLUSTER_ECO_SOURCE=$(CLUSTER_BUILD)/eco CLUSTER_ECO_OUT=$(CLUSTER_BUILD)/eco2 \
-			CLUSTER_ECO_SPEF=$(CLUSTER_ECO2_SPEF)/parasitics; \
-	else \
-		status=$$?; cat $(CLUSTER_BUILD)/eco_round_2.txt; \
-		[ $$status -eq 3 ] || { echo "cluster-eco-2: the first round's report could not be read"; exit 1; }; \
-		rm -rf $(CLUSTER_BUILD)/eco2; \
-		mkdir -p $(CLUSTER_BUILD)/eco2; \
-		cp $(CLUSTER_BUILD)/eco/6_final.odb $(CLUSTER_BUILD)/eco/6_final.gds $(CLUSTER_BUILD)/eco/6_final.sdc \
-			$(CLUSTER_BUILD)/eco/6_final.v $(CLUSTER_BUILD)/eco/6_final.spef \
-			$(CLUSTER_BUILD)/eco/6_eco_before.rpt $(CLUSTER_BUILD)/eco/6_eco_after.rpt $(CLUSTER_BUILD)/eco2/; \
-		cp $(CLUSTER_BUILD)/eco_round_2.txt $(CLUSTER_BUILD)/eco2/round.txt; \
-	fi
+	@set -o pipefail; prev=eco; rm -f $(CLUSTER_BUILD)/eco_rounds.txt; \
+	for round in $$(seq 2 $(CLUSTER_ECO_ROUNDS)); do \
+		spef=build/signoff/nfa_cluster_eco_spef_$$prev; \
+		echo "cluster-eco-2: sign-off's parasitics, slack and electrical checks on $$prev"; \
+		signoff run signoff/nfa_cluster.toml --only parasitics,slack,electrical -j $(CLUSTER_ECO_CHECK_J) --out $$spef \
+			-D cluster_odb=$(CLUSTER_BUILD)/$$prev/6_final.odb -D cluster_gds=$(CLUSTER_BUILD)/$$prev/6_final.gds || true; \
+		if python3 scripts/eco_round_needed.py $$spef/report.json >$(CLUSTER_BUILD)/eco_round_$$round.txt; then \
+			cat $(CLUSTER_BUILD)/eco_round_$$round.txt | tee -a $(CLUSTER_BUILD)/eco_rounds.txt; \
+			echo "cluster-eco-2: round $$round on $$prev" | tee -a $(CLUSTER_BUILD)/eco_rounds.txt; \
+			$(MAKE) --no-print-directory cluster-eco CLUSTER_ECO_SOURCE=$(CLUSTER_BUILD)/$$prev \
+				CLUSTER_ECO_OUT=$(CLUSTER_BUILD)/eco_round$$round CLUSTER_ECO_SPEF=$$spef/parasitics || exit 1; \
+			prev=eco_round$$round; \
+		else \
+			status=$$?; cat $(CLUSTER_BUILD)/eco_round_$$round.txt | tee -a $(CLUSTER_BUILD)/eco_rounds.txt; \
+			[ $$status -eq 3 ] || { echo "cluster-eco-2: the report on $$prev could not be read"; exit 1; }; \
+			break; \
+		fi; \
+	done; \
+	echo "cluster-eco-2: the released database is $$prev's" | tee -a $(CLUSTER_BUILD)/eco_rounds.txt; \
+	rm -rf $(CLUSTER_BUILD)/eco2; \
+	mkdir -p $(CLUSTER_BUILD)/eco2; \
+	cp $(CLUSTER_BUILD)/$$prev/6_final.odb $(CLUSTER_BUILD)/$$prev/6_final.gds $(CLUSTER_BUILD)/$$prev/6_final.sdc \
+		$(CLUSTER_BUILD)/$$prev/6_final.v $(CLUSTER_BUILD)/$$prev/6_final.spef \
+		$(CLUSTER_BUILD)/$$prev/6_eco_before.rpt $(CLUSTER_BUILD)/$$prev/6_eco_after.rpt $(CLUSTER_BUILD)/eco2/; \
+	cp $(CLUSTER_BUILD)/eco_rounds.txt $(CLUSTER_BUILD)/eco2/round.txt
