@@ -25,12 +25,12 @@ Views
    * - SDC
      - the cluster's functional and shift constraints, written out from the routed database
 
-The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in runs RUN_TILE and RUN_CLUSTER, the databases of release 1.1, and the hand-off set is written from them (``make handoff``, run by ``make signoff``). The hand-off set's manifest lists the run and the commit that made each file.
+The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in the runs of the release build that the README names, the databases of release 1.1, and the hand-off set is written from them (``make handoff``, run by ``make signoff``). The hand-off set's manifest lists the run and the commit that made each file.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default RUN_TILE and RUN_CLUSTER. It empties the folder first and rebuilds no layout.
+``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default the release build's runs. It empties the folder first and rebuilds no layout.
 
 .. list-table::
    :header-rows: 1
@@ -47,15 +47,15 @@ Hand-off set
 
 The tile's LEF and Liberty are those that its flow writes. The cluster's are written by OpenROAD from the routed database that ``HANDOFF_CLUSTER_FINAL`` names (the second ECO round's, ``build/nfa_cluster/eco2``), with sign-off's SPEF and the tile's Liberty of the same corner. Each corner has a session of its own, because a second corner in the session would give the fast view the slow clock-to-output and hide hold. The constraints are read without the port driver, which ``write_timing_model`` would add to every arc.
 
-Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures; the cluster of this release reads VT_FIGURE. The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
+Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures; the figures of this release's cluster are in the README. The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
 
 ``make check-views`` reads each level's LEF and Liberty in a fresh OpenROAD session at each corner and holds them to sign-off's layout, netlists and SPEF. Every pin of the layout must be in the LEF with the same direction and shapes, and in the Liberty. Each figure of the model must lie within 10 ps of the same figure measured flat on the netlist: setup and hold at every input (data delay less capture clock latency, plus the check) and clock-to-output at every output. The flat measurement leaves out port drivers and uncertainty, as ``write_timing_model`` does, and keeps the derates; the model's session derates the view's delay arcs by 0.95 and 1.05, as the level above does. An arc on one side only fails the check. ``make check-views-bad`` drops a setup arc from the tile's slow Liberty and moves one of its LEF pins, and the check must fail on both.
 
-The tolerance rests on the comparison for runs RUN_TILE and RUN_CLUSTER (``make check-views`` on the hand-off set of those databases, run by ``make signoff``). On the tile the model's clock-to-output is early by at most about 1 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers the cluster's differences as well, which come from one transition range standing for eight tiles and from the wires' derate applied through their resistances; a larger difference marks a stale or faulty view.
+The tolerance rests on the comparison for the release build's runs (``make check-views`` on the hand-off set of those databases, run by ``make signoff``). On the tile the model's clock-to-output is early by at most about 1 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers the cluster's differences as well, which come from one transition range standing for eight tiles and from the wires' derate applied through their resistances; a larger difference marks a stale or faulty view.
 
-VIEWS_TABLE
+On the layout of release 1.0 (run ``nfa_views_1``), the views of commit ba4482b read at most 1.0 ps from flat on the tile at SS, TT and FF and 7.5, 6.5 and 6.4 ps on the cluster; the release build's figures are in the README.
 
-``make boundary-hold`` holds the tile's fast view to flat timing where the cluster relies on it most, at hold through ``sym_byte`` into the match SRAM address: BOUNDARY_FIGURE. With the views of release 1.0, which had neither the variation nor the edges, the view read 19.4 to 22.9 ps more hold than flat, and ``check-views`` found the cluster's clock-to-output at the tile scan outputs up to 12.1 ps early at SS (run ``nfa_views_1``).
+``make boundary-hold`` holds the tile's fast view to flat timing where the cluster relies on it most, at hold through ``sym_byte`` into the match SRAM address, within 5 ps (on the layout of release 1.0, run ``nfa_views_1``: within 2.0 ps in every tile). With the views of release 1.0, which had neither the variation nor the edges, the view read 19.4 to 22.9 ps more hold than flat, and ``check-views`` found the cluster's clock-to-output at the tile scan outputs up to 12.1 ps early at SS (run ``nfa_views_1``).
 
 The Liberty views give each output one clock-to-output, that of its latest path. The earliest path can be much sooner (``s0_axis_tready`` leaves its register up to 249.3 ps before its latest path at SS), so hold at a neighbour's registers must be judged from the minimum delays under Clocks and ports, never from the model. The models' checks carry the cluster's on-chip variation, and their delay arcs take the chip's cell derate.
 
