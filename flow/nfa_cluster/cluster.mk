@@ -20,7 +20,7 @@ CLUSTER_TILE_DB := build/nfa_tile/place/3_place.odb
 # the platform sets DONT_USE_CELLS itself, so the whole list goes on the command line
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-CLUSTER_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+CLUSTER_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/nfa_cluster/config.mk \
 	WORK_HOME=$(CLUSTER_WORK) \
 	TILE_ABSTRACT=$(CURDIR)/$(CLUSTER_TILE) \
@@ -216,7 +216,7 @@ CLUSTER_ECO_INPUTS   = $(CLUSTER_ECO_SOURCE)/6_final.odb constraints/nfa_cluster
 CLUSTER_ECO_STAMP = STAMP_SETTINGS='$(CLUSTER_DONT_USE) threads $(CLUSTER_ECO_THREADS) $(shell openroad -version)' \
 	flow/common/stamp.sh
 
-CLUSTER_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+CLUSTER_ECO_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/nfa_cluster/config.mk \
 	WORK_HOME=$(CLUSTER_ECO_WORK) \
 	FLOW_VARIANT=eco \

@@ -11,7 +11,7 @@ TILE_THREADS := 8
 # DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TILE_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/nfa_tile/config.mk \
 	WORK_HOME=$(TILE_WORK) \
 	NUM_CORES=$(TILE_THREADS) \
@@ -192,7 +192,7 @@ TILE_ECO_INPUTS   = $(TILE_ECO_SOURCE)/6_final.odb constraints/nfa_tile.func.sdc
 TILE_ECO_STAMP = STAMP_SETTINGS='$(TILE_DONT_USE) threads $(TILE_ECO_THREADS) $(shell openroad -version)' \
 	flow/common/stamp.sh
 
-TILE_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TILE_ECO_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/nfa_tile/config.mk \
 	WORK_HOME=$(TILE_ECO_WORK) \
 	FLOW_VARIANT=eco \
