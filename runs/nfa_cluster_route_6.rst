@@ -67,3 +67,7 @@ The sign-off's figures run on that database (``signoff run --only design,size,pl
     eco_wire_slew: place2168/A 309.5 ps, driver place2169 168.7 ps too weak
     eco_wire_slew: _14761_/A2 332.0 ps, driver place1841 217.3 ps too weak
     setup +31.8 ps, hold +9.5 ps at FF on the second round (figures run)
+
+The third round (commit 0bff9cd) put the two ``BUFx8`` beside their drivers, changed 2 instances and rerouted 30 neighbour nets; the router cleared the patch in four passes (350, 18, 8, 0 violations) and the round took 26 minutes on 4 threads. Its own report read slow setup +31.6 ps and fast hold +9.2 ps. The sign-off's figures run on it (``--out build/signoff/cluster_figs3``, the same groups) passed all 12 checks: setup +31.8 ps, hold +9.5 ps, 111.07 mW, cell area 1,864 um2, wire 195,426 um, which ``scripts/record_figures.py`` wrote into the recorded figures at commit 29ce086.
+
+This database was made by three rounds at three commits by hand, so it is not the release database. Commit 29ce086 lets ``make cluster-eco-2`` run up to three rounds, each only where the sign-off's checks on the previous one ask for it, and the release build runs them from an empty build folder at one commit. The build folder of this run was lost with its machine before its cluster's release sign-off ran; no release sign-off was run on it.

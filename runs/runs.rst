@@ -498,6 +498,18 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      -
      -
+   * - :doc:`nfa_cluster_route_6`
+     - 2026-12-22
+     - ba4482b, 76d26fd, 0bff9cd
+     - nfa_cluster
+     - rebuilt on the views of release 1.1; three ECO rounds by hand, figures run of all 12 groups passing on the third
+     - +31.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 81,517
+     -
    * - :doc:`nfa_tile_signoff_6`
      - 2026-12-22
      - 77e9a5b
