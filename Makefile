@@ -41,11 +41,12 @@ signoff-tile: tile-views
 signoff-cluster: cluster-eco-2
 	signoff run signoff/nfa_cluster.toml --release -j 12 --out build/signoff/nfa_cluster
 
-# the hand-off set from the signed-off runs, and the checks of its views
+# the hand-off set from the signed-off runs, the checks of its views, and the
+# clock budget page and the cluster's picture in doc/ from the same databases
 release-views:
 	$(MAKE) --no-print-directory handoff
 	@failed=""; \
-	for target in check-views boundary-hold check-view-transitions; do \
+	for target in check-views boundary-hold check-view-transitions clock-budget cluster-picture; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "release-views failed:$$failed"; exit 1; fi; \
