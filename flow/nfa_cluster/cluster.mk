@@ -172,7 +172,7 @@ cluster-tile-views: $(if $(filter build/nfa_tile/place/3_place.odb,$(CLUSTER_TIL
 	fi
 
 # the routed cluster's picture in the documents
-cluster-picture: cluster-eco-2
+cluster-picture:
 	$(PYTHON_EXE) flow/common/picture.py $(CLUSTER_BUILD)/eco2/6_final.gds doc/images/nfa_cluster.png 1600 844
 
 cluster-check-floorplan: cluster-place
@@ -258,8 +258,14 @@ cluster-eco: $(if $(filter $(CLUSTER_BUILD)/final,$(CLUSTER_ECO_SOURCE)),cluster
 .PHONY: cluster-eco-2
 CLUSTER_ECO_ROUNDS  := 3
 CLUSTER_ECO_CHECK_J := 12
+CLUSTER_ECO2_INPUTS  = $(CLUSTER_BUILD)/eco/6_final.odb $(CLUSTER_ECO_INPUTS) scripts/eco_round_needed.py \
+	signoff/nfa_cluster.toml $(wildcard signoff/*.limits.toml)
 cluster-eco-2: cluster-eco
-	@set -o pipefail; prev=eco; rm -f $(CLUSTER_BUILD)/eco_rounds.txt; \
+	@set -o pipefail; \
+	if $(CLUSTER_ECO_STAMP) check $(CLUSTER_BUILD)/eco2/stamp $(CLUSTER_BUILD)/eco2/6_final.odb $(CLUSTER_ECO2_INPUTS); then \
+		echo "cluster-eco-2: up to date"; cat $(CLUSTER_BUILD)/eco2/round.txt; exit 0; \
+	fi; \
+	prev=eco; rm -f $(CLUSTER_BUILD)/eco_rounds.txt; \
 	for round in $$(seq 2 $(CLUSTER_ECO_ROUNDS)); do \
 		spef=build/signoff/nfa_cluster_eco_spef_$$prev; \
 		echo "cluster-eco-2: sign-off's parasitics, slack and electrical checks on $$prev"; \
@@ -283,4 +289,5 @@ cluster-eco-2: cluster-eco
 	cp $(CLUSTER_BUILD)/$$prev/6_final.odb $(CLUSTER_BUILD)/$$prev/6_final.gds $(CLUSTER_BUILD)/$$prev/6_final.sdc \
 		$(CLUSTER_BUILD)/$$prev/6_final.v $(CLUSTER_BUILD)/$$prev/6_final.spef \
 		$(CLUSTER_BUILD)/$$prev/6_eco_before.rpt $(CLUSTER_BUILD)/$$prev/6_eco_after.rpt $(CLUSTER_BUILD)/eco2/; \
-	cp $(CLUSTER_BUILD)/eco_rounds.txt $(CLUSTER_BUILD)/eco2/round.txt
+	cp $(CLUSTER_BUILD)/eco_rounds.txt $(CLUSTER_BUILD)/eco2/round.txt; \
+	$(CLUSTER_ECO_STAMP) write $(CLUSTER_BUILD)/eco2/stamp $(CLUSTER_ECO2_INPUTS)
