@@ -165,24 +165,13 @@ foreach entry [eco_slow_clock_pins $clock_slew_limit] {
 }
 puts "clock drivers resized: $resized"
 
-# slew, capacitance, setup and hold
-# Margins are small, because only new nets rest on estimates. Slew keeps 10%,
-# as 4 of the nets repaired at 5% in nfa_cluster_eco_1 came out up to 6 ps over
-# once routed, and hold keeps 8 ps, as the fast corner lost 4.5 ps of 5 there.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 8 -verbose
-
-# Hold buffers load the nets that they split, and in nfa_cluster_signoff_1 those
-# on reset inputs slowed a gate that also drove 15 outputs, which missed setup
-# by 17.3 ps and took a second round. Setup is repaired once more here, by
-# sizing and Vt only, so that one round leaves both met.
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
-
 # Loads at the end of long wires on the extracted parasitics, which the
 # estimates above do not see (eco_wire_slew.tcl, in a session of its own): each
 # such net gets a buffer halfway between its driver and the centroid of its far
 # loads, which drives them. The limit keeps the 10% slew margin of repair_design.
+# They go in before repair_design, whose buffers would otherwise take some of
+# the listed loads off the nets that the list was made on (the first round of
+# the release build stopped so on net1983), and repair_design then sees them.
 set ::env(ECO_SLEW_DB) $source/6_final.odb
 set ::env(ECO_SLEW_SPEF) [expr {$::env(CLUSTER_ECO_SPEF) ne "" ? "$::env(CLUSTER_ECO_SPEF)/SS.spef" : $spef}]
 set ::env(ECO_SLEW_OUT) $::env(RESULTS_DIR)/6_eco_wire_slew.txt
@@ -245,6 +234,21 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 puts "eco_wire_slew: $wire_buffers buffers inserted"
+
+# slew, capacitance, setup and hold
+# Margins are small, because only new nets rest on estimates. Slew keeps 10%,
+# as 4 of the nets repaired at 5% in nfa_cluster_eco_1 came out up to 6 ps over
+# once routed, and hold keeps 8 ps, as the fast corner lost 4.5 ps of 5 there.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# Hold buffers load the nets that they split, and in nfa_cluster_signoff_1 those
+# on reset inputs slowed a gate that also drove 15 outputs, which missed setup
+# by 17.3 ps and took a second round. Setup is repaired once more here, by
+# sizing and Vt only, so that one round leaves both met.
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+
 
 # legalize new and resized cells only
 set locked {}
