@@ -54,7 +54,7 @@ CLUSTER_CTS_INPUTS := $(CLUSTER_BUILD)/place/stamp flow/nfa_cluster/pre_cts.tcl 
 	flow/nfa_cluster/clock_balance.tcl flow/nfa_cluster/timing_report.tcl
 CLUSTER_GRT_INPUTS := $(CLUSTER_BUILD)/cts/stamp flow/nfa_cluster/pre_global_route.tcl flow/nfa_cluster/post_global_route.tcl \
 	flow/nfa_cluster/clock_balance.tcl flow/nfa_cluster/timing_report.tcl
-CLUSTER_ROUTE_INPUTS := $(CLUSTER_BUILD)/grt/stamp flow/nfa_cluster/final_report.tcl $(wildcard $(TILE_GDS))
+CLUSTER_ROUTE_INPUTS := $(CLUSTER_BUILD)/grt/stamp flow/nfa_cluster/final_report.tcl $(TILE_GDS)
 CLUSTER_VIEW_INPUTS := $(CLUSTER_TILE_DB) constraints/nfa_tile.func.sdc \
 	flow/common/asap7_libs.tcl flow/nfa_cluster/tile_view.tcl \
 	flow/nfa_tile/view_edges.tcl constraints/nfa_tile.view_transitions.tcl
@@ -212,7 +212,7 @@ CLUSTER_ECO_INPUTS   = $(CLUSTER_ECO_SOURCE)/6_final.odb constraints/nfa_cluster
 	flow/nfa_cluster/pre_global_route.tcl flow/nfa_cluster/clock_balance.tcl \
 	flow/nfa_cluster/final_report.tcl flow/common/asap7_libs.tcl \
 	$(foreach corner,slow typical fast,$(CLUSTER_TILE)/nfa_tile_$(corner).lib) $(CLUSTER_TILE)/nfa_tile.lef \
-	$(wildcard $(TILE_GDS)) $(if $(CLUSTER_ECO_SPEF),$(foreach kit,SS TT FF,$(CLUSTER_ECO_SPEF)/$(kit).spef))
+	$(TILE_GDS) $(if $(CLUSTER_ECO_SPEF),$(foreach kit,SS TT FF,$(CLUSTER_ECO_SPEF)/$(kit).spef))
 CLUSTER_ECO_STAMP = STAMP_SETTINGS='$(CLUSTER_DONT_USE) threads $(CLUSTER_ECO_THREADS) $(shell openroad -version)' \
 	flow/common/stamp.sh
 
