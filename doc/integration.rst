@@ -25,12 +25,12 @@ Views
    * - SDC
      - the cluster's functional and shift constraints, written out from the routed database
 
-The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in the runs of the release build that the README names, the databases of release 1.1, and the hand-off set is written from them (``make handoff``, run by ``make signoff``). The hand-off set's manifest lists the run and the commit that made each file.
+The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in runs ``nfa_tile_signoff_7`` and ``nfa_cluster_signoff_5``, on the databases of release 1.1 built by one ``make signoff`` (run ``nfa_release_1_1``), and the hand-off set is written from them (``make handoff``, run by ``make signoff``). The hand-off set's manifest lists the run and the commit that made each file.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default the release build's runs. It empties the folder first and rebuilds no layout.
+``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default ``nfa_tile_signoff_7`` and ``nfa_cluster_signoff_5``. It empties the folder first and rebuilds no layout.
 
 .. list-table::
    :header-rows: 1
@@ -47,17 +47,17 @@ Hand-off set
 
 The tile's LEF and Liberty are those that its flow writes. The cluster's are written by OpenROAD from the routed database that ``HANDOFF_CLUSTER_FINAL`` names (the second ECO round's, ``build/nfa_cluster/eco2``), with sign-off's SPEF and the tile's Liberty of the same corner. Each corner has a session of its own, because a second corner in the session would give the fast view the slow clock-to-output and hide hold. The constraints are read without the port driver, which ``write_timing_model`` would add to every arc.
 
-Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures; the figures of this release's cluster are in the README. The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
+Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures; the cluster of this release lies up to 48.4 ps outside it (``rst_n`` at SS), which moves the slack at a tile input by at most 6.6 ps (run ``nfa_views_2``, and the ``view_transitions`` row of the pending list). The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
 
 ``make check-views`` reads each level's LEF and Liberty in a fresh OpenROAD session at each corner and holds them to sign-off's layout, netlists and SPEF. Every pin of the layout must be in the LEF with the same direction and shapes, and in the Liberty. Each figure of the model must lie within 10 ps of the same figure measured flat on the netlist: setup and hold at every input (data delay less capture clock latency, plus the check) and clock-to-output at every output. The flat measurement leaves out port drivers and uncertainty, as ``write_timing_model`` does, and keeps the derates; the model's session derates the view's delay arcs by 0.95 and 1.05, as the level above does. An arc on one side only fails the check. ``make check-views-bad`` drops a setup arc from the tile's slow Liberty and moves one of its LEF pins, and the check must fail on both.
 
-The tolerance rests on the comparison for the release build's runs (``make check-views`` on the hand-off set of those databases, run by ``make signoff``). On the tile the model's clock-to-output is early by at most about 1 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers the cluster's differences as well, which come from one transition range standing for eight tiles and from the wires' derate applied through their resistances; a larger difference marks a stale or faulty view.
+The tolerance rests on the comparison for runs ``nfa_tile_signoff_7`` and ``nfa_cluster_signoff_5`` (``make check-views`` on the hand-off set of those databases, run by ``make signoff``). On the tile the model's clock-to-output is early by at most about 1 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers the cluster's differences as well, which come from one transition range standing for eight tiles and from the wires' derate applied through their resistances; a larger difference marks a stale or faulty view.
 
-On the layout of release 1.0 (run ``nfa_views_1``), the views of commit ba4482b read at most 1.0 ps from flat on the tile at SS, TT and FF and 7.5, 6.5 and 6.4 ps on the cluster; the release build's figures are in the README.
+On the databases of release 1.1 the views read at most 1.0 ps from flat on the tile at SS, TT and FF, and 6.9, 6.2 and 6.4 ps on the cluster (hold at ``scan_in[14]`` at SS the largest); on the layout of release 1.0 (run ``nfa_views_1``) the same kind of views read 1.0 ps and 7.5, 6.5 and 6.4 ps.
 
-``make boundary-hold`` holds the tile's fast view to flat timing where the cluster relies on it most, at hold through ``sym_byte`` into the match SRAM address, within 5 ps (on the layout of release 1.0, run ``nfa_views_1``: within 2.0 ps in every tile). With the views of release 1.0, which had neither the variation nor the edges, the view read 19.4 to 22.9 ps more hold than flat, and ``check-views`` found the cluster's clock-to-output at the tile scan outputs up to 12.1 ps early at SS (run ``nfa_views_1``).
+``make boundary-hold`` holds the tile's fast view to flat timing where the cluster relies on it most, at hold through ``sym_byte`` into the match SRAM address, within 5 ps: on the databases of release 1.1 the view and flat agree within 2.5 ps in every tile (``u_tile3``: model 49.6 ps, flat 52.1 ps), and on the layout of release 1.0 within 2.0 ps (run ``nfa_views_1``). With the views of release 1.0, which had neither the variation nor the edges, the view read 19.4 to 22.9 ps more hold than flat, and ``check-views`` found the cluster's clock-to-output at the tile scan outputs up to 12.1 ps early at SS (run ``nfa_views_1``).
 
-The Liberty views give each output one clock-to-output, that of its latest path. The earliest path can be much sooner (``s0_axis_tready`` leaves its register up to 249.3 ps before its latest path at SS), so hold at a neighbour's registers must be judged from the minimum delays under Clocks and ports, never from the model. The models' checks carry the cluster's on-chip variation, and their delay arcs take the chip's cell derate.
+The Liberty views give each output one clock-to-output, that of its latest path. The earliest path can be much sooner (on the databases of release 1.1, the earliest path to ``m_axis_tvalid`` at SS ends 279.1 ps before the model's clock-to-output, as ``make check-views`` reports it), so hold at a neighbour's registers must be judged from the minimum delays under Clocks and ports, never from the model. The models' checks carry the cluster's on-chip variation, and their delay arcs take the chip's cell derate.
 
 The clock budget page (Clock budget) is generated by ``make clock-budget`` from flat timing of both final netlists with sign-off's SPEF, and it names the run that it measured. It gives each tile's clock pin latency with the earliest, mean and latest flop and SRAM clock pin behind it, the span of the spine registers, the boundary hold budget between the spine and each tile at FF, and the flat insertion and skew at SS. It is regenerated whenever the databases are rebuilt.
 
@@ -95,7 +95,7 @@ The cluster is 393.12 um wide and 207.36 um high. Every signal pin sits on the d
      - 162
      - centred on the spine at the west edge
 
-The pin counts are those of the LEF in the hand-off set of run ``nfa_cluster_signoff_2``.
+The pin counts are those of the LEF in the hand-off set of run ``nfa_cluster_signoff_5``.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +133,9 @@ Every port delay counts from the mean clock arrival at the cluster's own registe
    * - release 1.0, sign-off's clock latency of the top's registers (their mean); every port register lies within 15.3 ps of it
      - 361.7 ps
      - run ``nfa_cluster_signoff_4``
+   * - release 1.1, flat late arrival at the spine's 2,744 ``core_clk`` registers with the constraints' derates (their mean; 372.4 to 442.2 ps), Clock budget page
+     - 395.5 ps
+     - run ``nfa_cluster_signoff_5``
 
 The reference is taken at each corner, and its latency moves with the corner as the cluster's own tree does. The neighbours' clocks must follow it at the fast corner as well as the slow one, because any difference at FF counts against the 0 ps minimum delays below.
 
@@ -224,13 +227,13 @@ The static IR drop limit of 3% is shared between the levels, because their drops
    * - cluster top grid
      - bumps to the tile supply pins
      - 2.0%
-     - 1.67% (run ``nfa_cluster_signoff_4``)
+     - 1.66% (run ``nfa_cluster_signoff_5``)
    * - tile
      - tile supply pins to its cells
      - 1.0%
-     - 0.58% (run ``nfa_tile_signoff_5``)
+     - 0.58% (run ``nfa_tile_signoff_7``)
 
-The bench workload draws 111.05 mW in one cluster (run ``nfa_cluster_signoff_4``), so sixteen draw about 1.8 W.
+The bench workload draws 111.07 mW in one cluster (run ``nfa_cluster_signoff_5``), so sixteen draw about 1.8 W.
 
 Scan
 ----
@@ -258,7 +261,7 @@ Each copy brings out 36 scan chains. Every chain holds flip-flops of one clock a
      - the top's ``apb_clk`` flip-flops
      - 92
 
-The top's chain lengths are those of run ``nfa_cluster_route_2``'s placement, on which ``make check-scan-shift-cluster`` shifted a pattern through all 36 chains. ``scan_en`` must settle for a full 10 ns period before the first capture or shift edge, because neither mode times its change. ``scan_out`` has no defined value in functional mode. Chains of different copies can be joined at the chip level as long as a joined chain stays on one clock and within 2,600 flip-flops.
+The chain lengths are those of the databases of release 1.1, on which ``make check-scan-shift-cluster`` shifted a pattern through all 36 chains (run ``nfa_release_1_1``). ``scan_en`` must settle for a full 10 ns period before the first capture or shift edge, because neither mode times its change. ``scan_out`` has no defined value in functional mode. Chains of different copies can be joined at the chip level as long as a joined chain stays on one clock and within 2,600 flip-flops.
 
 Repeating the cluster
 ---------------------

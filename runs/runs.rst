@@ -522,4 +522,51 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 0
      -
      - 25,433
-
+   * - :doc:`nfa_release_1_1`
+     - 2026-12-22
+     - d1b593d
+     - both
+     - make signoff from an empty build folder, 2 h 17 min; both levels PASS, every own check passes, check-view-transitions fails (48.4 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`nfa_tile_signoff_7`
+     - 2026-12-22
+     - d1b593d
+     - nfa_tile
+     - SIGNOFF PASS with --release, 29 checks
+     - +100.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     -
+     - 25,433
+   * - :doc:`nfa_cluster_signoff_5`
+     - 2026-12-22
+     - d1b593d
+     - nfa_cluster
+     - two ECO rounds of fdd23e4, SIGNOFF PASS with --release, 30 checks
+     - +29.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 81,517
+     - 11,725
+   * - :doc:`nfa_views_2`
+     - 2026-12-22
+     - d1b593d
+     - both
+     - transition table against the release cluster: 48.4 ps outside (rst_n); slack at tile inputs moves at most 6.6 ps with a table from that cluster
+     -
+     -
+     -
+     -
+     -
+     -
+     -
