@@ -15,7 +15,7 @@ What changed, and why:
 - ``make signoff`` runs the flow's own make with ``-j1`` (commit e91b17f), and its stamps no longer depend on the moment make reads its files (commit d1b593d), so that the one command builds each stage once.
 - ``make signoff`` is the release in one command: both levels to GDS, both sign-offs under ``--release``, the project's checks, the hand-off set with its manifest naming the runs and the commit, ``check-views``, ``boundary-hold`` and ``check-view-transitions`` on it, the clock budget page and the cluster's picture (``release-views``).
 
-Figures, from ``nfa_release_1_1``: both levels in SIGNOFF PASS under ``--release`` (``nfa_tile_signoff_7``, 29 checks; ``nfa_cluster_signoff_5``, 30 checks): cluster setup +29.1 ps at SS and hold +9.5 ps at FF (release 1.0: +32.3 and +8.0), flat setup +28.7 ps and hold +3.3 ps (release 1.0: +32.0 and +2.9), clock insertion 444.6 ps and core-domain skew 72.2 ps (release 1.0: 437.8 and 79.8), 111.07 mW. ``check-views`` passes at both levels (tile 1.0 ps, cluster at most 6.9 ps; release 1.0 failed at 12.1 ps), and ``boundary-hold`` agrees within 2.5 ps (release 1.0: 19.4 to 22.9 ps). Open: ``check-view-transitions`` fails, the rebuilt cluster's edges at ``rst_n``, ``scan_en``, ``sym_stream`` and ``sym_byte`` lying up to 48.4 ps outside the table that the views were written with; with a table from that cluster the slack at a tile input moves by at most 6.6 ps (run ``nfa_views_2``).
+Figures, from ``nfa_release_1_1``: both levels in SIGNOFF PASS under ``--release`` (``nfa_tile_signoff_7``, 29 checks; ``nfa_cluster_signoff_5``, 30 checks): cluster setup +29.1 ps at SS and hold +9.5 ps at FF (release 1.0: +32.3 and +8.0), flat setup +28.7 ps and hold +3.3 ps (release 1.0: +32.0 and +2.9), clock insertion 444.6 ps and core-domain skew 72.2 ps (release 1.0: 437.8 and 79.8), 111.07 mW. ``check-views`` passes at both levels (tile 1.0 ps, cluster at most 6.9 ps; release 1.0 failed at 12.1 ps), and ``boundary-hold`` agrees within 2.5 ps (release 1.0: 19.4 to 22.9 ps). Open: ``check-view-transitions`` fails, the rebuilt cluster's edges at ``rst_n``, ``scan_en``, ``sym_stream`` and ``sym_byte`` lying up to 48.4 ps outside the table that the views were written with; with a table from that cluster the slack at a tile input moves by at most 6.6 ps, and a cluster rebuilt on views from that table lay up to 53.8 ps outside it at other inputs (run ``nfa_views_2``).
 
 Release 1.0
 -----------

@@ -30,4 +30,18 @@ So on this layout the miss moves the slack at the tile's inputs by at most 6.6 p
 Convergence
 -----------
 
-The table and the cluster are made from each other: views written from a table, a cluster built on the views, a table measured on the cluster. A trial build on branch ``views-converge`` (commit c3aca28: the table of this run, nothing else) started from a copy of the release build folder, so that only the tile's views and everything after them were made again; its result is recorded in the README when it has ended, and otherwise it is open.
+The table and the cluster are made from each other: views written from a table, a cluster built on the views, a table measured on the cluster. A trial tested whether one more turn settles it: the table that ``make view-transitions`` writes on the release build (above) was committed on a trial branch that main does not hold (commit c3aca28, that file alone), and ``make signoff`` ran on a copy of the release build folder, so that the tile's views and everything after them were made again (from 17:17 UTC, 8 threads). The cluster came through the tree, global route (no overflow) and a clean detailed route, and its first ECO round (16 wire and driver buffers, 23 instances, 250 neighbour nets) then stopped the run: the router met a pin without an access point (DRT-1231 at ``u_feed5.sym_offset[7]``'s SE), the round's retry routed that net again, and the router then stayed at 749 violations through every later pass::
+
+    detailed route attempt 1 stopped on pins without access points (u_feed5.sym_offset\[7\]$_DFF_P_/SE); 1 nets routed again
+    [INFO DRT-0199]   Number of violations = 3442.
+    [INFO DRT-0199]   Number of violations = 749.
+    Error: eco.tcl, 384 detailed route left 749 violations
+
+On that trial's routed database before its ECO rounds (sign-off's extraction by ``signoff run --only parasitics``), ``make check-view-transitions`` against the new table read::
+
+    view_transitions_check: SS largest excess 53.8 ps (sym_offset[3] maximum rise)
+    CHECK view_transitions_SS 53.8 5 FAIL
+    CHECK view_transitions_TT 34.0 5 FAIL
+    CHECK view_transitions_FF 23.1 5 FAIL
+
+with 29 ports outside at SS, among them ``sym_byte``, ``sym_offset``, ``cfg_wdata[31]`` and ``rst_n``'s minimum. So one more turn does not settle the table: each rebuild of the cluster moves the edges at different tile inputs by tens of ps, and a table measured on one cluster does not hold for the next. The cure is a budget rather than a measurement: the cluster's constraints bound the transition at each tile input and the flow repairs to that bound, and the tile's views are written with the bounds. That has not been built. The trial's ECO round also shows a weakness of the ECO rounds: after a retry for a pin without an access point, the router can stay on hundreds of violations; it did not happen in the release build.

@@ -562,7 +562,7 @@ One row for each run that decided something. Times are in ps at the slow corner 
      - 2026-12-22
      - d1b593d
      - both
-     - transition table against the release cluster: 48.4 ps outside (rst_n); slack at tile inputs moves at most 6.6 ps with a table from that cluster
+     - transition table against the release cluster: 48.4 ps outside (rst_n); slack at tile inputs moves at most 6.6 ps with a table from that cluster; a cluster rebuilt on that table lay 53.8 ps outside it
      -
      -
      -

@@ -8,7 +8,7 @@ The routed cluster of release 1.1 after its ECO rounds (run `nfa_release_1_1`, d
 
 ## Status
 
-Release 1.1 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_7`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_5`, 30 checks). Both databases were built by one `make signoff` from an empty build folder at commit d1b593d (run `nfa_release_1_1`), which also ran the project's checks and wrote the hand-off set, its view checks, the clock budget page and the picture above. Every figure below comes from that run and the project's checks on its databases; later commits change documents and records only, and the trial branch named under Open.
+Release 1.1 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_7`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_5`, 30 checks). Both databases were built by one `make signoff` from an empty build folder at commit d1b593d (run `nfa_release_1_1`), which also ran the project's checks and wrote the hand-off set, its view checks, the clock budget page and the picture above. Every figure below comes from that run and the project's checks on its databases; later commits change documents and records only.
 
 Every target of the requirements is met. Every one of the project's own checks in `make checks` passes on these databases, and `make check-views` and `make boundary-hold` pass on the hand-off set. One check misses and stands in `signoff/pending`: `make check-view-transitions` (Open), for which `make signoff` ended with exit status 2 after every other step had passed. The RTL is frozen at commit a37cf65, with one recorded change since (doc/plan.rst, RTL freeze).
 
@@ -40,11 +40,12 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 
 ### Open
 
-- `make check-view-transitions` fails (`signoff/pending`, row `view_transitions`; run `nfa_views_2`). The tile's views are written with the transitions that a cluster delivers at the tile's inputs, from a table measured on the cluster of release 1.0; the cluster rebuilt on those views delivers slower edges at `rst_n` (387.8 ps at SS against 339.4 ps, 48.4 ps outside), `sym_stream` (44.5 ps), `scan_en` (22.5 ps) and three `sym_byte` bits (up to 7.6 ps), beyond the 5 ps allowed. Views written from a table measured on the released cluster change no worst slack of the cluster and move the slack at a tile input by at most 6.6 ps (setup at `rst_n`, with 687.7 ps left) and hold by at most 1.4 ps (with 140 ps left). A trial build on branch `views-converge` (commit c3aca28, that table alone) tests whether a cluster rebuilt on such views stays within its own table; it had not ended when this was written.
+- `make check-view-transitions` fails (`signoff/pending`, row `view_transitions`; run `nfa_views_2`). The tile's views are written with the transitions that a cluster delivers at the tile's inputs, from a table measured on the cluster of release 1.0; the cluster rebuilt on those views delivers slower edges at `rst_n` (387.8 ps at SS against 339.4 ps, 48.4 ps outside), `sym_stream` (44.5 ps), `scan_en` (22.5 ps) and three `sym_byte` bits (up to 7.6 ps), beyond the 5 ps allowed. Views written from a table measured on the released cluster change no worst slack of the cluster and move the slack at a tile input by at most 6.6 ps (setup at `rst_n`, with 687.7 ps left) and hold by at most 1.4 ps (with 140 ps left). A trial that rebuilt the cluster on views from that table did not settle it: its routed cluster lay up to 53.8 ps outside the new table at other inputs (`sym_offset[3]`, `sym_byte`), so a measured table does not converge, and the cure is a budgeted transition at each tile input that the cluster's constraints enforce and the views assume (not built).
 - The transitions at `rst_n` and `sym_stream` exceed the 320 ps slew limit of the cells; sign-off's electrical check passes, and whether it judges the pins of a hardened block was not examined.
 - The thinnest margin is hold inside the tile, +3.7 ps alone and +3.3 ps flat at FF.
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
 - Three mutants survive: the tile's configuration word 23 match-access decode, caught only by the tile's own bench, which a release does not count, and two clock inversions in the cluster (a configuration word's clock gate in `u_tile0`, the APB reset synchronizer's first stage), which the cluster bench does not tell apart.
+- In that trial the first ECO round's router stayed at 749 violations after its retry for a pin without an access point (`nfa_views_2`); the ECO rounds can fail so on another database.
 - The ECO rounds' decision message (`scripts/eco_round_needed.py`) names the first and second rounds whatever the round; the decision itself is right. `scripts/stage_times.py` cannot read the ECO rounds' logs, which have no elapsed-time line.
 
 ## Build and test
