@@ -19,27 +19,8 @@ if {$view eq "flat"} {
     exit 1
   }
 } elseif {$view eq "model"} {
-  suppress_msg 1212
-  set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $kit/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-      read_liberty $lib
-    }
-  }
-  foreach file [list $::env(TILE_VIEWS)/nfa_tile_fast.lib $::env(CLUSTER_NETLIST) $::env(CLUSTER_PARASITICS)/$corner.spef] {
-    if {![file exists $file]} {
-      puts "boundary_hold: no $file"
-      exit 1
-    }
-  }
-  read_liberty $::env(TILE_VIEWS)/nfa_tile_fast.lib
-  read_verilog $::env(CLUSTER_NETLIST)
-  link_design nfa_cluster
-  read_spef $::env(CLUSTER_PARASITICS)/$corner.spef
-  source /opt/signoff/sdc.tcl
-  set ::clock_tree_built 1
-  read_sdc constraints/nfa_cluster.func.sdc
-  set_propagated_clock [all_clocks]
+  source scripts/flat_design.tcl
+  load_view_cluster $corner boundary_hold
 } else {
   puts "boundary_hold: VIEW must be model or flat, not '$view'"
   exit 1

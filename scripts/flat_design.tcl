@@ -1,7 +1,8 @@
 # the cluster flat in sta, for clock_tree.tcl and flat_timing.tcl: netlists from
 # TILE_NETLIST and CLUSTER_NETLIST, CORNER.spef from TILE_PARASITICS and
 # CLUSTER_PARASITICS, mended views to LIBERTY_OUT. load_flat returns what it
-# left out and stops with an error when a netlist is missing.
+# left out and stops with an error when a netlist is missing. load_view_cluster
+# loads the cluster with each tile as its timing view instead.
 
 # kit libraries of one corner
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, as in
@@ -80,4 +81,39 @@ proc load_flat {corner mode {sdc ""}} {
   set_timing_derate -late 1.10 -cell_check $srams
   set_propagated_clock [all_clocks]
   return $missing
+}
+
+# The cluster with each tile as its timing view, the way the cluster's own flow
+# and sign-off time it: CLUSTER_NETLIST, the view of the corner from TILE_VIEWS
+# (nfa_tile_slow, _typical or _fast.lib), CORNER.spef from CLUSTER_PARASITICS,
+# and the functional constraints, clock propagated. The kit's libraries are
+# read as they are, since functional mode holds no clock gate's SE at 1. A
+# missing file ends the session with exit status 1, printed as PREFIX: no FILE.
+proc load_view_cluster {corner prefix} {
+  set view [dict get {SS slow TT typical FF fast} $corner]
+  set library $::env(TILE_VIEWS)/nfa_tile_$view.lib
+  set spef $::env(CLUSTER_PARASITICS)/$corner.spef
+  foreach file [list $library $::env(CLUSTER_NETLIST) $spef] {
+    if {![file exists $file]} {
+      puts "$prefix: no $file"
+      exit 1
+    }
+  }
+  suppress_msg 1212
+  set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $kit/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $kit/fakeram_256x64.lib
+  read_liberty $kit/fakeram7_64x28.lib
+  read_liberty $library
+  read_verilog $::env(CLUSTER_NETLIST)
+  link_design nfa_cluster
+  read_spef $spef
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  read_sdc constraints/nfa_cluster.func.sdc
+  set_propagated_clock [all_clocks]
 }

@@ -1,39 +1,17 @@
 # Worst setup and hold slack at each input of the tile, over the eight tiles,
 # with the tile timed as its view (TILE_VIEWS/nfa_tile_CORNER.lib) in the
 # extracted cluster at one corner: the cluster's netlist, SPEF and functional
-# constraints, clock propagated, as scripts/view_transitions.tcl reads them.
+# constraints, clock propagated (load_view_cluster in scripts/flat_design.tcl).
 # Two runs with two sets of views show how far the views' difference moves the
 # slack at each pin. One line a port:
 #   view_pin_slack CORNER PORT SETUP_PS HOLD_PS
-# A missing input or a port without a timed check on every tile fails.
+# A missing input ends the session with exit status 1. A port whose pins carry
+# no timed setup and hold check on any tile (scan_en, held by case analysis) is
+# printed as such; a tile whose pin has none is left out of that port's worst.
 
 set corner $::env(CORNER)
-set view [dict get {SS slow TT typical FF fast} $corner]
-
-foreach file [list $::env(TILE_VIEWS)/nfa_tile_$view.lib $::env(CLUSTER_NETLIST) $::env(CLUSTER_PARASITICS)/$corner.spef] {
-  if {![file exists $file]} {
-    puts "view_pin_slack: no $file"
-    exit 1
-  }
-}
-
-suppress_msg 1212
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $kit/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
-}
-read_liberty $kit/fakeram_256x64.lib
-read_liberty $kit/fakeram7_64x28.lib
-read_liberty $::env(TILE_VIEWS)/nfa_tile_$view.lib
-read_verilog $::env(CLUSTER_NETLIST)
-link_design nfa_cluster
-read_spef $::env(CLUSTER_PARASITICS)/$corner.spef
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-read_sdc constraints/nfa_cluster.func.sdc
-set_propagated_clock [all_clocks]
+source scripts/flat_design.tcl
+load_view_cluster $corner view_pin_slack
 
 set ports {}
 foreach pin [get_pins u_tile0/*] {
@@ -42,7 +20,6 @@ foreach pin [get_pins u_tile0/*] {
     lappend ports $port
   }
 }
-set failed 0
 foreach port [lsort -dictionary $ports] {
   set pins [get_pins u_tile*/$port]
   set setup_worst ""

@@ -9,32 +9,8 @@
 # A missing input, a tile without the pin or a zero transition fails the session.
 
 set corner $::env(CORNER)
-set view [dict get {SS slow TT typical FF fast} $corner]
-
-foreach file [list $::env(TILE_VIEWS)/nfa_tile_$view.lib $::env(CLUSTER_NETLIST) $::env(CLUSTER_PARASITICS)/$corner.spef] {
-  if {![file exists $file]} {
-    puts "view_transitions: no $file"
-    exit 1
-  }
-}
-
-suppress_msg 1212
-set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $kit/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-    read_liberty $lib
-  }
-}
-read_liberty $kit/fakeram_256x64.lib
-read_liberty $kit/fakeram7_64x28.lib
-read_liberty $::env(TILE_VIEWS)/nfa_tile_$view.lib
-read_verilog $::env(CLUSTER_NETLIST)
-link_design nfa_cluster
-read_spef $::env(CLUSTER_PARASITICS)/$corner.spef
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-read_sdc constraints/nfa_cluster.func.sdc
-set_propagated_clock [all_clocks]
+source scripts/flat_design.tcl
+load_view_cluster $corner view_transitions
 
 set tiles [get_cells -filter "ref_name == nfa_tile" *]
 if {[llength $tiles] != 8} {
