@@ -8,7 +8,7 @@ The routed cluster of release 1.1 after its ECO rounds (run `nfa_release_1_1`, d
 
 ## Status
 
-Release 1.1 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_7`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_5`, 30 checks). Both databases were built by one `make signoff` from an empty build folder at commit d1b593d (run `nfa_release_1_1`), which also ran the project's checks and wrote the hand-off set, its view checks, the clock budget page and the picture above. Every figure below comes from that run and the project's checks on its databases; later commits change documents and records only.
+Release 1.1 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_7`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_5`, 30 checks). Both databases were built by one `make signoff` from an empty build folder at commit d1b593d (run `nfa_release_1_1`), which also ran the project's checks and wrote the hand-off set, its view checks, the clock budget page and the picture above. Every figure below comes from that run and the project's checks on its databases; later commits change documents and records, and commit 885b44b gives the view checks (`view_transitions.tcl`, `boundary_hold.tcl`, `view_pin_slack.tcl`) one shared loader, whose outputs on the release build are the same line for line.
 
 Every target of the requirements is met. Every one of the project's own checks in `make checks` passes on these databases, and `make check-views` and `make boundary-hold` pass on the hand-off set. One check misses and stands in `signoff/pending`: `make check-view-transitions` (Open), for which `make signoff` ended with exit status 2 after every other step had passed. The RTL is frozen at commit a37cf65, with one recorded change since (doc/plan.rst, RTL freeze).
 
