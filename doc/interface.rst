@@ -122,7 +122,7 @@ A stream advances when none of these holds:
 - a tile whose enable is pending on the stream asserts ``sym_stall`` and the next byte starts a flow;
 - ``m_axis`` has been held off (``tvalid`` high, ``tready`` low) for 16 or more consecutive cycles and no beat has been taken since. The stall still holds in the cycle in which a beat is taken and lifts in the cycle after.
 
-A stream that no tile follows runs at full rate and its bytes are dropped.
+A stream that no tile follows is held only by the third rule, and its bytes are dropped.
 
 Report beat
 -----------
@@ -188,11 +188,15 @@ Configuration words 0x6E, 0x6F and 0x74 to 0x77, and words that name only states
    * - 0
      - ``ENABLE``
      - 0
-     - requested enable. Clearing it applies at once. Setting it applies at the next byte that starts a flow on the tile's stream.
+     - requested enable. Clearing it applies at once. Setting it applies at the next byte that starts a flow on the tile's stream. Writing 1 while it is set changes nothing.
    * - 1
      - ``STREAM``
      - 0
      - stream the tile follows. A write that changes it is refused unless ``ENABLE`` and the applied enable are both clear before the write. From that state one write may change ``STREAM`` and set ``ENABLE`` together.
+   * - 31:2
+     -
+     -
+     - read 0 and are ignored on write
 
 ``TILE_STATUS``
 
@@ -205,6 +209,9 @@ Configuration words 0x6E, 0x6F and 0x74 to 0x77, and words that name only states
    * - 7:0
      - ``APPLIED``
      - applied enable of tiles 0 to 7
+   * - 31:8
+     -
+     - read 0
 
 Tile configuration words
 ------------------------
@@ -232,7 +239,7 @@ Configuration is held in flip-flops with no reset, so it survives a core reset. 
      - bit k for state 32i+k
    * - 0x6C to 0x6D
      - ``SELECT[i]``
-     - byte k selects the source of global line 4i+k: 0 to 127 a state, 128+k counter k, 132+j boolean j, 140 and above nothing (the line is 0)
+     - byte k selects the source of global line 4i+k: 0 to ``STATES``-1 a state, 128+k counter k, 132+j boolean j, any other code nothing (the line is 0)
    * - 0x70 to 0x73
      - ``COUNTER[k]``
      - bits 11:0 target, bit 16 enable, bit 17 latch
@@ -310,13 +317,13 @@ Every tile port is driven by, or drives, a flip-flop next to the boundary on eac
      - write, with ``cfg_req``
    * - ``cfg_addr[7:0]``
      - in
-     - 0x00 to 0x7F configuration word, 0x80 + 2*bank + half a match SRAM half word at ``sym_byte``. The spine sends no other address. An access to 0x84 to 0xFF changes nothing, reads 0 and is acknowledged.
+     - 0x00 to 0x7F configuration word, 0x80 + 2*bank + half a match SRAM half word at ``sym_byte``. The spine sends no other address, and no configuration word that the register map leaves unmapped (0x6E, 0x6F, 0x74 to 0x77, words naming only states at or above ``STATES``). An access to such a word, or to 0x84 to 0xFF, changes nothing, reads 0 and is acknowledged.
    * - ``cfg_wdata[31:0]``
      - in
      - write data, with ``cfg_req``
    * - ``cfg_rdata[31:0]``
      - out
-     - read data with ``cfg_ack``, else 0
+     - read data with ``cfg_ack`` on a read, else 0
    * - ``cfg_ack``
      - out
      - one-cycle answer, within 8 cycles of ``cfg_req``
@@ -328,7 +335,7 @@ Stall. The spine registers ``sym_stall`` at the boundary and uses the registered
 
 Reports. The tile holds four credits after reset. It sends a record only while it holds a credit, and spends one for each cycle with ``rpt_valid`` high. The spine writes each record straight into a four-entry receive buffer at the boundary, and returns one ``rpt_credit`` pulse as each record leaves that buffer. The round trip is four cycles, two in the spine (a record present at the port in cycle a can leave the buffer in cycle a+1, and its credit is at the port in cycle a+2) and two in the tile (the credit flop feeds the send decision directly). So four credits sustain one record a cycle.
 
-Configuration. The spine sends ``cfg_req`` for a write or a match SRAM access only while the tile is disabled with no enable pending, so no byte is valid then. A read of a configuration word can be sent at any time, while bytes flow too. The spine holds ``sym_byte`` at the match SRAM word address from the cycle before ``cfg_req`` until ``cfg_ack``. One request is outstanding at a time.
+Configuration. The spine sends ``cfg_req`` for a write or a match SRAM access only while the tile is disabled with no enable pending, and at least 16 cycles after its last valid byte, so no byte is valid then. A read of a configuration word can be sent at any time, while bytes flow too. The spine holds ``sym_byte`` at the match SRAM word address from the cycle before ``cfg_req`` until ``cfg_ack``. One request is outstanding at a time.
 
 Where requests meet
 -------------------
@@ -364,7 +371,7 @@ Where requests meet
    * - APB reset alone
      - the core domain keeps running. A configuration access in progress on the core side finishes and is not reported. ``apb_pready`` is low while the APB domain is in reset.
    * - first cycle after a core reset ends
-     - ``tready`` may rise in that cycle, and a beat is taken whenever it is high. An APB access that starts within three ``apb_clk`` cycles of the release may still be refused as in reset. A later one completes normally.
+     - ``tready`` may rise in that cycle, and a beat is taken whenever it is high. An APB access that starts within three ``apb_clk`` cycles of the release may still be refused as in reset. A later one completes normally. If ``core_clk`` is stopped at the release, every access is refused until it runs, and the three cycles count from its first rising edge.
    * - first cycle after an APB reset ends
      - an APB access issued then completes normally.
    * - byte counter wrap

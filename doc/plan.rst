@@ -264,7 +264,7 @@ Broadcast and stream advance
 
 Each tile has a feed in the spine, placed next to its pins. The feed's byte register (``{byte, offset[19:0]}``, no reset) and its ``valid``, ``first`` and ``stream`` flip-flops load from the stream that the tile follows whenever that stream advances and the tile takes the byte. A tile takes a byte while its enable is applied, and the first byte of a flow while its enable is pending. The feed also registers ``sym_stall`` at the boundary.
 
-Each stream keeps a 48-bit byte counter, which holds the offset of the byte in its serializer and wraps. The counter steps in segments of 8 or 4 bits, each with a registered flag that every bit below it is set, so the late advance decision passes a single gate into each segment's enable. A stream advances unless one of the three rules of Interface, Streams holds. The rules use only registered signals (the feeds' stall registers and the merger's held-off flag), and the decision is a short OR at the start of the cycle. A stream that no tile follows runs at full rate.
+Each stream keeps a 48-bit byte counter, which holds the offset of the byte in its serializer and wraps. The counter steps in segments of 8 or 4 bits, each with a registered flag that every bit below it is set, so the late advance decision passes a single gate into each segment's enable. A stream advances unless one of the three rules of Interface, Streams holds. The rules use only registered signals (the feeds' stall registers and the merger's held-off flag), and the decision is a short OR at the start of the cycle. A stream that no tile follows is held only by the third rule.
 
 Tile control
 ~~~~~~~~~~~~
