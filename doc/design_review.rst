@@ -122,7 +122,7 @@ These cases were found after the review by working the plan and the requirements
      - serious
      - Reset assertion reaches synchronous-reset flip-flops straight from the asynchronous synchronizer, unsynchronized, and can corrupt configuration that has no reset.
      - Two ordinary flip-flops after the synchronizer drive every synchronous reset. Byte registers and configuration words have no reset.
-     - Handled. Each reset synchronizer ends in two plain flip-flops that drive the domain's synchronous resets. Only the port gates use the synchronizer's own output.
+     - Handled. Each reset synchronizer ends in plain flip-flops that drive the domain's synchronous resets for at least four cycles. The port gates use a third set and reset flip-flop, which falls one edge after the synchronous reset.
      - ``test=core_reset`` (configuration kept across resets in mid-traffic). The timing hazard itself is not visible in simulation.
    * - 4
      - moderate

@@ -105,7 +105,7 @@ Port delays are counted from the mean arrival of ``core_clk`` at the cluster's p
      -
      - scan chain outputs. Tied low in the RTL, they carry the last flop of each chain once the chains are stitched, so their value in functional mode is not defined.
 
-The reset ports are asynchronous. Their paths into the reset synchronizers are bounded at one ``core_clk`` period (1,250 ps) from the port, with no hold check. On assertion, the handshake outputs ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are forced low from the synchronizers' asynchronous stage, within that same bound and with no clock edge needed. ``m_axis_tdata`` is not forced (see Report beat). Scan ports carry 250 ps budgets in functional mode and 2,500 ps in shift mode, against the 10 ns test clock.
+The reset ports are asynchronous. Their paths into the reset synchronizers are bounded at one ``core_clk`` period (1,250 ps) from the port, with no hold check. On assertion, the handshake outputs ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are forced low from the synchronizers' output gate, within that same bound and with no clock edge needed. They stay low until the seventh rising edge of the domain's clock after the release, by which the domain's synchronous reset has cleared the registers behind them. ``m_axis_tdata`` is not forced (see Report beat). Scan ports carry 250 ps budgets in functional mode and 2,500 ps in shift mode, against the 10 ns test clock.
 
 Chains 0 to 31 are the tile chains, tile ``t`` chain ``c`` at index ``4t+c``. Chains 32 to 34 hold the top's ``core_clk`` flip-flops and chain 35 its ``apb_clk`` flip-flops.
 
@@ -367,9 +367,9 @@ Where requests meet
    * - APB access that overlaps the assertion of a core reset
      - completes either with ``apb_pslverr`` and no effect, or normally. A write may or may not have taken effect when the error is given.
    * - core reset alone
-     - clears the stream, tile control, report path and byte counters. Configuration words and match SRAM keep their contents. Stream ports show ``tready`` low and ``m_axis_tvalid`` low from the assertion until the release.
+     - clears the stream, tile control, report path and byte counters. Configuration words and match SRAM keep their contents. Stream ports show ``tready`` low and ``m_axis_tvalid`` low from the assertion until the seventh ``core_clk`` rising edge after the release, where the core reset ends.
    * - APB reset alone
-     - the core domain keeps running. A configuration access in progress on the core side finishes and is not reported. ``apb_pready`` is low while the APB domain is in reset.
+     - the core domain keeps running. A configuration access in progress on the core side finishes and is not reported. ``apb_pready`` is low from the assertion until the seventh ``apb_clk`` rising edge after the release, where the APB reset ends.
    * - first cycle after a core reset ends
      - ``tready`` may rise in that cycle, and a beat is taken whenever it is high. An APB access that starts within three ``apb_clk`` cycles of the release may still be refused as in reset. A later one completes normally. If ``core_clk`` is stopped at the release, every access is refused until it runs, and the three cycles count from its first rising edge.
    * - first cycle after an APB reset ends

@@ -358,9 +358,9 @@ An APB reset alone leaves the core side running. The request falls three ``apb_c
 Resets
 ~~~~~~
 
-Each reset port goes through a reset synchronizer in its own domain, built from the kit's asynchronous set and reset flip-flop (``DFFASRHQNx1_ASAP7_75t_R``), so that assertion is immediate and release is synchronous (finding R15). The synchronizer's output gates ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` low at once. Two ordinary flip-flops follow it and drive every synchronous reset of the domain, because the synchronizer's output changes between clock edges and would reach reset logic unsynchronized (later case 3 in Design review). The other flip-flops use synchronous resets, since the kit's scan flip-flops have no asynchronous one. Registers that hold only data, such as the feeds' byte registers and the configuration words, have no reset.
+Each reset port goes through a reset synchronizer in its own domain, built from the kit's asynchronous set and reset flip-flop (``DFFASRHQNx1_ASAP7_75t_R``), so that assertion is immediate and release is synchronous (finding R15). Two of them release the reset at the second clock edge after the port rises. Plain flip-flops follow them and drive every synchronous reset of the domain, because the synchronizer's output changes between clock edges and would reach reset logic unsynchronized (later case 3 in Design review). The synchronous reset lasts at least four cycles after the release, however many clock edges fell inside the pulse. A third set and reset flip-flop asserts with the port and falls one edge after the synchronous reset, at the seventh edge after the release. It gates ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` low, so that no handshake output shows a register before the reset has cleared it. Its ``core_clk`` copy is also the core reset state that the APB side synchronizes. The other flip-flops use synchronous resets, since the kit's scan flip-flops have no asynchronous one. Registers that hold only data, such as the feeds' byte registers and the configuration words, have no reset.
 
-A tile's ``rst_n`` is driven by a flip-flop in its feed and registered again at the tile's input, and a tile enters and leaves reset two cycles after the spine. The gate enables of the active vector, the counters and the element outputs include that reset.
+A tile's ``rst_n`` is driven by a flip-flop in its feed and registered again at the tile's input, and a tile enters and leaves reset two cycles after the spine. The spine's reset therefore still holds in the first cycles of the tile's, and the feed and the receive buffer drop a configuration answer or a record that the tile sends before its own reset acts. The gate enables of the active vector, the counters and the element outputs include that reset.
 
 The core domain's reset state is synchronized into ``apb_clk``. While it is set, every APB access completes with ``PSLVERR`` without waiting for the core side, and a request pending when it rises is ended the same way (finding R8). The wait states this takes are given in Interface, Where requests meet. ``core_rst_n`` must be held low for at least three ``apb_clk`` periods so that the APB side sees each core reset. What each reset alone does, and the outcome of accesses that overlap one, is given in Interface, Where requests meet.
 
@@ -832,7 +832,9 @@ RTL freeze
 
 The RTL is frozen at commit a37cf65. The routed runs of both levels (``nfa_tile_route_3`` and ``nfa_cluster_route_3``) are built from the RTL of commits 172da4b and 89f1ffc, which differs from the frozen RTL only in simulation checks that synthesis does not read, so their netlists stand for the frozen RTL. A later RTL change needs a reason from a report, a review finding or a failing test, and that reason is recorded with the change in its commit and in ``runs/``.
 
-One change has been made since the freeze, at commit 9527412. ``m_axis_tdata`` is driven straight from the report merger's output register and is no longer gated by ``m_axis_tvalid``. The gate placed the report outputs behind the asynchronous stage of the core reset synchronizer, and output setup failed by 17.3 ps in run ``nfa_cluster_signoff_1``. The interface now leaves ``m_axis_tdata`` undefined while ``m_axis_tvalid`` is low (Interface, Report beat). The change is recorded in run ``nfa_cluster_rtl_1``. The cluster's layouts up to ``nfa_cluster_signoff_2`` were built before it and must be rebuilt, while the tile is not affected.
+Two changes have been made since the freeze. The first is at commit 9527412. ``m_axis_tdata`` is driven straight from the report merger's output register and is no longer gated by ``m_axis_tvalid``. The gate placed the report outputs behind the asynchronous stage of the core reset synchronizer, and output setup failed by 17.3 ps in run ``nfa_cluster_signoff_1``. The interface now leaves ``m_axis_tdata`` undefined while ``m_axis_tvalid`` is low (Interface, Report beat). The change is recorded in run ``nfa_cluster_rtl_1``. The cluster's layouts up to ``nfa_cluster_signoff_2`` were built before it and must be rebuilt, while the tile is not affected.
+
+The second changes the reset synchronizers (Resets above). A reset pulse with no clock edge inside it left the synchronous reset two cycles long, and it rose only at the edge where the port gates opened, so the handshake outputs showed the registers' contents from before the reset for one cycle. The change is recorded in run ``nfa_cluster_rtl_2``. The cluster's layouts up to ``nfa_cluster_signoff_5`` were built before it, while the tile is not affected.
 
 The outlines below are held from the freeze on. A change to either needs the same kind of reason.
 

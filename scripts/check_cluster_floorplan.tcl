@@ -219,7 +219,7 @@ foreach inst [$block getInsts] {
   if {[string match {SDFH*} $master]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
-    if {![string match {DFFASRHQN*} $master] || ![regexp {^u_(core|apb)_reset\.u_(first|second)$} [$inst getName]]} {
+    if {![string match {DFFASRHQN*} $master] || ![regexp {^u_(core|apb)_reset\.u_(first|second|gate)$} [$inst getName]]} {
       fail "[$inst getName] ($master) is not a scan flop"
     }
   }

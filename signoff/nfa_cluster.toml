@@ -116,7 +116,7 @@ reason = "outside pin, asserted asynchronously and released through the two-flop
 # configuration handshake between apb_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_config.ack", "u_core_reset.u_second"]
+from = ["u_apb.request", "u_config.ack", "u_core_reset.u_gate"]
 reason = "four-phase request and acknowledge, each through a two-flop synchronizer, and the core reset state into the APB domain"
 
 [[crossing]]

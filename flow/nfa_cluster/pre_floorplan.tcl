@@ -15,7 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       || [string match {SDFH*} [$master getName]]} {
     continue
   }
-  if {![regexp {^u_(core|apb)_reset\.u_(first|second)$} [$inst getName]]} {
+  if {![regexp {^u_(core|apb)_reset\.u_(first|second|gate)$} [$inst getName]]} {
     utl::error FLW 911 "[$inst getName] ([$master getName]) has no scan replacement"
   }
 }
