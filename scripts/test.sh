@@ -24,8 +24,8 @@ step() {
 
 # function checks, in the background while the tile is placed
 (
-    step cluster_function signoff run signoff/nfa_cluster.toml -j 6 --only lock,design,bench,mutants --out build/ci/cluster_function
-    step tile_function signoff run signoff/nfa_tile.toml -j 6 --only lock,design,bench --out build/ci/tile_function
+    step cluster_function signoff run signoff/nfa_cluster.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/cluster_function
+    step tile_function signoff run signoff/nfa_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
     step x_reset make check-x-reset
     echo "$passed $failed ${failures[*]-}" >build/ci/function.result
 ) &

@@ -54,7 +54,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset check, the tile's flow through placement with its floorplan check, the cluster's placement (on views of the placed tile) with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps. It routes nothing and takes about 20 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the four-state reset check, the tile's flow through placement with its floorplan check, the cluster's placement (on views of the placed tile) with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps. It routes nothing and takes about 20 minutes.
 
 Stages, each redone only when the content of its inputs changes:
 
