@@ -40,7 +40,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=elements", "+test=reload", "+test=match_ram", "+test=backpressure", "+test=report_rate", "+test=core_reset", "+test=apb_reset", "+test=config_errors", "+test=flows"]
+    "plusargs": ["+test=workload", "+test=elements", "+test=reload", "+test=match_ram", "+test=backpressure", "+test=report_rate", "+test=core_reset", "+test=apb_reset", "+test=core_clock_stop", "+test=reset_between_edges", "+test=config_errors", "+test=flows"]
   },
   "spec": "doc/plan.rst",
   "model": "model/nfa_model.py",

@@ -77,6 +77,12 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
    * - ``apb_reset``
      - APB reset alone in the access phase of a write and of a read while both streams run. A read issued in the first cycle after the release must complete normally with its own data. The streams' records are all checked.
      - R8
+   * - ``core_clock_stop``
+     - Core reset asserted and released while ``core_clk`` is stopped low, so that no edge falls inside it. When the clock stops, records of tile 6 wait at ``m_axis`` with ``tready`` low, and ``core_clk`` restarts with ``m_axis_tready`` high and beats offered on both streams from its first cycle. No record found before the reset may leave after it, ``m_axis_tvalid`` must stay low until a byte has entered, and a record of each stream after the restart shows whether every beat taken was counted. Then an APB write to tile 5 with ``core_clk`` stopped at each of 56 cycles from ``PSEL`` and the reset held 3 to 6 ``apb_clk`` cycles, each followed by the same stream check (beats from the ninth cycle after the restart) and a write and read of the word. The configuration engine's assertion sees a tile acknowledge that arrives outside a wait.
+     -
+   * - ``reset_between_edges``
+     - Both resets asserted and released with both clocks stopped, as at power-up, with records waiting at ``m_axis``, then the checks above. Then a read of a tile 5 word abandoned to an APB reset of 1.1 ns with no ``apb_clk`` rising edge inside, at each of seven cycles from its setup phase, 2 ns or 6 ns after the edge. The next transfer starts at the following falling edge, a read that must return its own word, or a write that must complete with ``apb_prdata`` at 0 and read back.
+     -
    * - ``config_errors``
      - Every configuration word of tile 5 written and read back, unused bits reading 0, and two words of each other tile written all ones and all zeros in turn and read back. Unmapped addresses (including configuration words 0x6E, 0x6F and 0x74 to 0x77), a write to ``TILE_STATUS``, every ``TILE_CTRL`` with address bits 1:0 set, and each refusal rule with the enable requested and with it applied.
      -

@@ -57,6 +57,14 @@ ACTION_CORE_RESET = 16
 ACTION_CORE_RELEASE = 17
 ACTION_CORE_RESET_APB = 18
 ACTION_APB_RESET = 19
+ACTION_CLOCK_STOP = 20
+ACTION_STOPPED_RESET = 21
+ACTION_CLOCK_START = 22
+ACTION_STOPPED_TRANSFER = 23
+ACTION_APB_PULSE = 24
+
+STOP_CORE = 1
+STOP_APB = 2
 
 WINDOW_WORKLOAD = 0
 WINDOW_SINGLE_REPORTER = 1
@@ -1118,6 +1126,118 @@ def build_apb_reset():
     return p
 
 
+# resets with no clock edge inside
+
+MARK_ALPHABET = b"az" + NOT_A
+
+
+def marker_rules(rng):
+    """One state that reports every 'a'."""
+    rules = Rules(rng, MARK_ALPHABET)
+    rules.pattern(0, [b"a"])
+    return rules
+
+
+def hold_record(p, tile, stream):
+    """Records of the tile wait at m_axis and in the merger with tready low, and are lost to the reset that follows.
+
+    The clock stops within 16 cycles of the first, before the backpressure
+    stall, so the streams have drained and tready is high again.
+    """
+    p.enable(tile, stream)
+    p.ready(READY_LOW)
+    p.beats(stream, b"z" * 20 + b"aaaa" + b"z" * 4, cut_tiles=[tile])
+    p.beats(1 - stream, b"z" * 16)
+
+
+def restart(p, early):
+    """Beats on both streams from the restart, then one record of each stream, which counts their bytes."""
+    p.model.reset_core()
+    if not early:
+        p.action(ACTION_CLOCK_START, 8)
+    p.beats(0, background(p.rng, b"z" + NOT_A, 20))
+    p.beats(1, background(p.rng, b"z" + NOT_A, 28))
+    if early:
+        p.action(ACTION_CLOCK_START)
+    p.drain(48)
+    p.enable(0, 0)
+    p.enable(6, 1)
+    p.beats(0, b"zzzaz")
+    p.beats(1, b"zzzzaz")
+    p.settle()
+
+
+def access_checks(p, address):
+    p.read(address)
+    p.write(address, p.rng.getrandbits(32))
+    p.read(address)
+
+
+def build_core_clock_stop():
+    p = Program("core_clock_stop", 12)
+    for tile in (0, 6):
+        p.configure(tile, marker_rules(p.rng).config, MARK_ALPHABET)
+    target = nm.tile_address(5, 0x21)
+    p.write(target, p.rng.getrandbits(32))
+
+    # a record held at m_axis, core_clk stopped before the reset
+    hold_record(p, 6, 1)
+    p.action(ACTION_CLOCK_STOP, STOP_CORE, 1)
+    p.action(ACTION_STOPPED_RESET, 100, 3)
+    restart(p, early=True)
+    access_checks(p, target)
+
+    # A write to tile 5 while core_clk stops at each cycle of the access. The
+    # beats start eight cycles after the restart, and the run's first reset
+    # covers the earlier ones.
+    for cycles in range(56):
+        old = p.model.configs[5].words[0x21]
+        data = p.rng.getrandbits(32)
+        delay = 100 + 370 * cycles % 2900
+        hold = 3 + cycles % 4
+        p.action(ACTION_STOPPED_TRANSFER, data, target | (cycles << 24) | (delay << 32) | (hold << 48))
+        restart(p, early=False)
+        p.read_either(target, old, data)
+        p.write(target, p.rng.getrandbits(32))
+    p.read(target)
+    return p
+
+
+def build_reset_between_edges():
+    p = Program("reset_between_edges", 13)
+    for tile in (0, 6):
+        p.configure(tile, marker_rules(p.rng).config, MARK_ALPHABET)
+    stale = nm.tile_address(5, 0x66)
+    probe = nm.tile_address(5, 0x0B)
+    p.write(stale, 0xA5006611)
+    p.write(probe, 0xA5000B7D)
+
+    # both resets asserted and released with both clocks stopped, as at power-up
+    hold_record(p, 6, 0)
+    p.action(ACTION_CLOCK_STOP, STOP_CORE | STOP_APB, 1)
+    p.action(ACTION_STOPPED_RESET, 3000, 20 | 1 << 8)
+    restart(p, early=True)
+    access_checks(p, probe)
+
+    # A read of the stale word is abandoned to an APB reset of 1.1 ns at each
+    # cycle of its access, before and after the falling edge, then a read or a
+    # write of the probe word follows.
+    for write in (0, 1):
+        for cycles in range(7):
+            for position in (2000, 6000):
+                if write:
+                    data = p.rng.getrandbits(32)
+                    p.model.apb_write(probe, data)
+                else:
+                    data = p.model.configs[5].words[0x0B]
+                argument = stale | (write << 17) | (probe << 24) | (cycles << 48) | (position << 56) | (11 << 72)
+                p.action(ACTION_APB_PULSE, data, argument)
+                if write:
+                    p.read(probe)
+    p.read(stale)
+    return p
+
+
 # register map
 
 def build_config_errors():
@@ -1351,6 +1471,8 @@ BUILDERS = {
     "report_rate": build_report_rate,
     "core_reset": build_core_reset,
     "apb_reset": build_apb_reset,
+    "core_clock_stop": build_core_clock_stop,
+    "reset_between_edges": build_reset_between_edges,
     "config_errors": build_config_errors,
     "flows": build_flows,
     "wrap": build_wrap,
@@ -1368,7 +1490,7 @@ def main():
         counts = {}
         for line in program.lines:
             counts[line & 0xFF] = counts.get(line & 0xFF, 0) + 1
-        print("%-14s %6d lines %7d bytes  writes %5d reads %5d beats %5d expects %5d" % (
+        print("%-19s %6d lines %7d bytes  writes %5d reads %5d beats %5d expects %5d" % (
             name, len(program.lines), size, counts.get(OP_WRITE, 0), counts.get(OP_READ, 0),
             counts.get(OP_BEAT, 0), counts.get(OP_EXPECT, 0)))
     print("total %d bytes" % total)

@@ -36,6 +36,11 @@ module nfa_cluster_tb;
   localparam logic [7:0] ACTION_CORE_RELEASE = 17;
   localparam logic [7:0] ACTION_CORE_RESET_APB = 18;
   localparam logic [7:0] ACTION_APB_RESET = 19;
+  localparam logic [7:0] ACTION_CLOCK_STOP = 20;
+  localparam logic [7:0] ACTION_STOPPED_RESET = 21;
+  localparam logic [7:0] ACTION_CLOCK_START = 22;
+  localparam logic [7:0] ACTION_STOPPED_TRANSFER = 23;
+  localparam logic [7:0] ACTION_APB_PULSE = 24;
 
   localparam logic [16:0] CTRL_BASE = 17'h10000;
   localparam logic [16:0] STATUS_ADDR = 17'h10020;
@@ -47,6 +52,10 @@ module nfa_cluster_tb;
   logic apb_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
+  bit core_stop = 1'b0;
+  bit core_stopped = 1'b0;
+  bit apb_stop = 1'b0;
+  bit apb_stopped = 1'b0;
 
   // cluster ports
   logic [63:0] s0_axis_tdata;
@@ -175,6 +184,9 @@ module nfa_cluster_tb;
   bit tvalid_seen = 1'b0;
   realtime apb_idle_time = -1.0;
 
+  bit core_fresh = 1'b0;
+  string fresh_reset;
+
   function automatic logic [31:0] next_noise();
     noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
     return noise;
@@ -204,16 +216,30 @@ module nfa_cluster_tb;
     return $sformatf("tile %0d state %0d stream %0d offset %0d", beat[51:49], beat[58:52], beat[48], beat[47:0]);
   endfunction
 
-  // clocks
+  // clocks, which stop low after a falling edge while asked to
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns)) core_half = period_ns / 2.0;
-    forever #(core_half) core_clk = ~core_clk;
+    forever begin
+      #(core_half) core_clk = ~core_clk;
+      if (!core_clk && core_stop) begin
+        core_stopped = 1'b1;
+        wait (!core_stop);
+        core_stopped = 1'b0;
+      end
+    end
   end
 
   initial begin
     #(APB_PHASE);
-    forever #(apb_half) apb_clk = ~apb_clk;
+    forever begin
+      #(apb_half) apb_clk = ~apb_clk;
+      if (!apb_clk && apb_stop) begin
+        apb_stopped = 1'b1;
+        wait (!apb_stop);
+        apb_stopped = 1'b0;
+      end
+    end
   end
 
   initial begin
@@ -288,7 +314,12 @@ module nfa_cluster_tb;
       if (^tready === 1'bx) fail("tready unknown");
       if (last_held && core_rst_n && (tvalid !== 1'b1 || tdata !== last_held_data))
         fail("m_axis beat changed or withdrawn before it was taken");
+      if (core_fresh && core_rst_n && tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid high after the %s, before any byte entered", fresh_reset));
+        core_fresh = 1'b0;
+      end
     end
+    if (taken[0] || taken[1]) core_fresh = 1'b0;
 
     // stream beats
     for (int s = 0; s < 2; s++) begin
@@ -762,6 +793,155 @@ module nfa_cluster_tb;
     apb_idle_time = $realtime;
   endtask
 
+  // resets with the clock stopped
+  task automatic action_clock_stop(bit core, bit apb, bit held_record);
+    longint start_wait = core_cycle;
+    if (held_record) begin
+      while (!(tvalid_seen && last_held)) begin
+        if (core_cycle - start_wait > 10000) begin
+          fail("no record held at m_axis before the clock stop");
+          return;
+        end
+        @(negedge core_clk);
+      end
+    end
+    core_stop = core;
+    apb_stop = apb;
+    wait ((!core || core_stopped) && (!apb || apb_stopped));
+  endtask
+
+  // The stream drivers flush on a falling edge, which a stopped clock does not
+  // give, so the queues are cleared here and beats queued before the restart
+  // are offered from its first falling edge.
+  task automatic stopped_core_reset(string name);
+    core_rst_n = 1'b0;
+    stream_queue0.delete();
+    stream_queue1.delete();
+    for (int s = 0; s < 2; s++) begin
+      presenting[s] = 1'b0;
+      flush_request[s] = 1'b0;
+      bytes_taken[s] = 0;
+    end
+    s0_axis_tvalid = 1'b0;
+    s1_axis_tvalid = 1'b0;
+    drop_cut_records(1'b0);
+    last_held = 1'b0;
+    ready_mode = 0;
+    m_axis_tready = 1'b1;
+    fresh_reset = name;
+    core_fresh = 1'b1;
+  endtask
+
+  task automatic action_stopped_reset(real delay, int hold, bit apb);
+    #(delay);
+    if (apb) begin
+      apb_rst_n = 1'b0;
+      stopped_core_reset("core and APB resets with both clocks stopped");
+    end else begin
+      stopped_core_reset("core reset with core_clk stopped");
+    end
+    if (apb_stopped) begin
+      #(real'(hold));
+    end else begin
+      apb_cycles(hold);
+      #(apb_half / 2.0);
+    end
+    core_rst_n = 1'b1;
+    if (apb) apb_rst_n = 1'b1;
+    if (apb_stopped) $display("%s: released at %0t after %0d ns", fresh_reset, $realtime, hold);
+    else $display("%s: released at %0t after %0d apb_clk cycles", fresh_reset, $realtime, hold);
+  endtask
+
+  task automatic action_clock_start(longint core_wait, int apb_wait);
+    core_stop = 1'b0;
+    apb_stop = 1'b0;
+    core_cycles(core_wait);
+    apb_cycles(apb_wait);
+  endtask
+
+  // The core clock stops a given number of cycles after PSEL rises. The
+  // transfer is left to end as the APB side sees the core reset, and the clock
+  // stays stopped for the program to queue beats before ACTION_CLOCK_START.
+  task automatic action_stopped_transfer(logic [31:0] data, logic [16:0] address, int cycles, real delay, int hold);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    longint stopped_at;
+    fork
+      apb_access(1'b1, address, data, rdata, error, waits);
+      begin
+        while (!apb_psel) @(negedge core_clk);
+        core_cycles(longint'(cycles));
+        core_stop = 1'b1;
+        wait (core_stopped);
+        stopped_at = core_cycle;
+        #(delay);
+        stopped_core_reset("core reset with core_clk stopped in a write");
+        apb_cycles(hold);
+        #(apb_half / 2.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (error) $display("write of %h to %h with core_clk stopped at cycle %0d: refused", data, address, stopped_at);
+    else $display("write of %h to %h with core_clk stopped at cycle %0d: completed", data, address, stopped_at);
+  endtask
+
+  // A read is abandoned by an APB reset shorter than a cycle, with no rising
+  // edge inside, then the next transfer starts at the next falling edge.
+  task automatic action_apb_pulse(logic [31:0] data, logic [79:0] argument);
+    logic [16:0] stale = argument[16:0];
+    logic write = argument[17];
+    logic [16:0] probe = argument[40:24];
+    int cycles = int'(argument[55:48]);
+    real position = real'(argument[71:56]) / 1000.0;
+    real width = real'(argument[79:72]) / 10.0;
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    bit completed = 1'b0;
+    if ($realtime != apb_idle_time) @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = stale;
+    apb_pwdata = next_noise();
+    @(posedge apb_clk);
+    for (int i = 0; i < cycles && !completed; i++) begin
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      @(apb_sample);
+      completed = apb_sample.apb_pready === 1'b1;
+    end
+    if (completed) begin
+      $display("read of %h completed before the APB reset", stale);
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      @(posedge apb_clk);
+      #(position);
+    end else if (position >= apb_half) begin
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      #(position - apb_half);
+    end else begin
+      #(position);
+    end
+    apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(width);
+    apb_rst_n = 1'b1;
+    apb_idle_time = -1.0;
+
+    apb_access(write, probe, data, rdata, error, waits);
+    if (error !== 1'b0)
+      fail($sformatf("%s of %h after a short APB reset refused", write ? "write" : "read", probe));
+    else if (write && rdata !== '0)
+      fail($sformatf("write of %h after a short APB reset completes with read data %h", probe, rdata));
+    else if (!write && rdata !== data)
+      fail($sformatf("read of %h after a short APB reset gives %h, expected %h", probe, rdata, data));
+  endtask
+
   task automatic run_action(logic [7:0] ident, logic [31:0] a, logic [79:0] b);
     case (ident)
       ACTION_WAIT_BYTES: wait_bytes(int'(b[7:0]), longint'(a), longint'(b[39:8]));
@@ -776,6 +956,12 @@ module nfa_cluster_tb;
       ACTION_CORE_RELEASE: action_core_release();
       ACTION_CORE_RESET_APB: action_core_reset_apb(a, b[16:0], int'(b[39:32]));
       ACTION_APB_RESET: action_apb_reset(a, b);
+      ACTION_CLOCK_STOP: action_clock_stop(a[0], a[1], b[0]);
+      ACTION_STOPPED_RESET: action_stopped_reset(real'(a) / 1000.0, int'(b[7:0]), b[8]);
+      ACTION_CLOCK_START: action_clock_start(longint'(a), int'(b[7:0]));
+      ACTION_STOPPED_TRANSFER: action_stopped_transfer(a, b[16:0], int'(b[31:24]), real'(b[47:32]) / 1000.0,
+                                                       int'(b[55:48]));
+      ACTION_APB_PULSE: action_apb_pulse(a, b);
       default: fail($sformatf("unknown action %0d", ident));
     endcase
   endtask
