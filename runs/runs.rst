@@ -570,3 +570,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      -
      -
+   * - :doc:`nfa_cluster_rtl_2`
+     - 2026-12-23
+     - 15e5a4e
+     - nfa_cluster
+     - RTL checks: reset synchronizers, twelve bench runs pass, mutants 29 of 30 and 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
