@@ -39,7 +39,7 @@ handoff:
 	for corner in SS TT FF; do cp $(HANDOFF_TILE_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_TILE)/nfa_tile_$$corner.spef; done; \
 	for mode in func shift; do \
 		run $(HANDOFF_OUT)/logs/nfa_tile_$$mode.sdc.log \
-			LEVEL=nfa_tile MODE=$$mode LEVEL_DB=$(HANDOFF_TILE_FINAL)/6_final.odb LEVEL_SPEF=$(HANDOFF_TILE)/nfa_tile_SS.spef \
+			LIBERTY_OUT=$(HANDOFF_OUT)/work/liberty LEVEL=nfa_tile MODE=$$mode LEVEL_DB=$(HANDOFF_TILE_FINAL)/6_final.odb LEVEL_SPEF=$(HANDOFF_TILE)/nfa_tile_SS.spef \
 			SDC_OUT=$(HANDOFF_TILE)/nfa_tile.$$mode.sdc $(HANDOFF_OPENROAD) flow/common/handoff_sdc.tcl; \
 	done; \
 	echo "handoff: cluster"; \
@@ -61,13 +61,16 @@ handoff:
 	cp $(HANDOFF_OUT)/work/plain/nfa_cluster.lef $(HANDOFF_CLUSTER)/; \
 	for mode in func shift; do \
 		run $(HANDOFF_OUT)/logs/nfa_cluster_$$mode.sdc.log \
-			LEVEL=nfa_cluster MODE=$$mode LEVEL_DB=$(HANDOFF_CLUSTER_FINAL)/6_final.odb LEVEL_SPEF=$(HANDOFF_CLUSTER)/nfa_cluster_SS.spef \
+			LIBERTY_OUT=$(HANDOFF_OUT)/work/liberty LEVEL=nfa_cluster MODE=$$mode LEVEL_DB=$(HANDOFF_CLUSTER_FINAL)/6_final.odb LEVEL_SPEF=$(HANDOFF_CLUSTER)/nfa_cluster_SS.spef \
 			TILE_LIB=$(HANDOFF_TILE)/nfa_tile_slow.lib SDC_OUT=$(HANDOFF_CLUSTER)/nfa_cluster.$$mode.sdc \
 			$(HANDOFF_OPENROAD) flow/common/handoff_sdc.tcl; \
 	done; \
 	for file in $(HANDOFF_EXPECTED); do \
 		[ -s $(HANDOFF_OUT)/$$file ] || { echo "handoff: no $(HANDOFF_OUT)/$$file"; exit 1; }; \
 	done; \
+	echo "handoff: reference pins"; \
+	python3 scripts/handoff_reference.py $(HANDOFF_OUT) $(HANDOFF_TILE_SIGNOFF) $(HANDOFF_CLUSTER_SIGNOFF) \
+		|| { echo "handoff: a reference pin is not the one that sign-off chose"; exit 1; }; \
 	commit=$$(git describe --always --dirty --abbrev=7); \
 	{ \
 		printf 'file\tbytes\tsha256\trun\tcommit\n'; \
@@ -78,6 +81,23 @@ handoff:
 		done; \
 	} >$(HANDOFF_OUT)/manifest.tsv; \
 	cat $(HANDOFF_OUT)/manifest.tsv
+
+# reference pins
+# The bad input names the apb_clk reference for core_clk in the cluster's
+# functional SDC, and must fail.
+.PHONY: check-handoff-reference-bad
+check-handoff-reference-bad:
+	rm -rf build/handoff_reference_bad
+	mkdir -p build/handoff_reference_bad/nfa_tile build/handoff_reference_bad/nfa_cluster
+	cp $(HANDOFF_TILE)/*.sdc build/handoff_reference_bad/nfa_tile/
+	cp $(HANDOFF_CLUSTER)/*.sdc build/handoff_reference_bad/nfa_cluster/
+	python3 tests/cases/checks/swap_reference.py build/handoff_reference_bad/nfa_cluster/nfa_cluster.func.sdc
+	if python3 scripts/handoff_reference.py build/handoff_reference_bad $(HANDOFF_TILE_SIGNOFF) $(HANDOFF_CLUSTER_SIGNOFF) \
+		>build/handoff_reference_bad/check.log 2>&1; then \
+		echo "handoff_reference passed a core_clk reference on an apb_clk register"; exit 1; \
+	fi
+	cat build/handoff_reference_bad/check.log
+	grep -Eq '^CHECK handoff_reference_nfa_cluster_func_core_clk .* FAIL$$' build/handoff_reference_bad/check.log
 
 # views
 # The views of the hand-off set against sign-off's layout, netlists and SPEF
