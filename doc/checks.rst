@@ -52,7 +52,7 @@ The inputs default to the latest database of each level that exists, the routed 
 Hand-off views and clock budget
 -------------------------------
 
-Four more targets work on sign-off's final netlists and SPEF: three hold the views to flat timing of the layout, and one writes the Clock budget page. They are in ``flow/handoff.mk`` and are not part of ``make checks``; ``make signoff`` runs the three checks after the hand-off set (``release-views``).
+Four more targets work on sign-off's final netlists and SPEF: three hold the views to flat timing of the layout, and one writes the Clock budget page. They are in ``flow/handoff.mk`` and are not part of ``make checks``; ``make signoff`` runs the three checks after the hand-off set (``release-views``). ``make handoff`` itself ends with a check of the reference pins in its SDC files.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +83,11 @@ Four more targets work on sign-off's final netlists and SPEF: three hold the vie
      - transitions at the tile's inputs over the eight tiles, at SS, TT and FF: every minimum at most 5 ps below and every maximum at most 5 ps above the table that the tile's views were written with (``constraints/nfa_tile.view_transitions.tcl``)
      - the cluster's final netlist and SPEF with the tile's views
      - ``check-view-transitions-bad``: the table with the range of ``clk`` at SS narrowed by 10 ps at each end (``tests/cases/view_transitions/narrow_clock.tcl``). ``CHECK view_transitions_SS 10.0 5 FAIL`` on the layout of ``nfa_cluster_signoff_4`` (run ``nfa_views_1``).
+   * - ``handoff_reference.py``
+     - ``handoff``
+     - each ``-reference_pin`` of a level's SDC for each mode, against the pin of the same clock in sign-off's ``timing/MODE/SS/effective.sdc``: equal. Sign-off's TT and FF pins are printed beside it.
+     - the SDC files of the hand-off set, sign-off's effective constraints of both levels
+     - ``check-handoff-reference-bad``: the cluster's functional SDC with the ``apb_clk`` reference pin named for ``core_clk`` (``tests/cases/checks/swap_reference.py``). ``CHECK handoff_reference_nfa_cluster_func_core_clk ... FAIL`` on the hand-off set of ``nfa_cluster_signoff_6``. The SDC files written in the former order, constraints before SPEF, also fail it on the tile of that build (``u_config.g_word[68]`` and ``reset_n`` against sign-off's ``u_config.write_data[3]``).
 
 ``check-views`` reads the views in ``build/handoff/`` by default (``VIEWS_TILE``, ``VIEWS_CLUSTER``) and works in ``build/views_check/``. For each level it writes the pins of sign-off's layout and the flat port timing at each corner, three sessions at a time, and then reads the LEF and the Liberty of each corner in a fresh OpenROAD session and compares them. Each session prints ``CHECK views_LEVEL_CORNER_pins``, ``_arcs`` and ``_ps`` lines, and a last line ``CHECK views N 0`` counts the sessions that failed. A missing view, pin table or timing table fails its session with ``none``. The tolerance and the figures of the current set are given in Integration, Hand-off set. ``check-views-bad`` was seen failing as listed on the tile's views of run ``nfa_tile_signoff_3``, and again on the merged views of commit ba4482b (run ``nfa_views_1``).
 

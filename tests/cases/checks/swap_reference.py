@@ -1,12 +1,12 @@
-"""Names the apb_clk reference pin for core_clk in a written SDC, in place."""
+# names the apb_clk reference pin for core_clk in a written SDC, in place
 import re
 import sys
 
 path = sys.argv[1]
 text = open(path).read()
 pins = {}
-for clock, pin in re.findall(r"-clock \[get_clocks \{?([^\]}]+)\}?\].*?-reference_pin \[get_pins \{?([^\]}]+)\}?\]", text):
-    pins.setdefault(clock, pin)
+for clock, braced, bare in re.findall(r"-clock \[get_clocks \{?([^\]}\s]+)\}?\].*?-reference_pin \[get_pins (?:\{([^}]+)\}|([^\s\]]+))\]", text):
+    pins.setdefault(clock, braced or bare)
 if "core_clk" not in pins or "apb_clk" not in pins:
     sys.exit("swap_reference: %s names no reference pin for both clocks" % path)
 text = text.replace(pins["core_clk"], pins["apb_clk"])
