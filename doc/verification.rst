@@ -90,7 +90,7 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - Random rule sets over the element row and one other row of each tile, chosen apart from the rows that the workload and elements use, in two rounds of four tiles that cover all eight, random traffic with ``tkeep`` from 0 to 8 bytes, flows ended on empty beats (also while the flow's last full beat is still being sent), bubbles on both streams and random ``m_axis_tready``. A state on the first byte of every flow reports, so a lost or extra flow start shows, and two counters of each tile count every byte to a target of 9 to 15, each seen by a listener on its own line.
      -
 
-The runs take about 339,000 core cycles together. ``elements`` takes 119,000 of them, of which the sweeps take 91,000 for their 3,792 APB transfers and 20,500 records, and the counters above 15 take 8,500. ``match_ram`` takes 53,000 for its 2,100 transfers.
+The runs take about 375,000 core cycles together. ``elements`` takes 119,000 of them, of which the sweeps take 91,000 for their 3,792 APB transfers and 20,500 records, and the counters above 15 take 8,500. ``match_ram`` takes 53,000 for its 2,100 transfers.
 
 Crosspoint and select sweeps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -156,13 +156,13 @@ Run ``nfa_cluster_rtl_1`` judged the cluster bench before the sweeps of every ti
    * - check
      - result
    * - bench
-     - all ten runs pass, 374,000 core cycles and 44 s of processor time together (run nfa_cluster_rtl_1). With the later runs, 339,000 core cycles, and 43 s and 45 s in the cluster and tile commands, as the shared machine was loaded.
+     - all ten runs pass, 374,000 core cycles and 44 s of processor time together (run nfa_cluster_rtl_1). With the later runs, 339,000 core cycles, and 43 s and 45 s in the cluster and tile commands, as the shared machine was loaded. With ``core_clock_stop`` and ``reset_between_edges`` (run nfa_cluster_rtl_2), twelve runs pass in 374,793 core cycles and 20.7 s of simulation.
    * - ``stream_bytes_per_kcycle``
      - 2,000 (run nfa_cluster_rtl_1, and the cluster command)
    * - coverage
      - 98.5% of lines (515 of 523) and 98.3% of branches (235 of 239) in run nfa_cluster_rtl_1, and the same with the cluster command
    * - mutants, cluster
-     - 28 of 30 drawn over all modules caught, 20 of 20 in control logic (run nfa_cluster_rtl_1, and the cluster command)
+     - 28 of 30 drawn over all modules caught, 20 of 20 in control logic (run nfa_cluster_rtl_1, and the cluster command). 29 of 30 and 20 of 20 on the reset synchronizers of run nfa_cluster_rtl_2.
    * - mutants, cluster, second draw
      - 27 of 30 over all modules caught and 19 of 20 in control logic. Run nfa_cluster_rtl_1 caught 24 of 30 and 16 of 20.
    * - mutants, tile
@@ -176,7 +176,7 @@ Run ``nfa_cluster_rtl_1`` judged the cluster bench before the sweeps of every ti
 
 The uncovered branches are the unused state codes of the APB slave and the configuration engine, which only a start before the first reset edge can hold, the refusal of an APB transfer that sees the core reset while it waits for the acknowledge of the previous one to fall, and the register of the byte counters' upper part, which loads when bit 20 first steps and which only the long run reaches. A mutant in either ``default`` branch would survive for the same reason. No draw placed one there.
 
-The mutants that survive are listed below with the reason that no run of these benches sees them. A mutant of a cluster draw inside a tile changes that one instance, while the tile draw changes all eight. Only the cluster bench judges a cluster draw.
+The mutants that survive are listed below with the reason that no run of these benches sees them. The second draw was last run on the RTL before the reset synchronizer change of run nfa_cluster_rtl_2. A mutant of a cluster draw inside a tile changes that one instance, while the tile draw changes all eight. Only the cluster bench judges a cluster draw.
 
 .. list-table::
    :header-rows: 1
@@ -188,15 +188,12 @@ The mutants that survive are listed below with the reason that no run of these b
    * - cluster
      - the clock of one configuration word gate of tile 0 inverted
      - the word is loaded half a cycle away from its edge, from write data that is held until the next request
-   * - cluster
-     - the clock of the first flop of the APB reset synchronizer inverted
-     - the APB side leaves reset up to a cycle early, which the interface contract allows
    * - cluster, second draw
      - the reset of the active vector of tile 1 stuck inactive
      - every byte after a core reset starts a flow, which ignores the active vector, and the hit register is reset, so the old vector never reaches a record
    * - cluster, second draw
      - the clocks of the first flop of the core reset synchronizer and of one configuration word gate of tile 6 inverted
-     - as for the first draw's clock inversions
+     - the core side left reset up to a cycle early, which the interface allows, and the word as for the first draw's gate
    * - cluster, second draw
      - bit 4 of the segment of bits 27:20 of the stream 0 byte counter stuck at 1 at its increment
      - the segment first steps at 2^20 bytes, which only the long run reaches. The long run catches it.
