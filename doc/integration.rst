@@ -25,12 +25,12 @@ Views
    * - SDC
      - the cluster's functional and shift constraints, written out from the routed database
 
-The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in runs ``nfa_tile_signoff_7`` and ``nfa_cluster_signoff_5``, on the databases of release 1.1 built by one ``make signoff`` (run ``nfa_release_1_1``), and the hand-off set is written from them (``make handoff``, run by ``make signoff``). The hand-off set's manifest lists the run and the commit that made each file.
+The SRAM views of the kit are typical-only, and timing figures that rest on them are estimates. Both levels end in SIGNOFF PASS under the release bars in runs ``nfa_tile_signoff_8`` and ``nfa_cluster_signoff_6``, on the databases of release 1.2 (run ``nfa_release_1_2``), and the hand-off set is written from them (``make handoff``, run by ``make signoff``). The hand-off set's manifest lists the run and the commit that made each file.
 
 Hand-off set
 ------------
 
-``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default ``nfa_tile_signoff_7`` and ``nfa_cluster_signoff_5``. It empties the folder first and rebuilds no layout.
+``make handoff`` collects the views of both levels in ``build/handoff/`` from the runs that ``HANDOFF_RUN_TILE`` and ``HANDOFF_RUN_CLUSTER`` name, by default ``nfa_tile_signoff_8`` and ``nfa_cluster_signoff_6``. It empties the folder first and rebuilds no layout.
 
 .. list-table::
    :header-rows: 1
@@ -47,17 +47,17 @@ Hand-off set
 
 The tile's LEF and Liberty are those that its flow writes. The cluster's are written by OpenROAD from the routed database that ``HANDOFF_CLUSTER_FINAL`` names (the second ECO round's, ``build/nfa_cluster/eco2``), with sign-off's SPEF and the tile's Liberty of the same corner. Each corner has a session of its own, because a second corner in the session would give the fast view the slow clock-to-output and hide hold. The constraints are read without the port driver, which ``write_timing_model`` would add to every arc.
 
-Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures; the cluster of this release lies up to 48.4 ps outside it (``rst_n`` at SS), which moves the slack at a tile input by at most 6.6 ps (run ``nfa_views_2``, and the ``view_transitions`` row of the pending list). The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
+Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures. The cluster of this release lies up to 41.6 ps outside it (``sym_byte[0]`` at SS, and ``scan_en`` and ``cfg_req`` up to 29.9 and 22.6 ps), the ``view_transitions`` row of the pending list. On the cluster of release 1.1, 48.4 ps outside the same table, the miss moved the slack at a tile input by at most 6.6 ps (run ``nfa_views_2``); on this cluster that cost has not been measured. The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ``make handoff`` checks each reference pin against the one that sign-off takes at SS. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
 
 ``make check-views`` reads each level's LEF and Liberty in a fresh OpenROAD session at each corner and holds them to sign-off's layout, netlists and SPEF. Every pin of the layout must be in the LEF with the same direction and shapes, and in the Liberty. Each figure of the model must lie within 10 ps of the same figure measured flat on the netlist: setup and hold at every input (data delay less capture clock latency, plus the check) and clock-to-output at every output. The flat measurement leaves out port drivers and uncertainty, as ``write_timing_model`` does, and keeps the derates; the model's session derates the view's delay arcs by 0.95 and 1.05, as the level above does. An arc on one side only fails the check. ``make check-views-bad`` drops a setup arc from the tile's slow Liberty and moves one of its LEF pins, and the check must fail on both.
 
-The tolerance rests on the comparison for runs ``nfa_tile_signoff_7`` and ``nfa_cluster_signoff_5`` (``make check-views`` on the hand-off set of those databases, run by ``make signoff``). On the tile the model's clock-to-output is early by at most about 1 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers the cluster's differences as well, which come from one transition range standing for eight tiles and from the wires' derate applied through their resistances; a larger difference marks a stale or faulty view.
+The tolerance rests on the comparison for runs ``nfa_tile_signoff_7`` and ``nfa_cluster_signoff_5`` of release 1.1 and ``nfa_tile_signoff_8`` and ``nfa_cluster_signoff_6`` of release 1.2 (``make check-views`` on the hand-off set of those databases, run by ``make signoff``). On the tile the model's clock-to-output is early by at most about 1 ps, because the model counts the load beyond the pin and not the pin's own net. 10 ps covers the cluster's differences as well, which come from one transition range standing for eight tiles and from the wires' derate applied through their resistances; a larger difference marks a stale or faulty view.
 
-On the databases of release 1.1 the views read at most 1.0 ps from flat on the tile at SS, TT and FF, and 6.9, 6.2 and 6.4 ps on the cluster (hold at ``scan_in[14]`` at SS the largest); on the layout of release 1.0 (run ``nfa_views_1``) the same kind of views read 1.0 ps and 7.5, 6.5 and 6.4 ps.
+On the databases of release 1.2 the views read at most 1.0 ps from flat on the tile at SS, TT and FF, and 6.4, 5.8 and 6.6 ps on the cluster (the clock-to-output of ``m_axis_tdata[36]`` at FF the largest); on those of release 1.1, 1.0 ps and 6.9, 6.2 and 6.4 ps; on the layout of release 1.0 (run ``nfa_views_1``) the same kind of views read 1.0 ps and 7.5, 6.5 and 6.4 ps.
 
-``make boundary-hold`` holds the tile's fast view to flat timing where the cluster relies on it most, at hold through ``sym_byte`` into the match SRAM address, within 5 ps: on the databases of release 1.1 the view and flat agree within 2.5 ps in every tile (``u_tile3``: model 49.6 ps, flat 52.1 ps), and on the layout of release 1.0 within 2.0 ps (run ``nfa_views_1``). With the views of release 1.0, which had neither the variation nor the edges, the view read 19.4 to 22.9 ps more hold than flat, and ``check-views`` found the cluster's clock-to-output at the tile scan outputs up to 12.1 ps early at SS (run ``nfa_views_1``).
+``make boundary-hold`` holds the tile's fast view to flat timing where the cluster relies on it most, at hold through ``sym_byte`` into the match SRAM address, within 5 ps: on the databases of release 1.2 the view and flat agree within 2.9 ps in every tile (``u_tile3``: model 58.9 ps, flat 61.8 ps), on those of release 1.1 within 2.5 ps, and on the layout of release 1.0 within 2.0 ps (run ``nfa_views_1``). With the views of release 1.0, which had neither the variation nor the edges, the view read 19.4 to 22.9 ps more hold than flat, and ``check-views`` found the cluster's clock-to-output at the tile scan outputs up to 12.1 ps early at SS (run ``nfa_views_1``).
 
-The Liberty views give each output one clock-to-output, that of its latest path. The earliest path can be much sooner (on the databases of release 1.1, the earliest path to ``m_axis_tvalid`` at SS ends 279.1 ps before the model's clock-to-output, as ``make check-views`` reports it), so hold at a neighbour's registers must be judged from the minimum delays under Clocks and ports, never from the model. The models' checks carry the cluster's on-chip variation, and their delay arcs take the chip's cell derate.
+The Liberty views give each output one clock-to-output, that of its latest path. The earliest path can be much sooner (on the databases of release 1.2, the earliest path to ``s0_axis_tready`` at SS ends 253.3 ps before the model's clock-to-output, as ``make check-views`` reports it), so hold at a neighbour's registers must be judged from the minimum delays under Clocks and ports, never from the model. The models' checks carry the cluster's on-chip variation, and their delay arcs take the chip's cell derate.
 
 The clock budget page (Clock budget) is generated by ``make clock-budget`` from flat timing of both final netlists with sign-off's SPEF, and it names the run that it measured. It gives each tile's clock pin latency with the earliest, mean and latest flop and SRAM clock pin behind it, the span of the spine registers, the boundary hold budget between the spine and each tile at FF, and the flat insertion and skew at SS. It is regenerated whenever the databases are rebuilt.
 
@@ -95,7 +95,7 @@ The cluster is 393.12 um wide and 207.36 um high. Every signal pin sits on the d
      - 162
      - centred on the spine at the west edge
 
-The pin counts are those of the LEF in the hand-off set of run ``nfa_cluster_signoff_5``.
+The pin counts are those of the LEF in the hand-off set of run ``nfa_cluster_signoff_6``.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The LEF blocks every layer from M1 to M9 over the whole outline, so the chip rou
 Clocks and ports
 ----------------
 
-Every port delay counts from the mean clock arrival at the cluster's own registers in the spine (the constraints' ``at_mean_arrival`` reference), not from the clock pin. The SDC files of the hand-off set name the register nearest that mean as the ``-reference_pin`` of every delay. The chip must therefore clock the flow scheduler's and the DMA engine's port registers at the latency of that reference, counted from the point where it drives the cluster's ``core_clk`` pin, so that both ends of every port path see the same edge. The APB master's registers are clocked in the same way against the reference on ``apb_clk``.
+Every port delay counts from the mean clock arrival at the cluster's own registers in the spine (the constraints' ``at_mean_arrival`` reference), not from the clock pin. The SDC files of the hand-off set name the register nearest that mean at SS, the one that sign-off takes, as the ``-reference_pin`` of every delay (``u_rx1.g_entry[1].stored[21]`` for ``core_clk`` and ``u_apb.request_addr[10]`` for ``apb_clk`` in release 1.2). The chip must therefore clock the flow scheduler's and the DMA engine's port registers at the latency of that reference, counted from the point where it drives the cluster's ``core_clk`` pin, so that both ends of every port path see the same edge. The APB master's registers are clocked in the same way against the reference on ``apb_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +136,11 @@ Every port delay counts from the mean clock arrival at the cluster's own registe
    * - release 1.1, flat late arrival at the spine's 2,744 ``core_clk`` registers with the constraints' derates (their mean; 372.4 to 442.2 ps), Clock budget page
      - 395.5 ps
      - run ``nfa_cluster_signoff_5``
+   * - release 1.2, the same for its 2,747 ``core_clk`` registers (their mean; 381.5 to 442.4 ps), Clock budget page
+     - 402.3 ps
+     - run ``nfa_cluster_signoff_6``
 
-The reference is taken at each corner, and its latency moves with the corner as the cluster's own tree does. The neighbours' clocks must follow it at the fast corner as well as the slow one, because any difference at FF counts against the 0 ps minimum delays below.
+The reference is taken at each corner, and its latency moves with the corner as the cluster's own tree does. At TT and FF sign-off takes the register nearest that corner's mean, which can be another one (in release 1.2 ``u_feed0.cfg_addr[3]`` at TT and ``u_merger.selected_record[7]`` at FF for ``core_clk``, and ``u_apb.request_wdata[1]`` at both for ``apb_clk``), so the neighbours follow the mean and not one pin. The neighbours' clocks must follow it at the fast corner as well as the slow one, because any difference at FF counts against the 0 ps minimum delays below.
 
 The outside delay is what each port leaves to the neighbour. For an input it covers the neighbour's clock-to-output and the wire to the cluster's pin, and for an output the wire from the pin and the neighbour's setup.
 
@@ -227,13 +230,13 @@ The static IR drop limit of 3% is shared between the levels, because their drops
    * - cluster top grid
      - bumps to the tile supply pins
      - 2.0%
-     - 1.66% (run ``nfa_cluster_signoff_5``)
+     - 1.67% (run ``nfa_cluster_signoff_6``)
    * - tile
      - tile supply pins to its cells
      - 1.0%
-     - 0.58% (run ``nfa_tile_signoff_7``)
+     - 0.58% (run ``nfa_tile_signoff_8``)
 
-The bench workload draws 111.07 mW in one cluster (run ``nfa_cluster_signoff_5``), so sixteen draw about 1.8 W.
+The bench workload draws 111.02 mW in one cluster (run ``nfa_cluster_signoff_6``), so sixteen draw about 1.8 W.
 
 Scan
 ----
@@ -255,13 +258,13 @@ Each copy brings out 36 scan chains. Every chain holds flip-flops of one clock a
    * - 32 to 34
      - ``core_clk``
      - the top's ``core_clk`` flip-flops
-     - 914
+     - 914 or 915
    * - 35
      - ``apb_clk``
      - the top's ``apb_clk`` flip-flops
-     - 92
+     - 94
 
-The chain lengths are those of the databases of release 1.1, on which ``make check-scan-shift-cluster`` shifted a pattern through all 36 chains (run ``nfa_release_1_1``). ``scan_en`` must settle for a full 10 ns period before the first capture or shift edge, because neither mode times its change. ``scan_out`` has no defined value in functional mode. Chains of different copies can be joined at the chip level as long as a joined chain stays on one clock and within 2,600 flip-flops.
+The chain lengths are those of the databases of release 1.2, on which ``make check-scan-shift-cluster`` shifted a pattern through all 36 chains (run ``nfa_release_1_2``). ``scan_en`` must settle for a full 10 ns period before the first capture or shift edge, because neither mode times its change. ``scan_out`` has no defined value in functional mode. Chains of different copies can be joined at the chip level as long as a joined chain stays on one clock and within 2,600 flip-flops.
 
 Repeating the cluster
 ---------------------

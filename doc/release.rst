@@ -1,6 +1,20 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 changes the cluster's reset synchronizers and lays the cluster out again on them. The tile's RTL, its layout and the targets are those of release 1.1. The release databases were built from an empty build folder, stage by stage, and ``make signoff`` at commit 0cf316c signed both levels off and wrote the checks and the hand-off set on them (run ``nfa_release_1_2``).
+
+What changed, and why:
+
+- A reset pulse with no clock edge inside it (a stopped clock, power-up, or an APB reset shorter than an ``apb_clk`` period) left the port gates open one cycle before the synchronous reset had cleared the registers behind them, and held the spine's reset for two cycles only, less than the tiles' reset needs two cycles behind it. The synchronous reset now lasts at least four cycles after the release, and a third set and reset flip-flop gates ``s0_axis_tready``, ``s1_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` until one edge after it, the seventh after the release (Interface, Cluster ports; Specification, Resets). Commit cf790a2, run ``nfa_cluster_rtl_2``. The bench has two more runs, ``core_clock_stop`` and ``reset_between_edges``, which fail on the former synchronizers (commit 15e5a4e).
+- The hand-off SDC files are written with the SPEF read before the constraints and with the clock gates' views that sign-off uses, so their reference pins are the registers that sign-off takes at SS. ``make handoff`` checks each one against sign-off's own constraints (commit fb1404b). Before, the tile's files named ``u_config.g_word[68].g_stored.stored[10]`` and ``reset_n`` where sign-off took ``u_config.write_data[3]``.
+- ``make test`` runs the sign-off command's coverage check on both levels and the tile's mutants (commit 0195926).
+- The specification corrects the rule for a stream that no tile follows and fills eight gaps (commit ba3d592).
+
+Figures, from ``nfa_release_1_2``: both levels in SIGNOFF PASS under ``--release`` (``nfa_tile_signoff_8``, 29 checks, the figures of release 1.1; ``nfa_cluster_signoff_6``, 30 checks): cluster setup +11.4 ps at SS and hold +8.1 ps at FF (release 1.1: +29.1 and +9.5), flat setup +12.7 ps and hold +2.2 ps (release 1.1: +28.7 and +3.3), clock insertion 449.4 ps and core-domain skew 67.8 ps (release 1.1: 444.6 and 72.2), 111.02 mW, 214,732 cells. ``check-views`` passes at both levels (tile 1.0 ps, cluster at most 6.6 ps), ``boundary-hold`` agrees within 2.9 ps, and the hand-off's reference pins are sign-off's. Open: ``check-view-transitions`` fails, the cluster's edges lying up to 41.6 ps outside the table that the views were written with (``sym_byte[0]`` at SS).
+
 Release 1.1
 -----------
 

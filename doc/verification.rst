@@ -216,4 +216,4 @@ Not covered
 - The state of a staged match SRAM half across a core reset.
 - A fixed phase between ``core_clk`` and ``apb_clk``, and the 10 ns ``apb_clk`` in ``elements``, ``match_ram`` and ``config_errors``, which run it at 2.5 ns.
 - The reset of a tile's active vector. The spine sends the first byte of a flow after every reset, so only a tile that took a byte with ``sym_first`` low right after its reset could show it, and neither bench sends one.
-- Gate-level runs outside the ten programs. The sign-off's gate simulation passed the ten runs, with the current programs, on the synthesized and the final netlist of each level (20 of 20 in the release runs ``nfa_cluster_signoff_3`` and ``nfa_tile_signoff_5``). The tile bench and the long run have not been run on a netlist.
+- Gate-level runs outside the bench's programs. The sign-off's gate simulation passed the twelve runs on the synthesized and the final netlist of the cluster (24 of 24 in the release run ``nfa_cluster_signoff_6``), and the tile's ten on the tile's netlists (20 of 20 in ``nfa_tile_signoff_8``). The tile bench and the long run have not been run on a netlist.

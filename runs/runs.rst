@@ -582,3 +582,39 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      -
      -
+   * - :doc:`nfa_tile_signoff_8`
+     - 2026-12-23
+     - 0cf316c
+     - nfa_tile
+     - SIGNOFF PASS with --release, 29 checks
+     - +100.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     -
+     - 25,433
+   * - :doc:`nfa_cluster_signoff_6`
+     - 2026-12-23
+     - 0cf316c
+     - nfa_cluster
+     - reset synchronizers of cf790a2, two ECO rounds, SIGNOFF PASS with --release, 30 checks
+     - +11.4
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 81,517
+     - 11,268
+   * - :doc:`nfa_release_1_2`
+     - 2026-12-23
+     - 0cf316c
+     - both
+     - release 1.2 build; make signoff exit 2 on check-view-transitions (41.6 ps) alone; flat +12.7 / +2.2 ps, insertion 449.4 ps, skew 67.8 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
