@@ -62,6 +62,7 @@ ACTION_STOPPED_RESET = 21
 ACTION_CLOCK_START = 22
 ACTION_STOPPED_TRANSFER = 23
 ACTION_APB_PULSE = 24
+ACTION_RUNNING_RESET = 25
 
 STOP_CORE = 1
 STOP_APB = 2
@@ -1200,6 +1201,13 @@ def build_core_clock_stop():
         p.read_either(target, old, data)
         p.write(target, p.rng.getrandbits(32))
     p.read(target)
+
+    # each reset released 0.1 ns after a rising edge with its clock running
+    p.action(ACTION_RUNNING_RESET, 100, 3)
+    restart(p, early=False)
+    access_checks(p, target)
+    p.action(ACTION_RUNNING_RESET, 100, 3 | 1 << 8)
+    access_checks(p, target)
     return p
 
 

@@ -41,6 +41,7 @@ module nfa_cluster_tb;
   localparam logic [7:0] ACTION_CLOCK_START = 22;
   localparam logic [7:0] ACTION_STOPPED_TRANSFER = 23;
   localparam logic [7:0] ACTION_APB_PULSE = 24;
+  localparam logic [7:0] ACTION_RUNNING_RESET = 25;
 
   localparam logic [16:0] CTRL_BASE = 17'h10000;
   localparam logic [16:0] STATUS_ADDR = 17'h10020;
@@ -187,6 +188,10 @@ module nfa_cluster_tb;
   bit core_fresh = 1'b0;
   string fresh_reset;
 
+  // rising edges since each reset's release, up to the seventh, which ends the reset
+  int core_release_edges = 8;
+  int apb_release_edges = 8;
+
   function automatic logic [31:0] next_noise();
     noise = {noise[30:0], noise[31] ^ noise[21] ^ noise[1] ^ noise[0]};
     return noise;
@@ -215,6 +220,9 @@ module nfa_cluster_tb;
   function automatic string record_text(logic [63:0] beat);
     return $sformatf("tile %0d state %0d stream %0d offset %0d", beat[51:49], beat[58:52], beat[48], beat[47:0]);
   endfunction
+
+  always @(posedge core_rst_n) core_release_edges = 0;
+  always @(posedge apb_rst_n) apb_release_edges = 0;
 
   // clocks, which stop low after a falling edge while asked to
   initial begin
@@ -314,6 +322,12 @@ module nfa_cluster_tb;
       if (^tready === 1'bx) fail("tready unknown");
       if (last_held && core_rst_n && (tvalid !== 1'b1 || tdata !== last_held_data))
         fail("m_axis beat changed or withdrawn before it was taken");
+      if (core_rst_n && core_release_edges < 8) begin
+        core_release_edges++;
+        if (core_release_edges <= 7 && (tready !== 2'b00 || tvalid !== 1'b0))
+          fail($sformatf("tready %b or m_axis_tvalid %b high before rising edge %0d after the core reset's release",
+                         tready, tvalid, core_release_edges));
+      end
       if (core_fresh && core_rst_n && tvalid !== 1'b0) begin
         fail($sformatf("m_axis_tvalid high after the %s, before any byte entered", fresh_reset));
         core_fresh = 1'b0;
@@ -396,6 +410,11 @@ module nfa_cluster_tb;
     apb_cycle++;
     if (apb_checks) begin
       if (!apb_rst_n && ready !== 1'b0) fail("apb_pready high while apb_rst_n is low");
+      if (apb_rst_n && apb_release_edges < 8) begin
+        apb_release_edges++;
+        if (apb_release_edges <= 7 && ready !== 1'b0)
+          fail($sformatf("apb_pready high before rising edge %0d after the APB reset's release", apb_release_edges));
+      end
       if (!(apb_psel && apb_penable && !apb_pwrite && ready === 1'b1 && error === 1'b0) && rdata !== '0)
         fail($sformatf("apb_prdata %h outside a read completion", rdata));
       if (apb_psel && apb_penable && ready !== 1'b0 && ready !== 1'b1) fail("apb_pready unknown");
@@ -942,6 +961,28 @@ module nfa_cluster_tb;
       fail($sformatf("read of %h after a short APB reset gives %h, expected %h", probe, rdata, data));
   endtask
 
+  // A reset released just after a rising edge, with the clock running, so
+  // that a first stage clocked on the falling edge would end it a cycle early.
+  task automatic action_running_reset(real delay, int hold, bit apb);
+    if (apb) begin
+      @(negedge apb_clk);
+      apb_rst_n = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_cycles(hold);
+      @(posedge apb_clk);
+      #(delay);
+      apb_rst_n = 1'b1;
+      apb_idle_time = -1.0;
+    end else begin
+      assert_core_reset();
+      apb_cycles(hold);
+      @(posedge core_clk);
+      #(delay);
+      core_rst_n = 1'b1;
+    end
+  endtask
+
   task automatic run_action(logic [7:0] ident, logic [31:0] a, logic [79:0] b);
     case (ident)
       ACTION_WAIT_BYTES: wait_bytes(int'(b[7:0]), longint'(a), longint'(b[39:8]));
@@ -962,6 +1003,7 @@ module nfa_cluster_tb;
       ACTION_STOPPED_TRANSFER: action_stopped_transfer(a, b[16:0], int'(b[31:24]), real'(b[47:32]) / 1000.0,
                                                        int'(b[55:48]));
       ACTION_APB_PULSE: action_apb_pulse(a, b);
+      ACTION_RUNNING_RESET: action_running_reset(real'(a) / 1000.0, int'(b[7:0]), b[8]);
       default: fail($sformatf("unknown action %0d", ident));
     endcase
   endtask
