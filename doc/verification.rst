@@ -29,13 +29,13 @@ Inputs change on the falling edge of their clock and outputs are sampled by cloc
    * - signal
      - rule
    * - ``s0_axis_tready``, ``s1_axis_tready``
-     - low in every cycle with ``core_rst_n`` low, including the cycle in which it falls
+     - low in every cycle with ``core_rst_n`` low, including the cycle in which it falls, and up to the seventh ``core_clk`` rising edge after the release
    * - ``m_axis_tvalid``
-     - low while ``core_rst_n`` is low. A beat that is offered stays unchanged until it is taken.
+     - low while ``core_rst_n`` is low and up to the seventh ``core_clk`` rising edge after the release. A beat that is offered stays unchanged until it is taken.
    * - ``m_axis_tdata``
      - Bits 63:59 are 0, and every beat taken matches the next expected record of its tile. It is not judged while ``m_axis_tvalid`` is low.
    * - ``apb_pready``
-     - low while ``apb_rst_n`` is low
+     - low while ``apb_rst_n`` is low and up to the seventh ``apb_clk`` rising edge after the release
    * - ``apb_prdata``
      - 0 except in the cycle in which a read completes without error
 
@@ -78,7 +78,7 @@ Each run is one entry of the bench's plusargs in ``designs/nfa_cluster.json``. E
      - APB reset alone in the access phase of a write and of a read while both streams run. A read issued in the first cycle after the release must complete normally with its own data. The streams' records are all checked.
      - R8
    * - ``core_clock_stop``
-     - Core reset asserted and released while ``core_clk`` is stopped low, so that no edge falls inside it. When the clock stops, records of tile 6 wait at ``m_axis`` with ``tready`` low, and ``core_clk`` restarts with ``m_axis_tready`` high and beats offered on both streams from its first cycle. No record found before the reset may leave after it, ``m_axis_tvalid`` must stay low until a byte has entered, and a record of each stream after the restart shows whether every beat taken was counted. Then an APB write to tile 5 with ``core_clk`` stopped at each of 56 cycles from ``PSEL`` and the reset held 3 to 6 ``apb_clk`` cycles, each followed by the same stream check (beats from the ninth cycle after the restart) and a write and read of the word. The configuration engine's assertion sees a tile acknowledge that arrives outside a wait.
+     - Core reset asserted and released while ``core_clk`` is stopped low, so that no edge falls inside it. When the clock stops, records of tile 6 wait at ``m_axis`` with ``tready`` low, and ``core_clk`` restarts with ``m_axis_tready`` high and beats offered on both streams from its first cycle. No record found before the reset may leave after it, ``m_axis_tvalid`` must stay low until a byte has entered, and a record of each stream after the restart shows whether every beat taken was counted. Then an APB write to tile 5 with ``core_clk`` stopped at each of 56 cycles from ``PSEL`` and the reset held 3 to 6 ``apb_clk`` cycles, each followed by the same stream check (beats from the ninth cycle after the restart) and a write and read of the word. The configuration engine's assertion sees a tile acknowledge that arrives outside a wait. Last, each reset is released 0.1 ns after a rising edge of its running clock, so that a synchronizer that ended it an edge early would break the seventh-edge rule above.
      -
    * - ``reset_between_edges``
      - Both resets asserted and released with both clocks stopped, as at power-up, with records waiting at ``m_axis``, then the checks above. Then a read of a tile 5 word abandoned to an APB reset of 1.1 ns with no ``apb_clk`` rising edge inside, at each of seven cycles from its setup phase, 2 ns or 6 ns after the edge. The next transfer starts at the following falling edge, a read that must return its own word, or a write that must complete with ``apb_prdata`` at 0 and read back.
@@ -156,7 +156,7 @@ Run ``nfa_cluster_rtl_1`` judged the cluster bench before the sweeps of every ti
    * - check
      - result
    * - bench
-     - all ten runs pass, 374,000 core cycles and 44 s of processor time together (run nfa_cluster_rtl_1). With the later runs, 339,000 core cycles, and 43 s and 45 s in the cluster and tile commands, as the shared machine was loaded. With ``core_clock_stop`` and ``reset_between_edges`` (run nfa_cluster_rtl_2), twelve runs pass in 374,793 core cycles and 20.7 s of simulation.
+     - all ten runs pass, 374,000 core cycles and 44 s of processor time together (run nfa_cluster_rtl_1). With the later runs, 339,000 core cycles, and 43 s and 45 s in the cluster and tile commands, as the shared machine was loaded. With ``core_clock_stop`` and ``reset_between_edges`` (run nfa_cluster_rtl_2), twelve runs pass in 374,793 core cycles and 20.7 s of simulation, and 375,561 cycles with the resets released just after a clock edge (commit 3cc8f69).
    * - ``stream_bytes_per_kcycle``
      - 2,000 (run nfa_cluster_rtl_1, and the cluster command)
    * - coverage
@@ -164,7 +164,7 @@ Run ``nfa_cluster_rtl_1`` judged the cluster bench before the sweeps of every ti
    * - mutants, cluster
      - 28 of 30 drawn over all modules caught, 20 of 20 in control logic (run nfa_cluster_rtl_1, and the cluster command). 29 of 30 and 20 of 20 on the reset synchronizers of run nfa_cluster_rtl_2.
    * - mutants, cluster, second draw
-     - 27 of 30 over all modules caught and 19 of 20 in control logic. Run nfa_cluster_rtl_1 caught 24 of 30 and 16 of 20.
+     - 27 of 30 over all modules caught and 19 of 20 in control logic. Run nfa_cluster_rtl_1 caught 24 of 30 and 16 of 20. With the reset synchronizers and the bench of commit 3cc8f69 (run nfa_cluster_rtl_2), 28 of 30 and 19 of 20.
    * - mutants, tile
      - 30 of 30 over all modules caught, 20 of 20 in control logic. The cluster bench alone, which is what binds at a release, catches 29 of 30.
    * - mutants, tile, second draw
@@ -176,7 +176,7 @@ Run ``nfa_cluster_rtl_1`` judged the cluster bench before the sweeps of every ti
 
 The uncovered branches are the unused state codes of the APB slave and the configuration engine, which only a start before the first reset edge can hold, the refusal of an APB transfer that sees the core reset while it waits for the acknowledge of the previous one to fall, and the register of the byte counters' upper part, which loads when bit 20 first steps and which only the long run reaches. A mutant in either ``default`` branch would survive for the same reason. No draw placed one there.
 
-The mutants that survive are listed below with the reason that no run of these benches sees them. The second draw was last run on the RTL before the reset synchronizer change of run nfa_cluster_rtl_2. A mutant of a cluster draw inside a tile changes that one instance, while the tile draw changes all eight. Only the cluster bench judges a cluster draw.
+The mutants that survive are listed below with the reason that no run of these benches sees them. The second draw's are those of commit 3cc8f69. A mutant of a cluster draw inside a tile changes that one instance, while the tile draw changes all eight. Only the cluster bench judges a cluster draw.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +192,8 @@ The mutants that survive are listed below with the reason that no run of these b
      - the reset of the active vector of tile 1 stuck inactive
      - every byte after a core reset starts a flow, which ignores the active vector, and the hit register is reset, so the old vector never reaches a record
    * - cluster, second draw
-     - the clocks of the first flop of the core reset synchronizer and of one configuration word gate of tile 6 inverted
-     - the core side left reset up to a cycle early, which the interface allows, and the word as for the first draw's gate
+     - the clock of one configuration word gate of tile 6 inverted
+     - as for the first draw's gate
    * - cluster, second draw
      - bit 4 of the segment of bits 27:20 of the stream 0 byte counter stuck at 1 at its increment
      - the segment first steps at 2^20 bytes, which only the long run reaches. The long run catches it.

@@ -61,4 +61,32 @@ Results
 
 The mutant that survives is the inverted clock of one configuration word's gate in ``u_tile0``. The first stage of the APB reset synchronizer with its clock inverted, which survived before, is now caught.
 
-Not checked here: the tile's RTL is unchanged. The seventh-edge figure of Interface, Cluster ports is not tested by the bench, which waits about 110 ns after each restart before an APB access.
+The tile's RTL is unchanged.
+
+Seventh-edge check
+------------------
+
+After the release build, commit 3cc8f69 made the bench hold ``tready``, ``m_axis_tvalid`` and ``apb_pready`` low through the seventh rising edge after every reset's release, the figure of Interface, Cluster ports, and added to ``core_clock_stop`` a release of each reset 0.1 ns after a rising edge of its running clock. The second mutant draw had left alive the core reset synchronizer's first stage clocked on the inverted clock (``rtl/nfa_reset_sync.sv`` line 12), which ends the reset an edge early. With that change made by hand to a copy of the RTL, all twelve runs fail::
+
+    BENCH FAIL: tready 11 or m_axis_tvalid 0 high before rising edge 7 after the core reset's release (cycle 56, 69375)
+
+On the RTL and the release databases (``signoff run signoff/nfa_cluster.toml --only lock,design,bench,gatesim,coverage,mutants -j 12``, and the tile's with ``-j 6``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - bench
+     - twelve runs pass, 375,561 core cycles
+   * - gate simulation
+     - cluster 24 of 24, tile 20 of 20, on the netlists of ``nfa_cluster_signoff_6`` and ``nfa_tile_signoff_8``
+   * - coverage
+     - cluster 98.47% and 98.33%, tile 100% and 100%
+   * - mutants, cluster
+     - 29 of 30 and 20 of 20, the same survivor
+   * - mutants, cluster, second draw (``--seed 2``)
+     - 28 of 30 and 19 of 20 (27 and 19 before the check). The survivors: tile 1's active-vector reset, a clock gate of tile 6 on the inverted clock, and a bit of the byte counter's segment 27:20, which only the long run reaches
+   * - mutants, tile
+     - 30 of 30 and 20 of 20 with the tile's own bench

@@ -8,7 +8,7 @@ The routed cluster of release 1.2 after its ECO rounds (run `nfa_release_1_2`, d
 
 ## Status
 
-Release 1.2 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_8`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_6`, 30 checks). The databases were built from an empty build folder by the make targets of each stage, and `make signoff` at commit 0cf316c then ran both sign-offs, the project's checks, the hand-off set, its view checks, the clock budget page and the picture above on them (run `nfa_release_1_2`). Every figure below comes from that run.
+Release 1.2 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_8`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_6`, 30 checks). The databases were built from an empty build folder by the make targets of each stage, and `make signoff` at commit 0cf316c then ran both sign-offs, the project's checks, the hand-off set, its view checks, the clock budget page and the picture above on them (run `nfa_release_1_2`). Every figure below comes from that run. Commit 3cc8f69 later added a bench check, that the handshake outputs stay low through the seventh clock edge after a reset's release; the sign-off's bench, gate simulation, coverage and mutant checks pass with it on the same databases (run `nfa_cluster_rtl_2`), with the figures below.
 
 Every target of the requirements is met. Every one of the project's own checks in `make checks` passes on these databases, and `make check-views`, `make boundary-hold` and the hand-off step's reference pin check pass on the hand-off set. One check misses and stands in `signoff/pending`: `make check-view-transitions` (Open), for which `make signoff` ended with exit status 2 after every other step had passed. The RTL is frozen at commit a37cf65, with two recorded changes since (doc/plan.rst, RTL freeze), the second the reset synchronizers of commit cf790a2 (run `nfa_cluster_rtl_2`).
 
@@ -43,8 +43,8 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 - `make check-view-transitions` fails (`signoff/pending`, row `view_transitions`; run `nfa_release_1_2`). The tile's views are written with the transitions that a cluster delivers at the tile's inputs, from a table measured on the cluster of release 1.0. This cluster delivers slower edges at `sym_byte[0]` (41.6 ps outside at SS), `scan_en` (up to 30.5 ps), `cfg_req` (22.6 ps) and other inputs, beyond the 5 ps allowed. On release 1.1's cluster, 48.4 ps outside, views from a table measured on that cluster moved the slack at a tile input by at most 6.6 ps and no worst slack (run `nfa_views_2`); on this cluster that cost was not measured. A trial that rebuilt the cluster on views from a measured table did not settle it (53.8 ps outside the new table at other inputs), so the cure is a budgeted transition at each tile input that the cluster's constraints enforce and the views assume (not built).
 - The thinnest margins are hold, +2.2 ps flat at FF and +3.7 ps inside the tile alone, and setup at the cluster's `m_axis_tready` input, +11.4 ps at SS (+12.7 ps flat).
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
-- Two mutants survive: the tile's configuration word 23 match-access decode, caught only by the tile's own bench, which a release does not count, and the inverted clock of a configuration word's clock gate in `u_tile0`, which the cluster bench does not tell apart. The second mutant draw (`--seed 2`) was last run on the RTL before the reset synchronizer change.
-- The bench does not test the seventh-edge figure at which a reset ends (Interface, Cluster ports); its runs wait about 110 ns after each restart before an APB access. A stopped `core_clk` in mid-access shows only as the configuration engine's assertion, with no effect at a port.
+- Two mutants survive: the tile's configuration word 23 match-access decode, caught only by the tile's own bench, which a release does not count, and the inverted clock of a configuration word's clock gate in `u_tile0`, which the cluster bench does not tell apart. The second mutant draw (`--seed 2`, not counted at a release) catches 28 of 30 and 19 of 20 (run `nfa_cluster_rtl_2`).
+- A stopped `core_clk` in mid-access shows in the bench only as the configuration engine's assertion, with no effect at a port.
 - The transition at the tile's `rst_n` pin reaches 331.7 ps at SS at the slowest tile (`make check-view-transitions`), over the cells' 320 ps slew limit; sign-off's electrical check passes, and whether it judges the pins of a hardened block was not examined.
 - In a trial of release 1.1 the first ECO round's router stayed at 749 violations after its retry for a pin without an access point (`nfa_views_2`); the ECO rounds can fail so on another database.
 - The ECO rounds' decision message (`scripts/eco_round_needed.py`) names the first and second rounds whatever the round; the decision itself is right. `scripts/stage_times.py` cannot read the ECO rounds' logs, which have no elapsed-time line.
@@ -56,7 +56,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the four-state reset check, the tile's flow through placement with its floorplan check, the cluster's placement (on views of the placed tile) with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps. It routes nothing and takes about 20 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the four-state reset check, the tile's flow through placement with its floorplan check, the cluster's placement (on views of the placed tile) with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps. It routes nothing, and took 533 s on a clean clone with an empty HOME at commit 0cf316c (11 of 11 steps passed).
 
 Stages, each redone only when the content of its inputs changes:
 
