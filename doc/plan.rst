@@ -834,7 +834,7 @@ The RTL is frozen at commit a37cf65. The routed runs of both levels (``nfa_tile_
 
 Two changes have been made since the freeze. The first is at commit 9527412. ``m_axis_tdata`` is driven straight from the report merger's output register and is no longer gated by ``m_axis_tvalid``. The gate placed the report outputs behind the asynchronous stage of the core reset synchronizer, and output setup failed by 17.3 ps in run ``nfa_cluster_signoff_1``. The interface now leaves ``m_axis_tdata`` undefined while ``m_axis_tvalid`` is low (Interface, Report beat). The change is recorded in run ``nfa_cluster_rtl_1``. The cluster's layouts up to ``nfa_cluster_signoff_2`` were built before it and must be rebuilt, while the tile is not affected.
 
-The second changes the reset synchronizers (Resets above). A reset pulse with no clock edge inside it left the synchronous reset two cycles long, and it rose only at the edge where the port gates opened, so the handshake outputs showed the registers' contents from before the reset for one cycle. The change is recorded in run ``nfa_cluster_rtl_2``. The cluster's layouts up to ``nfa_cluster_signoff_5`` were built before it, while the tile is not affected.
+The second, at commit cf790a2, changes the reset synchronizers (Resets above) and is recorded in run ``nfa_cluster_rtl_2``. The cluster's layouts up to ``nfa_cluster_signoff_5`` were built before it, while the tile is not affected.
 
 The outlines below are held from the freeze on. A change to either needs the same kind of reason.
 
