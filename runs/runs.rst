@@ -618,3 +618,15 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      -
      -
+   * - :doc:`nfa_views_3`
+     - 2026-12-23
+     - 1a89423
+     - both
+     - cost of the transition table's miss on release 1.2's cluster: no worst slack moves; at a tile input setup at most -10.8 ps, hold at most -2.5 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -

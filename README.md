@@ -40,7 +40,7 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 
 ### Open
 
-- `make check-view-transitions` fails (`signoff/pending`, row `view_transitions`; run `nfa_release_1_2`). The tile's views are written with the transitions that a cluster delivers at the tile's inputs, from a table measured on the cluster of release 1.0. This cluster delivers slower edges at `sym_byte[0]` (41.6 ps outside at SS), `scan_en` (up to 30.5 ps), `cfg_req` (22.6 ps) and other inputs, beyond the 5 ps allowed. On release 1.1's cluster, 48.4 ps outside, views from a table measured on that cluster moved the slack at a tile input by at most 6.6 ps and no worst slack (run `nfa_views_2`); on this cluster that cost was not measured. A trial that rebuilt the cluster on views from a measured table did not settle it (53.8 ps outside the new table at other inputs), so the cure is a budgeted transition at each tile input that the cluster's constraints enforce and the views assume (not built).
+- `make check-view-transitions` fails (`signoff/pending`, row `view_transitions`; run `nfa_release_1_2`). The tile's views are written with the transitions that a cluster delivers at the tile's inputs, from a table measured on the cluster of release 1.0. This cluster delivers slower edges at `sym_byte[0]` (41.6 ps outside at SS), `scan_en` (up to 30.5 ps), `cfg_req` (22.6 ps) and other inputs, beyond the 5 ps allowed. Views written from a table measured on this cluster change no worst slack of the cluster and move setup at a tile input by at most 10.8 ps (`sym_byte[0]` at SS, 734 ps left) and hold by at most 2.5 ps (run `nfa_views_3`). A trial that rebuilt the cluster on views from a measured table did not settle it (53.8 ps outside the new table at other inputs), so the cure is a budgeted transition at each tile input that the cluster's constraints enforce and the views assume (not built).
 - The thinnest margins are hold, +2.2 ps flat at FF and +3.7 ps inside the tile alone, and setup at the cluster's `m_axis_tready` input, +11.4 ps at SS (+12.7 ps flat).
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
 - Two mutants survive: the tile's configuration word 23 match-access decode, caught only by the tile's own bench, which a release does not count, and the inverted clock of a configuration word's clock gate in `u_tile0`, which the cluster bench does not tell apart. The second mutant draw (`--seed 2`, not counted at a release) catches 28 of 30 and 19 of 20 (run `nfa_cluster_rtl_2`).
