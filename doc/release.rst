@@ -13,7 +13,7 @@ What changed, and why:
 - ``make test`` runs the sign-off command's coverage check on both levels and the tile's mutants (commit 0195926).
 - The specification corrects the rule for a stream that no tile follows and fills eight gaps (commit ba3d592).
 
-Figures, from ``nfa_release_1_2``: both levels in SIGNOFF PASS under ``--release`` (``nfa_tile_signoff_8``, 29 checks, the figures of release 1.1; ``nfa_cluster_signoff_6``, 30 checks): cluster setup +11.4 ps at SS and hold +8.1 ps at FF (release 1.1: +29.1 and +9.5), flat setup +12.7 ps and hold +2.2 ps (release 1.1: +28.7 and +3.3), clock insertion 449.4 ps and core-domain skew 67.8 ps (release 1.1: 444.6 and 72.2), 111.02 mW, 214,732 cells. ``check-views`` passes at both levels (tile 1.0 ps, cluster at most 6.6 ps), ``boundary-hold`` agrees within 2.9 ps, and the hand-off's reference pins are sign-off's. Open: ``check-view-transitions`` fails, the cluster's edges lying up to 41.6 ps outside the table that the views were written with (``sym_byte[0]`` at SS).
+Figures, from ``nfa_release_1_2``: both levels in SIGNOFF PASS under ``--release`` (``nfa_tile_signoff_8``, 29 checks, the figures of release 1.1; ``nfa_cluster_signoff_6``, 30 checks): cluster setup +11.4 ps at SS and hold +8.1 ps at FF (release 1.1: +29.1 and +9.5), flat setup +12.7 ps and hold +2.2 ps (release 1.1: +28.7 and +3.3), clock insertion 449.4 ps and core-domain skew 67.8 ps (release 1.1: 444.6 and 72.2), 111.02 mW, 214,732 cells. ``check-views`` passes at both levels (tile 1.0 ps, cluster at most 6.6 ps), ``boundary-hold`` agrees within 2.9 ps, and the hand-off's reference pins are sign-off's. Open: ``check-view-transitions`` fails, the cluster's edges lying up to 41.6 ps outside the table that the views were written with (``sym_byte[0]`` at SS), which moves no worst slack and the setup at a tile input by at most 10.8 ps (run ``nfa_views_3``).
 
 Release 1.1
 -----------
