@@ -56,7 +56,7 @@ The test command, which CI runs:
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the four-state reset check, the tile's flow through placement with its floorplan check, the cluster's placement (on views of the placed tile) with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps. It routes nothing, and took 533 s on a clean clone with an empty HOME at commit 0cf316c (11 of 11 steps passed).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the four-state reset check, the tile's flow through placement with its floorplan check, the cluster's placement (on views of the placed tile) with its floorplan check, and the early sign-off of both levels. Each step logs to `build/ci/`, and the run ends with a count of passed and failed steps. It routes nothing, and took 547 s on a clean clone with an empty HOME at commit 1a89423 (11 of 11 steps passed; 533 s at 0cf316c).
 
 Stages, each redone only when the content of its inputs changes:
 
