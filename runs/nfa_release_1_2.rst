@@ -93,6 +93,11 @@ The hand-off set (``build/handoff``, manifest naming ``nfa_tile_signoff_8``, ``n
     view_transitions_check: sym_byte[0] maximum rise at SS lies 41.6 ps outside the table
     view_transitions_check: sym_byte[4] maximum rise at SS lies 18.2 ps outside the table
 
-(and 16 more lines at SS from 5.4 to 40.2 ps, among them ``rst_n`` minimum rise 6.9 ps and ``clk`` maximum 5.6 ps). The table is that of release 1.0's cluster, as in release 1.1, where ``rst_n`` and ``sym_stream`` led at 48.4 and 44.5 ps; on this cluster both lie within it at their maximum. What the miss costs in slack at the tile's inputs is measured in run ``nfa_views_3``: no worst slack of the cluster, and at most 10.8 ps of setup and 2.5 ps of hold at a tile input.
+(and 16 more lines at SS from 5.4 to 40.2 ps, among them ``rst_n`` minimum rise 6.9 ps and ``clk`` maximum 5.6 ps). At TT and FF ``scan_en`` leads::
+
+    view_transitions_check: TT largest excess 30.5 ps (scan_en maximum rise)
+    view_transitions_check: FF largest excess 28.2 ps (scan_en maximum rise)
+
+and ``clk`` lies up to 6.0 ps outside (maximum fall at FF). The table is that of release 1.0's cluster, as in release 1.1, where ``rst_n`` and ``sym_stream`` led at 48.4 and 44.5 ps; on this cluster both lie within it at their maximum. What the miss costs in slack at the tile's inputs is measured in run ``nfa_views_3``: no worst slack of the cluster, and at most 10.8 ps of setup and 2.5 ps of hold at a tile input.
 
 Not run: a build from an empty folder in one ``make signoff`` (the steps above ran from an empty folder as separate targets), and the second mutant draw on the new RTL.
