@@ -191,7 +191,7 @@ The cluster's clock budget, from the port to the tile pins, the tiles' flip-flop
 Resets
 ------
 
-Both resets are active low and may assert at any time, with or without a running clock. Each is released synchronously inside the cluster on its own clock. ``core_rst_n`` must be held low for at least three ``apb_clk`` periods. The two resets need no order between them, and either can be applied alone. ``core_clk`` may stop at any time, except from the assertion of an APB reset alone to the seventh ``apb_clk`` rising edge after its release. The core domain then holds its state, and an APB access waits until the clock runs again or a core reset asserts.
+Both resets are active low and may assert at any time, with or without a running clock, within the limit on ``core_clk`` below. Each is released synchronously inside the cluster on its own clock. ``core_rst_n`` must be held low for at least three ``apb_clk`` periods. The two resets need no order between them, and either can be applied alone. ``core_clk`` may stop at any time, but must be running when an APB reset alone asserts and keep running until the seventh ``apb_clk`` rising edge after its release. The core domain then holds its state, and an APB access waits until the clock runs again or a core reset asserts.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,7 @@ Figures come from the runs named, recorded in `runs/` with the tool's own lines;
 - The thinnest margins are hold, +2.2 ps flat at FF and +3.7 ps inside the tile alone, and setup at the cluster's `m_axis_tready` input, +11.4 ps at SS (+12.7 ps flat).
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
 - Two mutants survive: the tile's configuration word 23 match-access decode, caught only by the tile's own bench, which a release does not count, and the inverted clock of a configuration word's clock gate in `u_tile0`, which the cluster bench does not tell apart. The second mutant draw (`--seed 2`, not counted at a release) catches 28 of 30 and 19 of 20 (run `nfa_cluster_rtl_2`).
-- A core reset applied while `core_clk` is stopped in mid-access is judged in the bench only by the configuration engine's assertion (a tile's acknowledge outside a wait); at the ports the bench accepts the written word's old or new value. The bench does not stop `core_clk` during an APB reset alone, which Integration, Resets rules out.
+- A core reset applied while `core_clk` is stopped in mid-access is judged in the bench only by the configuration engine's assertion (a tile's acknowledge outside a wait); at the ports the bench accepts the written word's old or new value. In the bench, `core_clk` runs from each APB reset alone's assertion to the seventh `apb_clk` rising edge after its release, as Integration, Resets requires.
 - The transition at the tile's `rst_n` pin reaches 331.7 ps at SS at the slowest tile (`make check-view-transitions`), over the cells' 320 ps slew limit; sign-off's electrical check passes, and whether it judges the pins of a hardened block was not examined.
 - In a trial of release 1.1 the first ECO round's router stayed at 749 violations after its retry for a pin without an access point (`nfa_views_2`); the ECO rounds can fail so on another database.
 - The ECO rounds' decision message (`scripts/eco_round_needed.py`) names the first and second rounds whatever the round; the decision itself is right. `scripts/stage_times.py` cannot read the ECO rounds' logs, which have no elapsed-time line.
