@@ -189,10 +189,12 @@ boundary-hold-bad:
 # view transitions
 # The transitions that the extracted cluster delivers at the tile's inputs, at
 # SS, TT and FF, from sign-off's netlist and SPEF of the cluster with each tile
-# as its timing view. make view-transitions writes them as the table that the
-# tile's views are written with (constraints/nfa_tile.view_transitions.tcl,
-# which names HANDOFF_RUN_CLUSTER); make check-view-transitions holds a
-# cluster to that table within VIEW_TRANSITIONS_TOLERANCE.
+# as its timing view. make check-view-transitions holds a cluster to the
+# transition budget that the tile's views are written with
+# (constraints/nfa_tile.view_transitions.tcl) within VIEW_TRANSITIONS_TOLERANCE;
+# make view-transitions writes the measured edges as a table of the same form
+# (build/view_transitions/measured.tcl, naming HANDOFF_RUN_CLUSTER), to compare
+# with the budget.
 VIEW_TRANSITIONS_BUILD     := build/view_transitions
 VIEW_TRANSITIONS_TABLE     := constraints/nfa_tile.view_transitions.tcl
 VIEW_TRANSITIONS_TOLERANCE := 5
@@ -214,7 +216,7 @@ view-transitions-measure:
 		echo "view-transitions: a session failed, see $(VIEW_TRANSITIONS_BUILD)/run"; exit 1; fi
 
 view-transitions: view-transitions-measure
-	tclsh scripts/view_transitions_table.tcl $(HANDOFF_RUN_CLUSTER) $(VIEW_TRANSITIONS_TABLE) \
+	tclsh scripts/view_transitions_table.tcl $(HANDOFF_RUN_CLUSTER) $(VIEW_TRANSITIONS_BUILD)/measured.tcl \
 		$(foreach corner,SS TT FF,$(VIEW_TRANSITIONS_BUILD)/run/$(corner).log)
 
 check-view-transitions: view-transitions-measure

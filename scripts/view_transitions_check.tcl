@@ -36,7 +36,7 @@ foreach log $logs {
   }
   close $file
 }
-puts "view_transitions_check: table of $::nfa_tile_view_transitions_run, tolerance $tolerance ps"
+puts "view_transitions_check: $::nfa_tile_view_transitions_source, tolerance $tolerance ps"
 foreach corner {SS TT FF} {
   set worst none
   set ok 1

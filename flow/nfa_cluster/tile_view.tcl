@@ -29,6 +29,7 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 write_timing_model -library_name nfa_tile_$corner -cell_name nfa_tile $::env(CLUSTER_OUT)/nfa_tile_$corner.lib
+nfa_tile_view_limits $::env(CLUSTER_OUT)/nfa_tile_$corner.lib [dict get {slow SS typical TT fast FF} $corner]
 if {[info exists ::env(TILE_LEF)] && $::env(TILE_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(CLUSTER_OUT)/nfa_tile.lef
 }

@@ -43,7 +43,7 @@ if {$bad} {
   puts "views: kit Liberty as it is and ideal edges at the tile's inputs (bad input)"
 } else {
   source flow/nfa_tile/view_edges.tcl
-  puts "views: $libs Liberty, transitions at [nfa_tile_view_edges $suffix] inputs from $::nfa_tile_view_transitions_run"
+  puts "views: $libs Liberty, transitions at [nfa_tile_view_edges $suffix] inputs from $::nfa_tile_view_transitions_source"
 }
 if {$libs eq "plain"} {
   read_spef $::env(TILE_SPEF)
@@ -53,6 +53,9 @@ if {$libs eq "plain"} {
 }
 
 write_timing_model -library_name nfa_tile_$corner -cell_name nfa_tile $::env(TILE_OUT)/nfa_tile_$corner.lib
+if {!$bad} {
+  puts "views: max_transition on [nfa_tile_view_limits $::env(TILE_OUT)/nfa_tile_$corner.lib $suffix] input pins"
+}
 if {$corner eq "slow" && $libs eq "plain"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_OUT)/nfa_tile.lef
 }

@@ -9,6 +9,6 @@ dict set ss clk [list [expr {$min_rise + 10}] [expr {$min_fall + 10}] [expr {$ma
 dict set ::nfa_tile_view_transitions SS $ss
 set file [open $out w]
 puts $file "# narrowed copy of $table (bad input)"
-puts $file [list set ::nfa_tile_view_transitions_run "$::nfa_tile_view_transitions_run narrowed"]
+puts $file [list set ::nfa_tile_view_transitions_source "$::nfa_tile_view_transitions_source narrowed"]
 puts $file [list set ::nfa_tile_view_transitions $::nfa_tile_view_transitions]
 close $file
