@@ -80,9 +80,9 @@ Four more targets work on sign-off's final netlists and SPEF: three hold the vie
      - ``boundary-hold-bad``: the tile's fast view written as release 1.0 wrote it, from the kit's Liberty as it is and with ideal edges at its ports (``TILE_VIEW_BAD=1``). ``CHECK boundary_hold 22.9 5 FAIL`` on the layout of ``nfa_cluster_signoff_4`` (19.4 to 22.9 ps in the eight tiles, run ``nfa_views_1``).
    * - ``view_transitions.tcl``, ``view_transitions_check.tcl``
      - ``check-view-transitions``
-     - transitions at the tile's inputs over the eight tiles, at SS, TT and FF: every minimum at most 5 ps below and every maximum at most 5 ps above the table that the tile's views were written with (``constraints/nfa_tile.view_transitions.tcl``)
+     - transitions at the tile's inputs over the eight tiles, at SS, TT and FF: every minimum at most 5 ps below the floor and every maximum at most 5 ps above the ceiling of the transition budget that the tile's views are written with (``constraints/nfa_tile.view_transitions.tcl``)
      - the cluster's final netlist and SPEF with the tile's views
-     - ``check-view-transitions-bad``: the table with the range of ``clk`` at SS narrowed by 10 ps at each end (``tests/cases/view_transitions/narrow_clock.tcl``). ``CHECK view_transitions_SS 10.0 5 FAIL`` on the layout of ``nfa_cluster_signoff_4`` (run ``nfa_views_1``).
+     - ``check-view-transitions-bad``: the budget with the range of ``clk`` at SS narrowed by 10 ps at each end (``tests/cases/view_transitions/narrow_clock.tcl``). ``CHECK view_transitions_SS 10.0 5 FAIL`` on the layout of ``nfa_cluster_signoff_4`` against the measured table of that time (run ``nfa_views_1``); against the budget of commit 3670af1, ``clk`` lies 8.1 ps (rise) and 8.2 ps (fall) outside the narrowed range at SS on the layout of ``nfa_cluster_signoff_7`` (run ``nfa_release_1_3``), where its range lies within the budget.
    * - ``handoff_reference.py``
      - ``handoff``
      - each ``-reference_pin`` of a level's SDC for each mode, against the pin of the same clock in sign-off's ``timing/MODE/SS/effective.sdc``: equal. Sign-off's TT and FF pins are printed beside it.
@@ -93,7 +93,7 @@ Four more targets work on sign-off's final netlists and SPEF: three hold the vie
 
 ``boundary-hold`` runs the model and the flat session of ``boundary_hold.tcl`` side by side and prints one row a tile with both figures and their difference, then ``CHECK boundary_hold WORST 5``. A session that fails, finds no path through a tile's ``sym_byte`` pins or misses a file fails the check with ``none``. Since the views carry the constraints' variation and the cluster's edges (Specification, Clocking, tile views), the two figures differ only by what the views cannot carry: one transition range for eight tiles, and the wire derate applied through the resistances.
 
-``check-view-transitions`` measures the transitions at the tile's inputs in ``sta``, one session a corner (``make view-transitions-measure``), and compares them with the table; ``make view-transitions`` writes the table itself from the same measurement. A port of the table without a figure, a figure for a port outside the table, or a line it cannot read fails the check.
+``check-view-transitions`` measures the transitions at the tile's inputs in ``sta``, one session a corner (``make view-transitions-measure``), and compares them with the budget; ``make view-transitions`` writes the same measurement as a table of the budget's form to ``build/view_transitions/measured.tcl``, to set beside it. The budget's ceilings are also written into the tile's views as pin limits (Specification, Clocking, tile views), which sign-off's electrical check reads; this check covers the floors, the corner that the flow does not repair (TT), and ``clk``. A port of the table without a figure, a figure for a port outside the table, or a line it cannot read fails the check.
 
 ``clock-budget`` runs ``clock_budget.tcl`` in ``sta`` at SS and FF side by side, with the flat design of the clock tree check, and writes its figures to ``build/clock_budget/``. ``clock_budget_page.tcl`` then writes the page and names the run that ``HANDOFF_RUN_CLUSTER`` gives. The target stops without writing the page when a session fails, a sink gets no propagated ``core_clk`` edge, a tile has no clocked load inside its ``clk`` pin, no spine register is found behind a tile's inputs, or the tile's constraints state no boundary hold budget. The page marks each tile within or outside the boundary hold budget, but a tile outside it does not fail the target. Insertion and skew are held by ``check-clock-tree`` and hold by ``check-flat-timing``. The tile's side of the boundary hold budget is timed by the tile's own sign-off, while the spine's side is held by no check of its own and shows only through flat hold.
 

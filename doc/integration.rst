@@ -47,7 +47,7 @@ Hand-off set
 
 The tile's LEF and Liberty are those that its flow writes. The cluster's are written by OpenROAD from the routed database that ``HANDOFF_CLUSTER_FINAL`` names (the second ECO round's, ``build/nfa_cluster/eco2``), with sign-off's SPEF and the tile's Liberty of the same corner. Each corner has a session of its own, because a second corner in the session would give the fast view the slow clock-to-output and hide hold. The constraints are read without the port driver, which ``write_timing_model`` would add to every arc.
 
-Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They hold for a cluster whose transitions at the tile's pins lie within that table, 5 ps allowed at either end, which ``make check-view-transitions`` measures. The cluster of this release lies up to 41.6 ps outside it (``sym_byte[0]`` at SS, ``scan_en`` up to 30.5 ps at TT and ``cfg_req`` up to 22.6 ps at SS), the ``view_transitions`` row of the pending list. Views written from a table measured on this cluster change no worst slack of the cluster, and move setup at a tile input by at most 10.8 ps and hold by at most 2.5 ps (run ``nfa_views_3``; on release 1.1's cluster 6.6 ps, run ``nfa_views_2``). The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ``make handoff`` checks each reference pin against the one that sign-off takes at SS. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
+Both levels' views are meant to be timed with a cell derate on their delay arcs, as any cell is, and with none on their checks. Their delay arcs (clock-to-output, and the clock tree path figures) are written from the kit's Liberty as it is; their setup and hold checks stand for paths inside the block, which nobody derates above it, so they are written from derated copies of the Liberty and of the SPEF's resistances and carry the variation of the constraints (cells and wires 0.95 early and 1.05 late, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold; Specification, Clocking, tile views). ``write_timing_model`` sets every derate aside, which is why each corner is written twice and merged. The cluster times its tile views with its constraints' 5% derate; a chip that derates the cluster's arcs by another figure moves its clock-to-output by the difference. The tile's views also carry the edges that the cluster delivers at its inputs, as transitions on its ports (Specification, Clocking, tile views). They take them from a transition budget, a floor and a ceiling for each input and corner, and carry each ceiling as the Liberty ``max_transition`` of the pin, so the level above must meet it as any pin limit; the cluster's flow and sign-off do. They hold for a cluster whose transitions at the tile's pins lie within the budget, 5 ps allowed at either end, which ``make check-view-transitions`` measures. The cluster of this release meets every ceiling, and lies 5.5 ps below the floor at ``sym_byte[1]`` at SS (``sym_byte[0]`` 5.3 ps), the ``view_transitions`` row of the pending list; at that input the view's hold check is taken at a slower edge than the repaired net delivers at SS, while ``make boundary-hold`` at FF agrees within 2.7 ps (run ``nfa_release_1_3``). The cluster's views are written with no transition at its ports, so they stand for an ideal edge at ``core_clk`` and ``apb_clk`` and for inputs without a driver; the chip's clock edge at the cluster's pins adds its own delay to the cluster's latencies. The SDC files are written from the routed databases, so the mean-arrival references are pins and the files need no other script. ``make handoff`` checks each reference pin against the one that sign-off takes at SS. ASAP7 has one RC corner, so the three SPEF files of a level hold the same extraction.
 
 ``make check-views`` reads each level's LEF and Liberty in a fresh OpenROAD session at each corner and holds them to sign-off's layout, netlists and SPEF. Every pin of the layout must be in the LEF with the same direction and shapes, and in the Liberty. Each figure of the model must lie within 10 ps of the same figure measured flat on the netlist: setup and hold at every input (data delay less capture clock latency, plus the check) and clock-to-output at every output. The flat measurement leaves out port drivers and uncertainty, as ``write_timing_model`` does, and keeps the derates; the model's session derates the view's delay arcs by 0.95 and 1.05, as the level above does. An arc on one side only fails the check. ``make check-views-bad`` drops a setup arc from the tile's slow Liberty and moves one of its LEF pins, and the check must fail on both.
 

@@ -462,7 +462,7 @@ The tile's timing views stand for the tile in the cluster's flow, in sign-off's 
 
 On-chip variation. ``write_timing_model`` sets every ``set_timing_derate`` aside, so a view written from the tile's constraints alone times the tile without variation, while flat timing derates every cell and wire inside it. The level above derates a view's delay arcs as it derates any cell's, but never its setup and hold checks, which stand for the paths inside the block. Each corner is therefore written twice: once from the kit's Liberty and the SPEF as they are, which gives the delay arcs, and once from derated copies of both, read early for minimum and late for maximum analysis, which gives the checks (cells 0.95 and 1.05, the SRAMs 0.90 and 1.10 on their delays and 1.10 on their setup and hold, the wires' resistances 0.95 and 1.05: the derates of the tile's and the cluster's constraints). ``scripts/merge_view_checks.py`` takes the checks of the second into the first. The cluster's views are written the same way, with the tile views' delay arcs derated in the second pass.
 
-Edges. The trunk drives each tile's ``clk`` and the spine's pin buffers drive its data and scan inputs. The views take those edges as transitions on the tile's ports, set with no driver so that no driver delay enters the arcs: for each port and corner the smallest transition over the eight tiles for minimum analysis and the largest for maximum analysis. ``make view-transitions`` measures them on an extracted cluster with each tile as its view and writes the table (``constraints/nfa_tile.view_transitions.tcl``); the present table comes from ``nfa_cluster_signoff_4``. Ranges over the rising and falling edges, in ps:
+Edges. The trunk drives each tile's ``clk`` and the spine's pin buffers drive its data and scan inputs. The views take those edges as transitions on the tile's ports, set with no driver so that no driver delay enters the arcs: a floor for minimum analysis and a ceiling for maximum analysis, for each port and corner. They form a transition budget (``constraints/nfa_tile.view_transitions.tcl``), not a measurement of one cluster, because a cluster rebuilt on views from a measured table lay outside it again at other inputs. ``make check-view-transitions`` holds an extracted cluster to the whole budget, and the flow holds the ceilings: each view carries the ceiling of each input as the Liberty ``max_transition`` of its pin, so the cluster's ``repair_design`` buffers a net whose far end is slower, and sign-off's electrical check reads the limit as it reads any Liberty limit. A view stands for eight tiles, with its hold checks taken at the floors and its setup checks at the ceilings, so the spread of the edges between tiles reads as pessimism against flat timing. Where that is bounded, the budget is tight: the ceilings at ``sym_byte`` and ``scan_in`` make the cluster repair the tiles' slow edges there, since ``make boundary-hold`` holds hold at ``sym_byte`` through the fast view to flat within 5 ps, and ``make check-views`` holds setup at the cluster's ``scan_in`` ports, which pass into the tiles, within 10 ps. The floor of ``sym_byte`` at FF and the range of ``clk``, which the trunk drives and no repair touches, lie 1 to 2 ps outside the edges measured on the clusters of releases 1.0 and 1.2. Every other floor is meant to lie low enough for a repaired net that ends in a strong buffer, which holds except at ``sym_byte`` at SS, whose 17.0 ps floor lies above the 11.5 ps edges of the nets repaired in release 1.3 (the ``view_transitions`` row of the pending list). Every other ceiling is 120 ps. Budget in ps, floor rise and fall, ceiling:
 
 .. list-table::
    :header-rows: 1
@@ -473,31 +473,25 @@ Edges. The trunk drives each tile's ``clk`` and the spine's pin buffers drive it
      - TT
      - FF
    * - ``clk``
-     - 26.2 to 50.3
-     - 19.2 to 39.2
-     - 15.4 to 34.1
+     - 29.0 / 24.0, 58.0 rise, 50.5 fall
+     - 20.5 / 18.0, 47.0 rise, 43.5 fall
+     - 15.9 / 14.4, 42.0 rise, 40.5 fall
    * - ``sym_byte``
-     - 17.9 to 69.1
-     - 12.4 to 43.9
-     - 9.6 to 30.7
-   * - ``sym_valid``, ``sym_first``, ``sym_offset``
-     - 21.9 to 265.1
-     - 15.0 to 170.9
-     - 11.6 to 121.8
-   * - ``cfg_*``
-     - 17.4 to 86.0
-     - 12.0 to 54.2
-     - 9.2 to 38.0
+     - 17.0 / 13.0, 45
+     - 11.0 / 9.0, 32
+     - 9.4 / 8.1, 22
    * - ``scan_in``
-     - 11.2 to 19.8
-     - 7.6 to 13.4
-     - 6.0 to 10.9
-   * - ``scan_en``, ``rpt_credit``, ``sym_stream``, ``rst_n``
-     - 15.1 to 339.4
-     - 10.0 to 295.6
-     - 7.7 to 276.4
+     - 8.5 / 8.0, 16
+     - 6.0 / 5.5, 12
+     - 4.8 / 4.5, 10
+   * - every other input: ``cfg_*``, ``sym_valid``, ``sym_first``, ``sym_offset``, ``sym_stream``, ``rpt_credit``, ``scan_en``, ``rst_n``
+     - 14.0 / 11.0, 120
+     - 9.0 / 7.5, 120
+     - 6.5 / 5.5, 120
 
-The views hold for a cluster that delivers transitions within the table, 5 ps allowed at either end (``make check-view-transitions``), and whose timing derates their delay arcs by the constraints' 5% and leaves their checks as they are, as OpenSTA does with ``set_timing_derate -cell_delay``. Under those conditions hold at ``sym_byte`` through the fast view agrees with flat within 5 ps in every tile (``make boundary-hold``), and every setup, hold and clock-to-output figure of both levels' views within the 10 ps of Integration, Hand-off set (``make check-views``). Written with the kit's Liberty as it is and an ideal edge at ``clk``, as in release 1.0, the view read hold at ``sym_byte`` 19.4 to 22.9 ps better than flat; the edges account for 3 to 4 ps of that and the variation for the rest (run ``nfa_views_1``).
+On release 1.2's cluster, built on a measured table without limits, ``rst_n``, ``sym_stream``, ``scan_en`` and ``rpt_credit`` reached 188 to 332 ps at SS: ``rst_n`` and ``scan_en`` are each one net to all eight tiles (``scan_en`` is a port, and synthesis merged the eight tile reset registers into one), and ``sym_stream`` and ``rpt_credit`` had long wires to some tiles. With the limits, the cluster's placement repairs them. ``make view-transitions`` still writes the measured edges of a cluster, as a table of the same form in the build folder, to set beside the budget.
+
+The views hold for a cluster that delivers transitions within the budget, 5 ps allowed at either end (``make check-view-transitions``), and whose timing derates their delay arcs by the constraints' 5% and leaves their checks as they are, as OpenSTA does with ``set_timing_derate -cell_delay``. Under those conditions hold at ``sym_byte`` through the fast view agrees with flat within 5 ps in every tile (``make boundary-hold``), and every setup, hold and clock-to-output figure of both levels' views within the 10 ps of Integration, Hand-off set (``make check-views``). Written with the kit's Liberty as it is and an ideal edge at ``clk``, as in release 1.0, the view read hold at ``sym_byte`` 19.4 to 22.9 ps better than flat; the edges account for 3 to 4 ps of that and the variation for the rest (run ``nfa_views_1``).
 
 Tile ports
 ~~~~~~~~~~

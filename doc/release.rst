@@ -1,6 +1,18 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 writes the tile's timing views on a transition budget at the tile's inputs and lays the cluster out again on them. The RTL, the tile's layout and the targets are those of release 1.2. One ``make signoff`` at commit 3670af1 built both levels from an empty build folder in 1 h 55 min and signed them off (run ``nfa_release_1_3``).
+
+What changed, and why:
+
+- The tile's views took the edges at its inputs from a table measured on one cluster, and every cluster rebuilt on them lay outside it at other inputs (release 1.2: 41.6 ps at ``sym_byte[0]``). The table is now a budget of floors and ceilings (``constraints/nfa_tile.view_transitions.tcl``; Specification, Clocking, tile views), and each view carries the ceilings as the Liberty ``max_transition`` of its pins, which the cluster's ``repair_design`` and sign-off's electrical check hold (commits 90eebb7 and 3670af1). The cluster repaired the long nets at ``rst_n`` (331.7 ps at SS in release 1.2, over the cells' 320 ps; now 84.5 ps), ``scan_en``, ``sym_stream`` and ``rpt_credit``, and the slow ``sym_byte`` and ``scan_in`` edges whose spread between tiles the views read as pessimism (run ``nfa_budget_1``).
+- ``make view-transitions`` writes a measured table to the build folder instead of the constraints.
+
+Figures, from ``nfa_release_1_3``: both levels in SIGNOFF PASS under ``--release`` (``nfa_tile_signoff_9``, 29 checks, the figures of release 1.2; ``nfa_cluster_signoff_7``, 30 checks): cluster setup +36.8 ps at SS and hold +4.8 ps (release 1.2: +11.4 and +8.1), flat setup +36.1 ps and hold +3.2 ps (release 1.2: +12.7 and +2.2), clock insertion 437.7 ps and core-domain skew 68.2 ps, 111.0 mW, 214,900 cells. ``check-views`` passes at both levels (tile 1.0 ps, cluster at most 7.3 ps) and ``boundary-hold`` agrees within 2.7 ps. Open: ``check-view-transitions`` fails by 0.5 ps beyond its tolerance, the repaired ``sym_byte[0]`` and ``sym_byte[1]`` nets delivering 11.5 ps edges at SS under the 17.0 ps floor.
+
 Release 1.2
 -----------
 

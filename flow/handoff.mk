@@ -12,8 +12,8 @@ HANDOFF_TILE_VIEWS      ?= build/nfa_tile/abstract
 HANDOFF_TILE_SIGNOFF    ?= build/signoff/nfa_tile
 HANDOFF_CLUSTER_FINAL   ?= build/nfa_cluster/eco2
 HANDOFF_CLUSTER_SIGNOFF ?= build/signoff/nfa_cluster
-HANDOFF_RUN_TILE        ?= nfa_tile_signoff_8
-HANDOFF_RUN_CLUSTER     ?= nfa_cluster_signoff_6
+HANDOFF_RUN_TILE        ?= nfa_tile_signoff_9
+HANDOFF_RUN_CLUSTER     ?= nfa_cluster_signoff_7
 
 HANDOFF_TILE    := $(HANDOFF_OUT)/nfa_tile
 HANDOFF_CLUSTER := $(HANDOFF_OUT)/nfa_cluster

@@ -630,3 +630,51 @@ One row for each run that decided something. Times are in ps at the slow corner 
      -
      -
      -
+   * - :doc:`nfa_budget_1`
+     - 2026-12-23
+     - 90eebb7
+     - both
+     - first transition budget, make signoff from empty; both sign-offs PASS; check-view-transitions passes; check-views (scan_in setup 16.0 ps) and boundary-hold (5.6 ps) fail
+     - +40.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 81,517
+     - 11,297
+   * - :doc:`nfa_tile_signoff_9`
+     - 2026-12-23
+     - 3670af1
+     - nfa_tile
+     - SIGNOFF PASS with --release, 29 checks, in make signoff from empty
+     - +100.0
+     - 0
+     - +3.7
+     - 0
+     - 0
+     -
+     - 25,433
+   * - :doc:`nfa_cluster_signoff_7`
+     - 2026-12-23
+     - 3670af1
+     - nfa_cluster
+     - transition budget of 3670af1, one ECO round, SIGNOFF PASS with --release, 30 checks
+     - +36.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 81,517
+     - 11,436
+   * - :doc:`nfa_release_1_3`
+     - 2026-12-23
+     - 3670af1
+     - both
+     - release 1.3: one make signoff from empty in 1 h 55 min; exit 2 on check-view-transitions alone (sym_byte floor at SS, 5.5 ps); flat +36.1 / +3.2 ps, insertion 437.7 ps, skew 68.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -3,19 +3,19 @@ nfa_cluster,bench_shared_records_per_kcycle,1000
 nfa_cluster,bench_single_tile_records_per_kcycle,1000
 nfa_cluster,bench_stalled_stream_bytes_per_kcycle,254
 nfa_cluster,bench_stream_bytes_per_kcycle,2000
-nfa_cluster,cell_area_um2,1840.17
+nfa_cluster,cell_area_um2,1846.13
 nfa_cluster,core_area_um2,81517.4
 nfa_cluster,die_area_um2,81517.4
 nfa_cluster,excepted_endpoints,364
 nfa_cluster,exceptions,14
-nfa_cluster,hold_slack_ns,0.008002
+nfa_cluster,hold_slack_ns,0.004795
 nfa_cluster,max_delays_ns,1.25
 nfa_cluster,period_ns,1.25
-nfa_cluster,power_mw,111.016
-nfa_cluster,setup_slack_ns,0.039955
+nfa_cluster,power_mw,110.999
+nfa_cluster,setup_slack_ns,0.036842
 nfa_cluster,synth_cells,9400
 nfa_cluster,timed_endpoints,13018
-nfa_cluster,wire_length_um,187135
+nfa_cluster,wire_length_um,186572
 nfa_tile,bench_shared_records_per_kcycle,1000
 nfa_tile,bench_single_tile_records_per_kcycle,1000
 nfa_tile,bench_stalled_stream_bytes_per_kcycle,254

@@ -4,51 +4,51 @@ Ashlar-NFA is an eight-tile NFA pattern-matching cluster for a security offload 
 
 ![routed cluster](doc/images/nfa_cluster.png)
 
-The routed cluster of release 1.2 after its ECO rounds (run `nfa_release_1_2`, drawn by `flow/common/picture.py` from its merged GDS, M2 to M7, by `make signoff`): eight tiles in two rows of four around the spine, the spine's M6 along its length, and the stream and report wires on M7 over the middle tiles. The white rectangles are the SRAMs, which the kit gives no layout. The routed tile and its placement are drawn in `doc/images/`.
+The routed cluster of release 1.3 after its ECO round (run `nfa_release_1_3`, drawn by `flow/common/picture.py` from its merged GDS, M2 to M7, by `make signoff`): eight tiles in two rows of four around the spine, the spine's M6 along its length, and the stream and report wires on M7 over the middle tiles. The white rectangles are the SRAMs, which the kit gives no layout. The routed tile and its placement are drawn in `doc/images/`.
 
 ## Status
 
-Release 1.2 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_8`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO rounds, with the tile's PASS under its levels check (run `nfa_cluster_signoff_6`, 30 checks). The databases were built from an empty build folder by the make targets of each stage, and `make signoff` at commit 0cf316c then ran both sign-offs, the project's checks, the hand-off set, its view checks, the clock budget page and the picture above on them (run `nfa_release_1_2`). Every figure below comes from that run. Commit 3cc8f69 later added a bench check, that the handshake outputs stay low through the seventh clock edge after a reset's release; the sign-off's bench, gate simulation, coverage and mutant checks pass with it on the same databases (run `nfa_cluster_rtl_2`), with the figures below.
+Release 1.3 (doc/release.rst). Both levels end in SIGNOFF PASS under the sign-off command's release bars (every check run, nothing open): `signoff run signoff/nfa_tile.toml --release` on the routed tile (run `nfa_tile_signoff_9`, 29 checks) and `signoff run signoff/nfa_cluster.toml --release` on the routed cluster after its ECO round, with the tile's PASS under its levels check (run `nfa_cluster_signoff_7`, 30 checks). One `make signoff` at commit 3670af1 built both levels from an empty build folder in 1 h 55 min and ran both sign-offs, the project's checks, the hand-off set, its view checks, the clock budget page and the picture above on them (run `nfa_release_1_3`). Every figure below comes from that run unless its row names release 1.2. The tile's views are now written on a transition budget at the tile's inputs, whose ceilings the views carry as pin limits that the cluster's repair and sign-off's electrical check hold (Specification, Clocking, tile views).
 
-Every target of the requirements is met. Every one of the project's own checks in `make checks` passes on these databases, and `make check-views`, `make boundary-hold` and the hand-off step's reference pin check pass on the hand-off set. One check misses and stands in `signoff/pending`: `make check-view-transitions` (Open), for which `make signoff` ended with exit status 2 after every other step had passed. The RTL is frozen at commit a37cf65, with two recorded changes since (doc/plan.rst, RTL freeze), the second the reset synchronizers of commit cf790a2 (run `nfa_cluster_rtl_2`).
+Every target of the requirements is met. Every one of the project's own checks in `make checks` passes on these databases, and `make check-views`, `make boundary-hold` and the hand-off step's reference pin check pass on the hand-off set. One check misses and stands in `signoff/pending`: `make check-view-transitions`, by 0.5 ps beyond its 5 ps tolerance (Open), for which `make signoff` ended with exit status 2 after every other step had passed. The RTL is frozen at commit a37cf65, with two recorded changes since (doc/plan.rst, RTL freeze), the second the reset synchronizers of commit cf790a2 (run `nfa_cluster_rtl_2`).
 
 | target | bar | measured | run |
 |---|---|---|---|
-| period, SS, 5% OCV, 38 ps uncertainty | 1.25 ns | tile setup +100.0 ps; cluster top +11.4 ps; flat +12.7 ps | `nfa_tile_signoff_8`, `nfa_cluster_signoff_6`, `make check-flat-timing` |
-| hold, every corner | met | tile +3.7 ps (FF); cluster top +8.1 ps (FF); flat +2.2 ps (FF), both modes | `nfa_tile_signoff_8`, `nfa_cluster_signoff_6`, `make check-flat-timing` |
-| clock insertion, cluster port to any flop or SRAM clock pin (flat) | at most 600 ps | 449.4 ps | `make check-clock-tree` |
-| skew, core domain (flat) | at most 100 ps | 67.8 ps | `make check-clock-tree` |
+| period, SS, 5% OCV, 38 ps uncertainty | 1.25 ns | tile setup +100.0 ps; cluster top +36.8 ps; flat +36.1 ps | `nfa_tile_signoff_9`, `nfa_cluster_signoff_7`, `make check-flat-timing` |
+| hold, every corner | met | tile +3.7 ps (FF); cluster top +4.8 ps; flat +3.2 ps (FF), both modes | `nfa_tile_signoff_9`, `nfa_cluster_signoff_7`, `make check-flat-timing` |
+| clock insertion, cluster port to any flop or SRAM clock pin (flat) | at most 600 ps | 437.7 ps | `make check-clock-tree` |
+| skew, core domain (flat) | at most 100 ps | 68.2 ps | `make check-clock-tree` |
 | skew within a tile (flat) | at most 80 ps | 49.4 ps in each tile | `make check-clock-tree` |
-| tile clock | about 250 ps from the pin, flops within 60 ps, SRAMs within 20 ps of the mean | flop mean 255.0 ps from the pin, spread 49.4 ps, SRAMs -6.8 to +6.5 ps | tile flow's clock check, `nfa_release_1_2` |
-| throughput | 2,000 bytes per 1,000 cycles | 2,000 | bench `test=workload`, `nfa_cluster_signoff_6` |
-| cells as placed | about 218,000 | 214,732 (8 x 25,433 tile cells and 11,268 top cells) | `nfa_tile_signoff_8`, `make check-vt-share` |
+| tile clock | about 250 ps from the pin, flops within 60 ps, SRAMs within 20 ps of the mean | flop mean 255.0 ps from the pin, spread 49.4 ps, SRAMs -6.8 to +6.5 ps | tile flow's clock check, `nfa_release_1_2` (the same tile) |
+| throughput | 2,000 bytes per 1,000 cycles | 2,000 | bench `test=workload`, `nfa_cluster_signoff_7` |
+| cells as placed | about 218,000 | 214,900 (8 x 25,433 tile cells and 11,436 top cells) | `nfa_tile_signoff_9`, `make check-vt-share` |
 | SRAMs | 24 | 24 | both |
-| tile utilization | 56% | 56.6% at placement, 59.3% routed | `make tile-check-floorplan`, `nfa_tile_signoff_8` |
+| tile utilization | 56% | 56.6% at placement, 59.3% routed | `make tile-check-floorplan`, `nfa_tile_signoff_8` (the same tile) |
 | channels between tiles | at most 10 um | 2.016 um | `make cluster-check-floorplan` |
-| SLVT share of cells | at most 25% | tile 11.6%, top 7.3%, cluster 11.4% | `make check-vt-share` |
-| hold buffers, share of cell area | under 8% | tile 1.89%, top 1.95% | `make check-hold-buffers` |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.58%, cluster 1.67% | `nfa_tile_signoff_8`, `nfa_cluster_signoff_6` |
-| DRC, LVS | clean | tile 0 (36 of 100 windows) and pass; cluster 0 (168 of 840 windows) and pass | `nfa_tile_signoff_8`, `nfa_cluster_signoff_6` |
-| power, bench workload |  | tile 13.59 mW, cluster 111.02 mW | `nfa_tile_signoff_8`, `nfa_cluster_signoff_6` |
-| coverage | 90% of lines and branches | cluster 98.47% and 98.33%, tile 100% and 100% | `nfa_cluster_signoff_6`, `nfa_tile_signoff_8` |
-| mutants | 26 of 30 and 14 of 20 | cluster 29 of 30 and 20 of 20; tile 29 of 30 and 20 of 20 | `nfa_cluster_signoff_6`, `nfa_tile_signoff_8` |
+| SLVT share of cells | at most 25% | tile 11.6%, top 7.2%, cluster 11.4% | `make check-vt-share` |
+| hold buffers, share of cell area | under 8% | tile 1.89%, top 1.82% | `make check-hold-buffers` |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.58%, cluster 1.67% | `nfa_tile_signoff_8`, `nfa_cluster_signoff_6` (release 1.2; release 1.3's IR checks pass, figures not read) |
+| DRC, LVS | clean | tile 0 (36 of 100 windows) and pass; cluster 0 (168 of 840 windows) and pass | `nfa_tile_signoff_9`, `nfa_cluster_signoff_7` |
+| power, bench workload |  | tile 13.59 mW, cluster 111.0 mW | `nfa_tile_signoff_9`, `nfa_cluster_signoff_7` |
+| coverage | 90% of lines and branches | cluster 98.47% and 98.33%, tile 100% and 100% | `nfa_cluster_signoff_6`, `nfa_tile_signoff_8` (release 1.2; both coverage checks pass in release 1.3, figures not read) |
+| mutants | 26 of 30 and 14 of 20 | cluster 29 of 30 and 20 of 20; tile 29 of 30 and 20 of 20 | `nfa_cluster_signoff_6`, `nfa_tile_signoff_8` (release 1.2; both mutant checks pass in release 1.3, counts not read) |
 | scan | 4 chains a tile, none over 2,600 flops | tile 4 x 1,375 (one of 1,374); top chains 32 to 34 of 914 or 915 and 35 of 94; shift simulation passes through all 36 chains | `make check-scan-shift-tile`, `make check-scan-shift-cluster` |
-| hand-off views against flat timing | within 10 ps | tile 1.0 ps at SS, TT and FF; cluster 6.4, 5.8 and 6.6 ps | `make check-views` |
-| hold at `sym_byte` through the tile's view against flat | within 5 ps | -2.9 to +1.6 ps in the eight tiles | `make boundary-hold` |
+| hand-off views against flat timing | within 10 ps | tile 1.0 ps at SS, TT and FF; cluster 7.3, 6.4 and 6.3 ps | `make check-views` |
+| hold at `sym_byte` through the tile's view against flat | within 5 ps | -2.7 to -0.8 ps in the eight tiles | `make boundary-hold` |
 
-Figures come from the runs named, recorded in `runs/` with the tool's own lines; the sign-off summaries are in `runs/signoff_excerpts/` and the recorded figures in `runs/signoff.csv`. The project's checks ran on sign-off's netlists and SPEF of these databases, in the same `make signoff`. The SRAMs have typical-only timing views, so every timing figure through them is an estimate. The hand-off set (`make handoff`, doc/integration.rst) is written from the same runs, and its manifest names them and the commit. No ECO script or metal patch of an earlier layout is left over: the cluster's ECO rounds (`flow/nfa_cluster/eco.tcl`) are stages of the flow and ran again on this layout.
+Figures come from the runs named, recorded in `runs/` with the tool's own lines; the sign-off summaries are in `runs/signoff_excerpts/` and the recorded figures in `runs/signoff.csv`. The project's checks ran on sign-off's netlists and SPEF of these databases, in the same `make signoff`, except the clock budget page, written again by `make clock-budget` on the same databases to name this release's run. The SRAMs have typical-only timing views, so every timing figure through them is an estimate. The hand-off set (`make handoff`, doc/integration.rst) is written from the same runs, and its manifest names them and the commit. No ECO script or metal patch of an earlier layout is left over: the cluster's ECO rounds (`flow/nfa_cluster/eco.tcl`) are stages of the flow and ran again on this layout.
 
 ### Open
 
-- `make check-view-transitions` fails (`signoff/pending`, row `view_transitions`; run `nfa_release_1_2`). The tile's views are written with the transitions that a cluster delivers at the tile's inputs, from a table measured on the cluster of release 1.0. This cluster delivers slower edges at `sym_byte[0]` (41.6 ps outside at SS), `scan_en` (up to 30.5 ps), `cfg_req` (22.6 ps) and other inputs, beyond the 5 ps allowed. Views written from a table measured on this cluster change no worst slack of the cluster and move setup at a tile input by at most 10.8 ps (`sym_byte[0]` at SS, 734 ps left) and hold by at most 2.5 ps (run `nfa_views_3`). A trial that rebuilt the cluster on views from a measured table did not settle it (53.8 ps outside the new table at other inputs), so the cure is a budgeted transition at each tile input that the cluster's constraints enforce and the views assume (not built).
-- The thinnest margins are hold, +2.2 ps flat at FF and +3.7 ps inside the tile alone, and setup at the cluster's `m_axis_tready` input, +11.4 ps at SS (+12.7 ps flat).
+- `make check-view-transitions` fails (`signoff/pending`, row `view_transitions`; run `nfa_release_1_3`) by 0.5 ps: the repaired `sym_byte[0]` and `sym_byte[1]` nets deliver 11.5 ps edges at SS, 5.5 ps below the budget's 17.0 ps floor there, with 5 ps allowed. Every other input at every corner lies within the budget. Lowering that floor to the repaired nets' 14.0 / 11.0 ps rewrites the tile's views and rebuilds the cluster, which has not been run; until then the budget file's comment that the floors outside `clk` and FF suit a repaired net is wrong for `sym_byte` at SS. A first budget (run `nfa_budget_1`) passed this check but failed `check-views` and `boundary-hold`, which the present ceilings cure.
+- The thinnest margins are hold, +3.2 ps flat at FF, +3.7 ps inside the tile alone and +4.8 ps at the cluster's sign-off, and setup +36.8 ps at SS at the cluster (+36.1 ps flat).
 - The DRC deck runs on the sign-off's draw of windows (36 of 100 on the tile, 168 of 840 on the cluster), not on every window.
 - Two mutants survive: the tile's configuration word 23 match-access decode, caught only by the tile's own bench, which a release does not count, and the inverted clock of a configuration word's clock gate in `u_tile0`, which the cluster bench does not tell apart. The second mutant draw (`--seed 2`, not counted at a release) catches 28 of 30 and 19 of 20 (run `nfa_cluster_rtl_2`).
 - A core reset applied while `core_clk` is stopped in mid-access is judged in the bench only by the configuration engine's assertion (a tile's acknowledge outside a wait); at the ports the bench accepts the written word's old or new value. In the bench, `core_clk` runs from each APB reset alone's assertion to the seventh `apb_clk` rising edge after its release, as Integration, Resets requires.
-- The transition at the tile's `rst_n` pin reaches 331.7 ps at SS at the slowest tile (`make check-view-transitions`), over the cells' 320 ps slew limit; sign-off's electrical check passes, and whether it judges the pins of a hardened block was not examined.
+- The transition at the tile's `rst_n` pin, 331.7 ps at SS in release 1.2, is 84.5 ps at most in release 1.3: the tile's views carry a 120 ps pin limit there, which the cluster's placement repaired. That sign-off's electrical check holds such a limit was read in its help (Liberty's slew limits), not seen on a bad input.
 - In a trial of release 1.1 the first ECO round's router stayed at 749 violations after its retry for a pin without an access point (`nfa_views_2`); the ECO rounds can fail so on another database.
 - The ECO rounds' decision message (`scripts/eco_round_needed.py`) names the first and second rounds whatever the round; the decision itself is right. `scripts/stage_times.py` cannot read the ECO rounds' logs, which have no elapsed-time line.
-- Release 1.2 was not built by one `make signoff` from an empty folder: the stages ran as separate targets from an empty folder, and `make signoff` then ran on the built folder with every stage up to date.
+- Release 1.3's `make signoff` shared the machine for part of its run with a second build of the same cluster, so its stage times are longer than alone.
 
 ## Build and test
 
@@ -68,7 +68,7 @@ Stages, each redone only when the content of its inputs changes:
     make check-views   # the hand-off views against flat timing of the signed-off layouts
     make clock-budget  # doc/clock_budget.rst from flat timing
 
-For release 1.2, `make signoff` at commit 0cf316c ran on a build folder whose stages were up to date, in 43.6 minutes: both sign-offs (the tile's 10 minutes beside the cluster's check of its stages, the cluster's 16 minutes on 12 threads) and the project's checks beside the hand-off set and its checks (17.5 minutes). Its stages had been built from an empty folder by their own targets: the tile to its views in 49.5 minutes and the cluster through its two ECO rounds in 37.5 more (run `nfa_release_1_2`). For release 1.1, `make signoff` ran as one command from an empty build folder at commit d1b593d on a machine of 15 cores and 47 GB in 2 h 17 min of wall time (run `nfa_release_1_1`): the tile to its views in 52.5 minutes (detailed routing 36 minutes on 8 threads), the tile's sign-off in 11 minutes beside the cluster's flow, the cluster from the tile's views through detailed routing in 23.5 minutes and through its two ECO rounds, with the sign-off checks that decided the second, in 24 more, the cluster's sign-off in 15.5 minutes (12 threads), and the project's checks beside the hand-off set and its checks in 21.7 minutes. `tile-eco` is an ECO round for the tile that has not been needed or run.
+For release 1.3, `make signoff` ran as one command from an empty build folder at commit 3670af1 on a machine of 15 cores and 47 GB in 1 h 55 min of wall time (run `nfa_release_1_3`): the tile to its views in 53 minutes (detailed routing 37 minutes on 8 threads), the cluster from the tile's views through its ECO round, with the sign-off checks that decided no second one was needed, in 31 more, the cluster's sign-off in 14 minutes (12 threads) after the tile's beside the cluster's flow, and the project's checks beside the hand-off set and its checks in 17 minutes. `tile-eco` is an ECO round for the tile that has not been needed or run.
 
 `build/` holds every result and is never committed.
 
